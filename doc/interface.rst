@@ -1,0 +1,335 @@
+Marsabit-SHB interface
+======================
+
+This document gives what is seen at the ports and in the registers of
+``marsabit_shb``, fully enough to verify the block from it. Number formats and
+the arithmetic are in the specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - use
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - bottom
+     - core clock, 118 MHz
+   * - ``fabric_clk``
+     - in
+     - 1
+     -
+     - bottom
+     - AHB clock, 50 MHz, asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - bottom
+     - core reset, active low
+   * - ``fabric_rst_n``
+     - in
+     - 1
+     - ``fabric_clk``
+     - bottom
+     - AHB reset, active low, released synchronously by the SoC
+   * - ``spec_data``
+     - in
+     - 32
+     - ``core_clk``
+     - notch
+     - spectrum sample, real part in bits 15:0, imaginary in 31:16
+   * - ``spec_valid``, ``spec_last``
+     - in
+     - 1 each
+     - ``core_clk``
+     - notch
+     - word valid, last word of a frame
+   * - ``spec_ready``
+     - out
+     - 1
+     - ``core_clk``
+     - notch
+     - word accepted at the edge where valid and ready are high
+   * - ``ahb_sel``, ``ahb_write``, ``ahb_ready``
+     - in
+     - 1 each
+     - ``fabric_clk``
+     - bottom
+     - HSEL, HWRITE, HREADY
+   * - ``ahb_addr``, ``ahb_trans``, ``ahb_size``
+     - in
+     - 14, 2, 3
+     - ``fabric_clk``
+     - bottom
+     - HADDR, HTRANS, HSIZE
+   * - ``ahb_wdata``
+     - in
+     - 32
+     - ``fabric_clk``
+     - bottom
+     - HWDATA
+   * - ``ahb_readyout``, ``ahb_resp``
+     - out
+     - 1 each
+     - ``fabric_clk``
+     - bottom
+     - HREADYOUT, HRESP
+   * - ``ahb_rdata``
+     - out
+     - 32
+     - ``fabric_clk``
+     - bottom
+     - HRDATA
+   * - ``irq_frame``, ``irq_error``
+     - out
+     - 1 each
+     - ``fabric_clk``
+     - bottom
+     - interrupts, active high, level
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     -
+     - bottom
+     - held low in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8 each
+     -
+     - bottom
+     - scan chains. ``scan_out`` is low in the RTL
+
+The block has 35 pins on the notch edge and 112 on the bottom edge.
+
+Spectra stream
+--------------
+
+A frame is 1,024 words in channel-major order: word ``ch * 32 + bin`` carries
+channel ``ch`` (0..31) and bin ``bin`` (0..31), and ``spec_last`` is high on
+word 1023. A word is transferred at a ``core_clk`` edge where ``spec_valid``
+and ``spec_ready`` are both high.
+
+* ``spec_ready`` is high while a spectra half can take the word. It is low
+  during a stall cycle, during a core reset and while both halves hold frames
+  that have not been projected.
+* A frame is kept when ``CTRL.ENABLE`` is high at the transfer of its last
+  word. While ``ENABLE`` is low, complete frames are dropped and the stream
+  keeps flowing.
+* A word with ``spec_last`` that is not word 1023 is a framing error: the
+  partial frame is dropped and the next word starts a frame.
+* Word 1023 without ``spec_last`` is a framing error: the frame is dropped
+  and words are discarded up to and including the next ``spec_last``.
+* After a core reset the stream input discards words up to and including the
+  next ``spec_last``, because the FFT is not reset with the block.
+
+A framing error raises the error event (``irq_error``) and counts in
+``FRAME_COUNT.ERRORS``.
+
+Address map
+-----------
+
+The AHB window is 16 KiB. Only word transfers (``ahb_size`` = 2, address bits
+1:0 zero) are accepted. Any other size or alignment, an address outside the
+regions below, a write to the map, a write of a value outside a register's
+stated range, and any access to the core regions during a core reset get a
+two-cycle ERROR response.
+
+.. list-table::
+   :header-rows: 1
+
+   * - range
+     - region
+     - access
+   * - 0x0000 to 0x00FF
+     - registers
+     - see below
+   * - 0x0800 to 0x0FFF
+     - map, word ``d`` at ``0x0800 + 4 * d``
+     - read only, binary32
+   * - 0x1000 to 0x17FF
+     - matrix, word ``n * 32 + ch`` at ``0x1000 + 4 * (n * 32 + ch)``
+     - read and write, bits 15:0, Q1.15. Reads give zero in bits 31:16
+   * - 0x1800 to 0x19FF
+     - equalizer, entry ``bin * 4 + l`` at ``0x1800 + 4 * (bin * 4 + l)``
+     - read and write, real part in bits 15:0, imaginary in 31:16, Q4.12
+
+Every other address gets ERROR.
+
+Registers
+---------
+
+Reserved bits read as zero and ignore writes. Registers marked fabric are in
+the ``fabric_clk`` domain and are answered during a core reset. All others are
+in the core domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x53484201
+     -
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - bit 0 ``ENABLE`` (process frames), bit 1 ``HOLD_EN`` (hold the map
+       after each period)
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0
+     - bit 0 ``BUSY`` (a frame is being processed), bit 1 ``HELD`` (a map is
+       held), bit 2 ``FULL`` (both spectra halves hold frames)
+   * - 0x00C
+     - ``BIN_COUNT``
+     - RW
+     - 16
+     - bits 4:0, range 1 to 16
+   * - 0x010
+     - ``SHIFTS``
+     - RW
+     - 0x080F0C0F
+     - ``PROJ`` 4:0 (8 to 23), ``EQ`` 12:8 (8 to 23), ``STEER`` 20:16 (8 to
+       23), ``POWER`` 28:24 (0 to 15)
+   * - 0x014
+     - ``PERIOD``
+     - RW
+     - 1
+     - bits 8:0, frames per period, range 1 to 256
+   * - 0x018
+     - ``MAP_RELEASE``
+     - WO
+     -
+     - a write of any value releases a held map. Reads give zero
+   * - 0x01C
+     - ``FRAME_COUNT``
+     - RO
+     - 0
+     - ``FRAMES`` 15:0 (frames completed), ``ERRORS`` 31:16 (framing errors),
+       both wrapping
+   * - 0x040 + 4k
+     - ``BIN[k]``, k = 0..15
+     - RW
+     - k
+     - bits 4:0, the bin of selected slot ``k``
+   * - 0x080
+     - ``IRQ_STATUS`` (fabric)
+     - RW1C
+     - 0
+     - bit 0 ``FRAME`` (a period is done), bit 1 ``ERROR`` (framing error)
+   * - 0x084
+     - ``IRQ_ENABLE`` (fabric)
+     - RW
+     - 0
+     - bit 0 enables ``irq_frame``, bit 1 ``irq_error``
+
+A write with a value outside the stated range gets ERROR and changes nothing.
+``irq_frame`` is ``IRQ_STATUS.FRAME & IRQ_ENABLE[0]``, registered, and
+``irq_error`` likewise.
+
+Host transfers
+--------------
+
+The slave takes the address phase when ``ahb_sel``, ``ahb_ready`` and
+``ahb_trans[1]`` are high. IDLE and BUSY transfers get a zero-wait OKAY.
+Errors that the address alone decides, and the fabric registers, are answered
+without crossing: ERROR in two cycles, or OKAY with one wait state. A core
+access holds ``ahb_readyout`` low while it crosses and completes with OKAY and
+its data, or with ERROR. Only one core access is in flight, so the slave does
+not take another address phase until the previous one has completed.
+
+A host access to the map, matrix or equalizer takes one stall cycle of the
+core. The four-phase handshake keeps host accesses at least 9 core cycles
+apart.
+
+Collisions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests that meet
+     - outcome
+   * - host read of a map word that integration has read but not yet written
+     - the old value. The order is free: the host gets either the old or the
+       new sum
+   * - host write to a matrix or equalizer word during a frame
+     - takes effect at the next pipeline read of that word. Relative to a read
+       in the same cycle the order is free
+   * - host write to ``CTRL.HOLD_EN``, ``BIN_COUNT``, ``BIN[k]``, ``SHIFTS`` or
+       ``PERIOD`` during a frame
+     - takes effect from the next frame. A write in the cycle in which a frame
+       starts may take effect in that frame or the next: the order is free
+   * - host write to ``CTRL.ENABLE``
+     - takes effect at the next last word of the stream
+   * - ``MAP_RELEASE`` while no map is held
+     - no effect
+   * - write of 1 to an ``IRQ_STATUS`` bit in the cycle in which its event
+     arrives
+     - the bit stays set
+   * - stream word while both halves are full
+     - not accepted (``spec_ready`` low)
+   * - host access and pipeline access to one SRAM in the same cycle
+     - the host's is made first (the stall), the pipeline's one cycle later
+
+The map is not double-buffered. After the frame-done event the next period
+overwrites word ``d`` about ``2,200 + 16 * d`` cycles later with four lanes,
+so a host that reads in order at one word per 16 core cycles or faster reads a
+whole period. A host that can't keep up sets ``CTRL.HOLD_EN`` and writes
+``MAP_RELEASE`` after reading.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it does
+   * - ``core_rst_n`` alone
+     - The core domain returns to idle, the frame in progress is dropped, both
+       spectra halves are emptied and the core registers return to their
+       reset values. SRAM contents are kept. ``spec_ready`` is low. The fabric
+       side answers every core access with ERROR and abandons a pending
+       request. A transfer whose acknowledge was raised before the reset
+       completes normally with its data. A write answered ERROR may already
+       have been made. After release, the core acts on a request only once it
+       has seen the request low, and the stream input discards words up to the
+       next ``spec_last``. No interrupt is raised.
+   * - ``fabric_rst_n`` alone
+     - The slave returns to idle and the fabric registers (``IRQ_STATUS``,
+       ``IRQ_ENABLE``) and interrupt outputs clear. The core completes any
+       request in flight and drops its acknowledge when it sees the request
+       low. Frames keep running. No interrupt is raised after release. A
+       transfer in the first cycle after release is taken.
+   * - both
+     - both of the above.
+
+Each reset's minimum length is four ``fabric_clk`` cycles (80 ns) with both
+clocks running. That covers the core reset synchronizer (three ``core_clk``
+cycles), the crossing of the core's reset state to the fabric side (two
+``fabric_clk`` cycles) and the return of the handshake.
+
+Frame time
+----------
+
+The frame time is the number of ``core_clk`` cycles between the starts of two
+successive frames while the stream always has the next frame ready. With four
+lanes, 16 bins and the host polling the map continuously it stays under
+42,000 cycles.

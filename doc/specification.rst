@@ -1,0 +1,605 @@
+Marsabit-SHB specification
+==========================
+
+Marsabit-SHB is the spherical-harmonic beamformer of the acoustic-camera SoC.
+It takes the 32 microphone spectra of each frame from the FFT, projects up to
+16 selected frequency bins onto the 16 real spherical-harmonic coefficients of
+orders 0 to 3, equalizes them per order and bin, steers them to 512 directions
+and integrates beam power into a map. The host loads the projection matrix and
+the equalizer and reads the map, as IEEE 754 binary32, over AHB-Lite.
+
+The block is one flat hard macro on IHP SG13G2 with seven single-port SRAMs and
+about 32,000 standard cells. It is closed at 118 MHz at the slow corner
+(1.08 V, 125 C). Ports, registers and reset behaviour are in the interface
+document. This document is the plan: data flow, number formats, schedule,
+units, clocking, floorplan and budgets.
+
+Data flow
+---------
+
+A frame is 32 channels of 32 complex bins (1,024 stream words). The stream
+input packs two bins per 64-bit word into the free half of a ping-pong
+spectra buffer. Once a half is complete, the sequencer runs the frame in three
+phases on the same four lanes:
+
+1. Projection. For each selected bin ``k`` and harmonic ``n``, the lanes form
+   ``acc = sum(M[n][ch] * X[ch][bin_k], ch = 0..31)``. The matrix value is
+   broadcast to all lanes and each lane holds one bin.
+2. Equalization. The post unit multiplies each rounded coefficient by the
+   complex equalizer entry of its bin and order, in place in the coefficient
+   banks.
+3. Steering. For each direction ``d`` the harmonic generator broadcasts the 16
+   real harmonics ``Y[n][d]`` and each lane forms the beam
+   ``sum(Y[n][d] * C[k][n], n = 0..15)`` of its bin. The post unit forms the
+   power of the group of lanes, and the map port adds it to map word ``d``.
+
+The spectra half is released when projection ends, so the FFT fills it during
+steering and input never limits the frame rate.
+
+Number formats
+--------------
+
+All arithmetic is two's complement fixed point. Every narrowing rounds half
+to even and saturates. ``Qm.f`` has ``m`` integer bits including the sign and
+``f`` fraction bits.
+
+Two operators are used throughout, for an integer ``x`` and a shift ``s``:
+
+* ``rhe(x, s)``: ``x / 2**s`` rounded to the nearest integer, ties to the even
+  integer. ``rhe(x, 0) = x``.
+* ``sat16(x)`` clamps to -32768..32767, ``satu32(x)`` to 0..4294967295.
+
+.. list-table:: Formats
+   :header-rows: 1
+
+   * - quantity
+     - format
+     - notes
+   * - spectrum sample ``X``
+     - Q1.15 complex
+     - stream bits 15:0 real, 31:16 imaginary
+   * - matrix ``M``
+     - Q1.15 real
+     - word ``n * 32 + ch``
+   * - projection accumulator
+     - 37-bit signed, each of real and imaginary
+     - 32 products of Q2.30
+   * - coefficient ``C``
+     - Q1.15 complex
+     - ``sat16(rhe(acc, PROJ_SHIFT))``
+   * - equalizer ``E``
+     - Q4.12 complex
+     - bits 15:0 real, 31:16 imaginary
+   * - equalized coefficient ``C'``
+     - Q1.15 complex
+     - see below
+   * - harmonic ``Y``
+     - Q1.15 real
+     - from the harmonic generator
+   * - steering accumulator
+     - 37-bit signed, each of real and imaginary
+     - 16 products of Q2.30
+   * - beam ``B``
+     - Q1.15 complex
+     - ``sat16(rhe(acc, STEER_SHIFT))``
+   * - lane power
+     - 32-bit unsigned
+     - ``Bre * Bre + Bim * Bim``, exact
+   * - group power ``P``
+     - 34-bit unsigned
+     - sum over the active lanes of the group
+   * - map increment ``v``
+     - 32-bit unsigned
+     - ``satu32(rhe(P, POWER_SHIFT))``
+   * - map word
+     - 32-bit unsigned
+     - saturating sum over the frames of a period
+
+Equalization uses one multiplier in four steps. With ``C = a + jb`` and
+``E = c + jd``::
+
+   C're = sat16(rhe(a*c - b*d, EQ_SHIFT))
+   C'im = sat16(rhe(a*d + b*c, EQ_SHIFT))
+
+The order of harmonic ``n`` is ``l = floor(sqrt(n))``: ``n = 0`` is order 0,
+1 to 3 order 1, 4 to 8 order 2 and 9 to 15 order 3.
+
+The shifts are host registers. Their ranges and reset values are in the
+interface document. With the reset values (15, 12, 15, 8) a full-scale plane
+wave does not saturate.
+
+Map integration
+~~~~~~~~~~~~~~~
+
+A period is ``PERIOD`` frames. In the first frame of a period the first group
+writes ``v`` to each map word instead of adding it. Every other group and
+frame adds with ``satu32``. Because every increment is non-negative, the map
+word does not depend on the order of the additions. The frame-done event is
+raised when the last map write of a period's last frame has been made.
+
+Binary32 readout
+~~~~~~~~~~~~~~~~
+
+The host reads map word ``u`` as binary32. Zero reads as 0x00000000. Otherwise
+``e`` is the position of the leading one, the biased exponent is ``127 + e``,
+and the 23 bits after the leading one form the fraction. For ``e`` above 23 the
+bits below are rounded to nearest, ties to even, and a carry out of the
+fraction increments the exponent (0xFFFFFFFF reads as 0x4F800000). The result
+is always normal and never rounds to infinity. This follows Figueiró,
+*Arquitetura de uma unidade aritmética em ponto flutuante padrão IEEE754 32
+bits*, sections 2.5.1 (normalization), 3.4.2.6 and 3.4.2.7 (rounding).
+
+Harmonic generator
+------------------
+
+The harmonics are orthonormal real spherical harmonics in ACN order
+(``n = l*l + l + m``), without the Condon-Shortley phase. Direction ``d`` is
+``e * 32 + a``: elevation row ``e`` = 0..15 at colatitude
+``(e + 1/2) * 11.25`` degrees and azimuth column ``a`` = 0..31 at
+``a * 11.25`` degrees.
+
+Tables
+~~~~~~
+
+All table entries are ``round(value * 2**f)`` with ties away from zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - table
+     - entries
+     - format
+   * - ``COS_T[e]``, ``SIN_T[e]``
+     - cosine and sine of the colatitude of row ``e``
+     - Q1.15
+   * - ``AZ[i]``
+     - ``cos(2 * pi * i / 32)``, i = 0..31
+     - Q2.14 (1.0 is 16384)
+   * - ``Q00``
+     - ``1 / sqrt(4 * pi)``
+     - Q1.15 (9244)
+   * - recursion constants
+     - see below
+     - Q3.13
+
+.. list-table:: Recursion constants (Q3.13)
+   :header-rows: 1
+
+   * - name
+     - value
+     - code
+   * - ``S1``
+     - sqrt(3)
+     - 14189
+   * - ``S2``
+     - sqrt(5/4)
+     - 9159
+   * - ``S3``
+     - sqrt(7/6)
+     - 8848
+   * - ``D0``
+     - sqrt(3)
+     - 14189
+   * - ``D1``
+     - sqrt(5)
+     - 18318
+   * - ``D2``
+     - sqrt(7)
+     - 21674
+   * - ``A20``, ``B20``
+     - sqrt(15/4), sqrt(5/4)
+     - 15864, 9159
+   * - ``A30``, ``B30``
+     - sqrt(35/9), sqrt(28/27)
+     - 16155, 8342
+   * - ``A31``, ``B31``
+     - sqrt(35/8), sqrt(21/24)
+     - 17135, 7663
+
+Recursion
+~~~~~~~~~
+
+Two operators carry the recursion::
+
+   MUL15(p, q)          = sat16(rhe(p * q, 15))
+   MAC13(k1, u, k2, w)  = sat16(rhe(k1 * u - k2 * w, 13))
+
+For row ``e``, with ``x = COS_T[e]`` and ``s = SIN_T[e]``, the normalized
+Legendre values ``Qlm`` (the factor sqrt(2) of ``m > 0`` included) are formed
+in this order::
+
+   Q00 = 9244
+   Q10 = MAC13(D0,  MUL15(x, Q00), 0,   0)
+   Q11 = MAC13(S1,  MUL15(s, Q00), 0,   0)
+   Q20 = MAC13(A20, MUL15(x, Q10), B20, Q00)
+   Q21 = MAC13(D1,  MUL15(x, Q11), 0,   0)
+   Q22 = MAC13(S2,  MUL15(s, Q11), 0,   0)
+   Q30 = MAC13(A30, MUL15(x, Q20), B30, Q10)
+   Q31 = MAC13(A31, MUL15(x, Q21), B31, Q11)
+   Q32 = MAC13(D2,  MUL15(x, Q22), 0,   0)
+   Q33 = MAC13(S3,  MUL15(s, Q22), 0,   0)
+
+The harmonic of column ``a`` is ``Y = sat16(rhe(Ql|m| * T, 14))`` with the
+azimuth factor ``T``:
+
+* ``m = 0``: ``T = 16384``.
+* ``m > 0``: ``T = AZ[(m * a) mod 32]``, the cosine.
+* ``m < 0``: ``T = AZ[(|m| * a - 8) mod 32]``, the sine.
+
+Within a direction the harmonics leave in order ``n = 0..15``, and the
+directions in order ``d = 0..511``.
+
+Frame schedule
+--------------
+
+Bins are taken in groups of ``LANES`` (four). Selected bin ``k`` of the
+working list goes to group ``k / 4`` and lane ``k mod 4``. A lane whose ``k``
+is not below ``BIN_COUNT`` is inactive: its coefficients are computed but its
+power is not added. A frame has ``ceil(BIN_COUNT / 4)`` groups.
+
+.. list-table:: Cycles of a frame with four lanes and 16 bins
+   :header-rows: 1
+
+   * - phase
+     - cycles
+   * - projection, 4 groups x 4 quads x 32 channels x 4 harmonics
+     - 2,048
+   * - equalization of the last quad
+     - 128 at most
+   * - steering, 4 groups x 512 directions x 16 harmonics
+     - 32,768
+   * - pipeline fill and group changes
+     - 300 at most
+   * - total before host stalls
+     - 35,244
+
+Projection of a group runs over four quads of harmonics (``n = 4j..4j+3``).
+Within a quad it loops over the 32 channels and, within a channel, over the
+four harmonics. The spectra buffer is read once a cycle, for lane ``i`` in the
+``i``-th cycle of the channel ahead, so that any choice of bins is served.
+Each lane loads the sample into its staging register in its own read slot, and
+all lanes move staging to operand together at the channel boundary. Every lane
+therefore multiplies the same channel in the same cycle. A lane keeps four
+accumulators, one per harmonic of the quad. They finish one a cycle, are
+rounded in the lane, and are written to both coefficient banks in four
+cycles. The post unit equalizes them in place during the next quad.
+
+Steering reads both coefficient banks every cycle (word ``g * 16 + n``, 128
+bits, the coefficients of the four lanes) and multiplies them by the
+broadcast harmonic. After 16 cycles each lane rounds its beam and passes it to
+the post unit, which forms the four lane powers with its multiplier in the
+next 16 cycles. The map port reads, adds and writes the direction's word.
+
+Each host access to a shared SRAM costs exactly one stall cycle. The
+acknowledge is raised only after the response register has loaded, and the
+next request is taken only after the four-phase handshake has returned to
+idle, so host accesses reach the core at most once every 9 core cycles. The
+sustained workload is budgeted at 35,244 x 9 / 8, about 39,650 cycles, against
+the specification's limit of 41,999.
+
+Settings
+~~~~~~~~
+
+At the start of each frame the sequencer copies ``BIN_COUNT``, the bin list,
+the four shifts, ``PERIOD`` and ``CTRL.HOLD_EN`` into working registers. A
+host write to these registers during a frame takes effect from the next frame.
+Matrix and equalizer words are read from the SRAM when used, so a host write
+to them during a frame takes effect at the next read of that word.
+
+Map hold
+~~~~~~~~
+
+With ``CTRL.HOLD_EN`` set, the map is held after each period: the first map
+write of the next period waits until the host writes ``MAP_RELEASE``.
+Projection of the waiting frame proceeds, and the stream is held off through
+``spec_ready`` once both spectra halves are full. This lets the host read one
+complete integrated map. The sustained workload runs with the hold off.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - stream input
+     - ``shb_stream_in``
+     - accepts the stream, packs two bins per word, writes the free spectra
+       half, checks framing
+   * - sequencer
+     - ``shb_sequencer``
+     - runs the frame, holds the working settings, generates the SRAM
+       addresses
+   * - lane (x4)
+     - ``shb_lane``
+     - staging and operand registers, two 16x16 multipliers, four complex
+       accumulators, output rounding
+   * - harmonic generator
+     - ``shb_harmonics``
+     - Legendre recursion for the next row, azimuth factor, one harmonic a
+       cycle
+   * - post unit
+     - ``shb_post``
+     - equalization and group power on one 16x16 multiplier
+   * - map port
+     - ``shb_map_port``
+     - map read-modify-write, host arbitration, the stall register, read-data
+       and hold registers of the shared SRAMs
+   * - float conversion
+     - ``shb_to_float``
+     - map word to binary32
+   * - host interface
+     - ``shb_ahb_slave``, ``shb_cdc``, ``shb_regs``
+     - AHB-Lite slave and interrupt registers (fabric clock), the request and
+       event crossings, core-side registers
+   * - wrappers
+     - ``shb_sram_*``, ``shb_clock_gate``, ``shb_sync``, ``shb_reset_sync``
+     - SRAMs, clock gates and synchronizers
+
+The lane count is the parameter ``LANES`` (2 or 4) of the top. With two lanes
+a group holds two bins, bin ``k`` goes to group ``k / 2`` and lane
+``k mod 2``, and every phase takes twice as many groups.
+
+Harmonic generator interface
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``shb_harmonics`` delivers the sequence ``Y[n][d]`` in the order above. A
+``start`` pulse resets it to direction 0 and computes row 0, after which
+``ready`` is high. Each cycle with ``advance`` high moves it one value on, and
+the value appears in ``harmonic`` (a register) a fixed two cycles later. After
+direction 511 it wraps to direction 0. The next row's Legendre values are
+computed in the background during the current row, which leaves 512 cycles
+for about 20 products. ``hold`` (the stall) freezes every register of the
+unit.
+
+Float conversion interface
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``shb_to_float`` is combinational: ``value`` (32-bit unsigned) to ``result``
+(binary32). It sits between the host read-data register and the response
+register, which leaves it a full cycle.
+
+Host requests on the core side
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core half of the crossing presents a request as a one-cycle pulse with a
+word address, a write flag and write data. ``shb_regs`` answers register
+accesses itself and passes SRAM accesses to ``shb_map_port`` (map, matrix or
+equalizer, with a word index and a byte-lane mask for the equalizer halves).
+The map port sets ``stall_q`` for the access, and returns the read word one
+cycle after the host word has loaded into the read-data register. The
+response register of the crossing then loads the data (converted to binary32
+for the map) and the error flag, and the acknowledge follows.
+
+The stall
+---------
+
+The map, matrix and equalizer are single-port SRAMs shared between the host
+and the pipeline. A host access is decided in one register, ``stall_q``, in
+``shb_map_port``. In the cycle in which ``stall_q`` is high the SRAM pins carry
+the host's request, and at the next edge (the stall edge) every pipeline
+register, clock-gate enable and SRAM enable of the core domain holds. This
+includes ``spec_ready``, which is low during the stall cycle. The
+synchronizers, the reset synchronizer, the crossing's request and response
+registers and the hold registers keep running. Pipeline registers sit behind
+clock gates, so ``stall_q`` drives clock-gate and SRAM enables (about 200
+loads), not every flop. It is not duplicated.
+
+Each shared SRAM has a read-data register and a hold register, both loaded
+straight from the SRAM output through clock gates:
+
+* On every edge at which a pipeline read completes, both load the SRAM output,
+  except at a stall edge, where only the hold register loads.
+* At the edge after the stall edge the read-data register takes the host's
+  word, and a select flag is set.
+* While the flag is set the pipeline sees the hold register. The flag is
+  cleared at the edge at which the pipeline's next read loads the read-data
+  register.
+
+The word that the pipeline consumed at the stall edge is thus consumed one
+cycle later from the frozen read-data register, and a word that is used for
+several cycles (an equalizer value serves four products) stays valid until the
+pipeline reads again. Host accesses are at least 9 cycles apart, so two stall
+edges never come within two cycles.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``core_clk``
+     - 8.474 ns (118 MHz)
+     - everything but the fabric side
+   * - ``fabric_clk``
+     - 20 ns (50 MHz)
+     - AHB slave, the fabric half of the crossing, interrupt registers
+
+The clocks are asynchronous. One host transfer at a time crosses by a
+four-phase handshake. The fabric side holds the payload stable and raises a
+level request. The core side synchronizes it, performs the access, loads the
+response register and raises the acknowledge, which the fabric side
+synchronizes before it samples the response. Payload and response registers
+have no reset, so that a reset on one side cannot change a word that the
+other side is sampling. Frame-done and error events cross as toggles.
+
+``core_rst_n`` is synchronized in assertion and release by three flops
+without a clear, and every core-domain register, ``spec_ready`` and the SRAM
+pin registers among them, is reset synchronously from it with the clock gates
+forced open. An asynchronous assertion can therefore never change an SRAM pin
+or ``spec_ready`` inside a setup window. ``test_mode`` bypasses the
+synchronizer. ``fabric_rst_n`` is the AHB reset, released synchronously by the
+SoC, and clears the fabric domain directly. Its release is timed as recovery
+and removal against ``fabric_clk``, so a transfer in the first cycle after it
+is taken.
+
+The event toggles are reset with the core. The fabric side synchronizes the
+core's reset state through two flops and each toggle through three, and while
+the synchronized reset state is high, or for three cycles after its own reset,
+it copies the synchronized toggle into the previous-value register without
+raising an event. Neither reset alone raises a false interrupt, and every
+register is known after both resets in a four-state simulation.
+
+The minimum length of each reset is four ``fabric_clk`` cycles (80 ns), which
+covers both synchronizers and the return of the handshake.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - organization
+   * - ``u_spec_a``, ``u_spec_b``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - word ``ch * 16 + bin / 2``, even bin in bits 31:0
+   * - ``u_matrix``
+     - RM_IHPSG13_1P_512x16_c2_bm_bist
+     - word ``n * 32 + ch``, Q1.15
+   * - ``u_equalizer``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - word ``bin * 2 + l / 2``, even order in bits 31:0
+   * - ``u_coef_0``, ``u_coef_1``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - four lanes: word ``g * 16 + n``, bank ``b`` holds lanes ``2b`` (bits
+       31:0) and ``2b + 1``. Two lanes: bank ``b`` holds lane ``b`` at word
+       ``(g / 2) * 16 + n``, half ``g mod 2``
+   * - ``u_map``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - word ``d = e * 32 + a``, unsigned power
+
+Each macro sits in a wrapper (``shb_sram_512x64``, ``shb_sram_512x16``,
+``shb_sram_64x64``, ``shb_sram_512x32``) that ties the BIST inputs inactive and
+``A_DLY`` high, and asserts that an enabled access has its address in range.
+The read access time at the slow corner is 6.4 ns for the 512-word macros and
+5.2 ns for the 64x64 of the 8.474 ns period, so every read-data register sits
+at the macro's pin edge with no logic before it. The SRAM clocks are
+scheduled about 0.5 ns early, which helps both the read path and the input
+hold time of up to 1.05 ns.
+
+Test
+----
+
+Every flop is a scan flop (``sg13g2_sdfrbpq_1``, its reset tied off in the
+core domain) and every clock gate is ``sg13g2_slgcp_1`` behind
+``shb_clock_gate``, forced on by ``scan_en`` so that the enable logic is
+observed in capture. There are eight chains. Chain 0 holds the ``fabric_clk``
+flops and chains 1 to 7 the ``core_clk`` flops, balanced among themselves, so
+no chain changes clock. No chain ends on a synchronizer's first stage. In the
+``shift`` mode both clocks run at 40 ns with ``scan_en`` and ``test_mode``
+high. In ``func`` both are low. The scan ports stand in the RTL, with the
+outputs tied low, so that the RTL, the LEF and the netlist agree.
+
+Floorplan
+---------
+
+The die is L-shaped: the FFT block takes a notch of 40% of the width by 45% of
+the height at the top right. Coordinates below are core coordinates in um of
+the first cut (1,950 x 1,345 bounding core, notch 780 x 605). The outline is
+recomputed from the first synthesis so that cells and macros fill 52% of the
+L-shaped core, and is fixed at RTL freeze.
+
+::
+
+    1345 +------------------------------+.........................
+         | u_spec_a  (pins down)        | stream :
+    1133 |------------------------------| input, :    notch
+         |  spectra channel             | spec_  :    (FFT)
+     956 |------------------------------| pins   :
+         | u_spec_b  (flipped, pins up) |        :
+     740 +------------------------------+--------+----------------+
+         | u_equalizer (pins down) | u_matrix | u_map (pins down)  |
+         |   lane 0     lane 1     | hub      |   lane 2   lane 3  |
+         |                         | stall_q  |                    |
+         | u_coef_0 (flipped, up)  | AHB pins | u_coef_1 (flipped) |
+       0 +---------------------------------------------------------+
+         0                       804  1146                      1950
+
+* The two spectra macros face each other across a channel that holds the
+  packer's write port and the read-data registers. The channel opens to the
+  right into the column along the notch edge, where the spectra pins and the
+  stream input sit.
+* The hub holds ``u_matrix`` with its read-data register, the broadcast mux
+  and driver, the harmonic generator, the post unit and the sequencer.
+  ``stall_q`` sits at the top of the hub, so that its branch to ``spec_ready``
+  on the notch edge stays under 500 um.
+* Lanes 0 and 1 sit over ``u_coef_0``, lanes 2 and 3 over ``u_coef_1``.
+  ``u_equalizer`` and ``u_map`` face the lanes and the hub.
+* The AHB slave and the fabric half of the crossing sit at the bottom of the
+  hub, beside the bottom-edge pins.
+* Macros keep a 20 um halo. The scripts place them by query from the LEF
+  sizes, snapped to the 0.48 x 3.78 um site grid. Orientations are N and FS
+  only, and every pin edge faces the logic that uses it.
+
+Pins: the spectra stream on the notch's inner vertical edge, facing the FFT.
+AHB-Lite, interrupts, clocks, resets and test ports on the bottom edge.
+
+Power grid
+----------
+
+Metal1 follow-pin rails, Metal5 horizontal straps and TopMetal1 vertical
+straps about 75 um apart, which are the block's supply pins. Each SRAM gets
+its own Metal5 pattern, placed from that macro's supply pins by query, so that
+every ``VDD!``, ``VDDARRAY!`` and ``VSS!`` stripe is crossed. The
+``VDDARRAY!`` stripes of the 64x64 macros span only 19 um of their height, and
+a uniform pitch can miss them. Nothing is drawn on TopMetal2. The static drop
+stays within 3% per rail, fed where the chip's TopMetal2 straps cross the
+TopMetal1 pins.
+
+Timing budget
+-------------
+
+Slow corner, 8.474 ns, 250 ps setup uncertainty and 5% OCV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+   * - register to register
+     - about 7.0 ns of logic and wire after clock-to-output, setup,
+       uncertainty and OCV
+   * - SRAM output to its read-data and hold registers
+     - about 1.0 ns after a 6.5 ns derated access, plus the 0.5 ns clock
+       advance
+   * - register to SRAM input
+     - setup up to 1 ns, hold up to 1.05 ns, eased by the advance
+   * - broadcast, source register to every lane's operand register
+     - one cycle over 850 to 950 um of buffered wire
+   * - ``stall_q`` to every clock-gate and SRAM enable
+     - one cycle over up to 1.3 mm, less the gates' earlier clock
+   * - ``stall_q`` to ``spec_ready``
+     - 8.474 - 3.4 - 0.25 = 4.8 ns less OCV, on its own branch
+   * - lane multiply, operand to product register
+     - about 5 ns of logic
+   * - ``spec_`` ports
+     - 3.4 ns outside, about 4.8 ns inside
+   * - ``ahb_`` and ``irq_`` ports
+     - 10 ns outside on a 20 ns clock
+
+The multiplier and the accumulator are separate pipeline stages in the lanes,
+so no long wire shares a cycle with deep logic.
+
+Area budget
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area
+   * - macros (2 x 150,103 + 45,309 + 3 x 50,489 + 79,720)
+     - 576,702 um2
+   * - standard cells (about 3,500 scan flops and 28,500 other cells)
+     - about 540,000 um2
+   * - L-shaped core at 52%
+     - about 2.15 mm2
+   * - bounding box of the core (the L is 82% of it)
+     - about 2.62 mm2

@@ -1,0 +1,132 @@
+Unit interfaces
+===============
+
+These are the module boundaries of the RTL below the top. Every signal is
+active high unless its name ends in ``_n``. ``rst`` in the core domain is the
+synchronous reset from ``shb_reset_sync``. ``stall`` is ``stall_q`` of the map
+port.
+
+Host crossing (``shb_cdc``)
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - dir
+     - domain
+     - meaning
+   * - ``fabric_start``
+     - in
+     - fabric
+     - one-cycle pulse: start a core transfer with the payload below
+   * - ``fabric_write``, ``fabric_address[13:2]``, ``fabric_write_data[31:0]``
+     - in
+     - fabric
+     - payload, held in the crossing's payload register (no reset)
+   * - ``fabric_done``
+     - out
+     - fabric
+     - one-cycle pulse: transfer complete, ``fabric_read_data`` and
+       ``fabric_error`` valid in that cycle
+   * - ``fabric_idle``
+     - out
+     - fabric
+     - the handshake is idle (request and synchronized acknowledge low), a
+       transfer may start
+   * - ``fabric_core_reset``
+     - out
+     - fabric
+     - the core's reset state, synchronized (two flops)
+   * - ``fabric_frame_event``, ``fabric_error_event``
+     - out
+     - fabric
+     - one-cycle pulses from the event toggles
+   * - ``core_request``
+     - out
+     - core
+     - one-cycle pulse: a new request (seen only after the request was seen
+       low since reset)
+   * - ``core_write``, ``core_address[13:2]``, ``core_write_data[31:0]``
+     - out
+     - core
+     - payload, valid with ``core_request``
+   * - ``core_done``, ``core_read_data[31:0]``, ``core_error``
+     - in
+     - core
+     - one-cycle pulse with the response. The response register loads and the
+       acknowledge rises at the next edge
+   * - ``core_frame_done``, ``core_frame_error``
+     - in
+     - core
+     - one-cycle event pulses, turned into toggles
+
+A pending transfer is abandoned with ERROR when ``fabric_core_reset`` is seen
+before the acknowledge. When both arrive in one cycle the acknowledge wins.
+
+Core registers (``shb_regs``)
+-----------------------------
+
+Takes ``core_request`` and answers with ``core_done``. SRAM regions go to the
+map port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - dir
+     - meaning
+   * - ``host_request``
+     - out
+     - one-cycle pulse: access a shared SRAM
+   * - ``host_target[1:0]``
+     - out
+     - 0 map, 1 matrix, 2 equalizer
+   * - ``host_index[8:0]``
+     - out
+     - map or matrix word, or equalizer entry (``bin * 4 + l``, 0..127)
+   * - ``host_write``, ``host_write_data[31:0]``
+     - out
+     - write flag and data (matrix bits 15:0)
+   * - ``host_done``, ``host_read_data[31:0]``
+     - in
+     - one-cycle pulse from the map port with the word (map unsigned, matrix
+       zero-extended, equalizer entry)
+
+``shb_regs`` converts a map word with ``shb_to_float`` on its way to the
+response. Settings leave as ``cfg_enable``, ``cfg_hold_en``,
+``cfg_bin_count[4:0]``, ``cfg_bins[79:0]`` (slot ``k`` in bits ``5k+4:5k``),
+``cfg_proj_shift[4:0]``, ``cfg_eq_shift[4:0]``, ``cfg_steer_shift[4:0]``,
+``cfg_power_shift[3:0]``, ``cfg_period[8:0]`` and the pulse ``map_release``.
+Status comes in as ``status_busy``, ``status_held``, ``status_full`` and the
+pulses ``frame_done`` and ``frame_error``.
+
+Harmonic generator (``shb_harmonics``)
+--------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - dir
+     - meaning
+   * - ``start``
+     - in
+     - one-cycle pulse: go to direction 0 and compute row 0
+   * - ``ready``
+     - out
+     - row 0 is computed and values can be taken
+   * - ``advance``
+     - in
+     - take the next value of the sequence
+   * - ``harmonic[15:0]``
+     - out
+     - register: the value taken by ``advance`` two cycles earlier, Q1.15
+   * - ``hold``
+     - in
+     - the stall: every register holds
+
+Float conversion (``shb_to_float``)
+-----------------------------------
+
+Combinational: ``value[31:0]`` (unsigned) to ``result[31:0]`` (binary32).

@@ -1,0 +1,19 @@
+// Multi-flop synchronizer for a level that crosses clock domains.
+module shb_sync #(
+  parameter int STAGES = 2
+) (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic [STAGES-1:0] stage;
+
+  // No reset, so the stages always carry the far side's true state
+  always_ff @(posedge clk) begin
+    stage <= {stage[STAGES-2:0], d};
+  end
+
+  assign q = stage[STAGES-1];
+
+endmodule
