@@ -132,7 +132,8 @@ and ``spec_ready`` are both high.
   next ``spec_last``, because the FFT is not reset with the block.
 
 A framing error raises the error event (``irq_error``) and counts in
-``FRAME_COUNT.ERRORS``.
+``FRAME_COUNT.ERRORS``, whether ``ENABLE`` is high or low. Words discarded
+after a reset are not errors.
 
 Address map
 -----------
@@ -239,7 +240,9 @@ in the core domain.
      - 0
      - bit 0 enables ``irq_frame``, bit 1 ``irq_error``
 
-A write with a value outside the stated range gets ERROR and changes nothing.
+A write with a field value outside the stated range gets ERROR and changes
+nothing. The range is checked after the reserved bits are dropped. Writes to
+read-only registers get OKAY and change nothing.
 ``irq_frame`` is ``IRQ_STATUS.FRAME & IRQ_ENABLE[0]``, registered, and
 ``irq_error`` likewise.
 

@@ -105,13 +105,18 @@ The order of harmonic ``n`` is ``l = floor(sqrt(n))``: ``n = 0`` is order 0,
 1 to 3 order 1, 4 to 8 order 2 and 9 to 15 order 3.
 
 The shifts are host registers. Their ranges and reset values are in the
-interface document. With the reset values (15, 12, 15, 8) a full-scale plane
-wave does not saturate.
+interface document. With the reset values (15, 12, 15, 8), a unit-gain matrix
+and a unit equalizer, a plane wave of amplitude 0.5 stays clear of saturation.
+The increment rounds the group's power, so with a nonzero ``POWER_SHIFT`` the
+map depends on how bins are grouped, and a two-lane build differs from a
+four-lane one by up to one unit per group and direction.
 
 Map integration
 ~~~~~~~~~~~~~~~
 
-A period is ``PERIOD`` frames. In the first frame of a period the first group
+A period is ``PERIOD`` frames, counted with the working copy of ``PERIOD``
+taken at each frame start, and it ends after the frame that brings the count
+to that value. In the first frame of a period the first group
 writes ``v`` to each map word instead of adding it. Every other group and
 frame adds with ``satu32``. Because every increment is non-negative, the map
 word does not depend on the order of the additions. The frame-done event is

@@ -1,0 +1,167 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it. A second
+reading of the plan against the requirements added R2-1 to R2-5. Every fault
+below was fixed in the specification before the RTL was written. The last
+column names the bench run (``+test=NAME``) or flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Projection with four different bins. Spectra reads arrive in turn, so
+       with one operand register lane ``k`` still holds channel ``c - 1``
+       during the first ``k`` cycles of channel ``c``. Lanes 1 to 3 form 6
+       wrong products in every 16.
+     - major
+     - A staging register per lane, loaded in its read slot, and all operand
+       registers loaded together at the channel boundary.
+     - ``bins``: four distinct bins, spectra that differ per channel and
+       distinct matrix rows, bit-exact against the model
+   * - DR-2
+     - Two lanes with 16 bins. Eight groups at word ``g * 16 + n`` reach word
+       64 of a 64-word bank, wrap to word 0 and overwrite group 0.
+     - major
+     - With two lanes, bank ``b`` holds lane ``b`` at word
+       ``(g / 2) * 16 + n``, half ``g mod 2``. The wrappers assert the
+       address range on a port one bit wider than the macro.
+     - the bench at ``LANES`` = 2 (``make bench-lanes2``) and the wrapper
+       assertion
+   * - DR-3
+     - The schedule summed to 35,244 cycles, not 35,200, and the host polling
+       bound of 9 cycles rested on the wrong items. Polls every 6 cycles give
+       42,293.
+     - minor
+     - Corrected table. The acknowledge rises only after the response
+       register loads, which makes 9 core cycles between host SRAM accesses a
+       design rule.
+     - ``workload`` prints ``frame_cycles`` and ``stall_cycles`` and checks
+       the spacing
+   * - DR-4
+     - Core reset between the acknowledge's two synchronizer stages clears the
+       response register, and the host gets OKAY with 0. A fabric reset while
+       the core samples the payload writes a mixed address into the matrix.
+     - major
+     - Payload and response registers have no reset. A transfer acknowledged
+       before the reset completes with its data.
+     - ``reset_sweep``: each reset alone and both, swept across every cycle of
+       a transfer, with the matrix read back
+   * - DR-5
+     - A core reset after an odd number of frames clears the frame-done
+       toggle, which the fabric side takes as an event. A fabric reset alone
+       does the same after release.
+     - major
+     - The receiver realigns its previous-value register without an event
+       after either reset (see R2-5 for the toggles' own reset).
+     - ``irq``: each reset alone after odd and even counts of both events
+   * - DR-6
+     - ``fabric_rst_n`` through a two-flop release synchronizer. A transfer in
+       the first cycle after release is sampled while the slave is still in
+       reset and completes OKAY with nothing done.
+     - major
+     - The fabric domain takes ``fabric_rst_n`` directly, with recovery and
+       removal timed.
+     - ``reset_fabric`` and ``reset_core``: accesses in the first cycles
+       after each reset
+   * - DR-7
+     - An asynchronous core reset inside a host-write stall cycle changes SRAM
+       address and enable pins inside the macro's setup and hold window.
+     - minor
+     - Registers that drive SRAM pins take the synchronized reset as data.
+       R2-1 extends this to every core register.
+     - ``reset_sweep`` with the matrix read back, and the netlist structure
+       (no asynchronous clear in the core domain)
+   * - DR-8
+     - ``spec_ready`` is ``ready & ~stall_q``, a port path with 4.8 ns inside
+       the block, but was budgeted as one load of the one-cycle stall tree.
+     - major
+     - Its own budget line and branch, ``stall_q`` at the top of the hub.
+     - placed timing of ``spec_ready`` and the early sign-off run
+   * - DR-9
+     - The ``VDDARRAY!`` stripes of the 64x64 macros span 19 um. A uniform
+       Metal5 pitch from y = 0 misses them on all three.
+     - minor
+     - Metal5 straps per macro, placed from its own supply pins by query.
+     - the flow's unconnected-supply check, and grid and lvs in sign-off
+   * - DR-10
+     - The ``u_map`` halo reached into the notch, and ``u_spec_a`` and
+       ``u_coef_1`` sat inside their halos at the core edge.
+     - minor
+     - Macros placed by query from the LEF sizes, snapped to the site grid.
+     - the floorplan check in CI (keep-outs and the notch)
+   * - R2-1
+     - The core reset asserts asynchronously. It reaches the D pins of SRAM
+       address and write-enable registers inside their setup window, and a
+       host write to matrix word 0x1FF lands on another word. ``spec_ready``
+       falls asynchronously into the FFT, whose registers can disagree on
+       whether a word was sent.
+     - major
+     - The core reset is synchronized in assertion and release, and every
+       core register, ``spec_ready`` included, is reset synchronously with
+       the clock gates open.
+     - ``reset_sweep`` and ``reset_core``
+   * - R2-2
+     - A period ends and the next frame overwrites direction 0 about 19 us
+       later. A host that starts reading 25 us after the interrupt gets a map
+       that mixes two periods and can't tell.
+     - major
+     - ``CTRL.HOLD_EN``: the next period's first map write waits for
+       ``MAP_RELEASE``, with back-pressure through ``spec_ready``.
+     - ``hold``
+   * - R2-3
+     - The hold-register bypass came one cycle early and lasted one cycle.
+       The pipeline got the SRAM's next word in place of the frozen one, and
+       an equalizer value used for four products gave the host's word after
+       the first.
+     - major
+     - The hold register is selected from the edge at which the host word
+       enters the read-data register until the pipeline's next read loads
+       that register.
+     - ``collide``: host reads of matrix and equalizer during projection and
+       equalization, bit-exact frame results
+   * - R2-4
+     - A bin-list write between quads mixes two bins in one frame's
+       coefficients, with the wrong equalizer entry, and no error.
+     - major
+     - ``BIN_COUNT``, ``BIN[k]``, ``SHIFTS``, ``PERIOD`` and ``HOLD_EN`` are
+       copied into working registers at the start of each frame.
+     - ``hold``: settings written mid-frame take effect from the next frame
+   * - R2-5
+     - Event toggles without a reset never become known in a four-state
+       simulation, so ``irq_frame`` and ``irq_error`` are X after reset in the
+       netlist.
+     - major
+     - The toggles are reset with the core. The fabric side delays them one
+       stage more than the core-reset flag and realigns without an event
+       while the flag is set.
+     - ``xcheck`` under the four-state simulator, and ``irq``
+
+Noted without counting as faults:
+
+* A mux in front of the read-data register cost about 0.25 ns of a 1.0 ns
+  budget. Read-data and hold registers both load straight from the SRAM
+  output, with the select after them.
+* Clock gates forced on by ``test_mode`` hid the enable logic in scan capture.
+  They are forced on by ``scan_en``.
+* After a core reset alone the FFT keeps sending its frame. The stream input
+  discards words up to the next ``spec_last``.
+* Slow-corner hold at the SRAM inputs reaches 1.05 ns. The SRAM clocks are
+  scheduled about 0.5 ns early, and up to 16,000 um2 of hold buffers are
+  budgeted.
+* The azimuth table holds 1.0 and the recursion constants reach 2.65, beyond
+  Q1.15. The specification gives them Q2.14 and Q3.13.
+* Rounding four accumulator results a cycle belongs in each lane, not in the
+  post unit.
+* The map has no snapshot. A host reading in order at one word per 16 core
+  cycles or faster reads a whole period, and ``HOLD_EN`` covers slower hosts.
+* Chain 0 (fabric flops) is much shorter than chains 1 to 7. Only chains 1 to
+  7 are balanced.
+* The broadcast reaches the far lanes over 850 to 950 um, not 700.

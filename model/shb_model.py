@@ -1,0 +1,467 @@
+import functools
+import math
+
+import numpy as np
+
+LANES = 4
+CHANNELS = 32
+BINS = 32
+HARMONICS = 16
+ROWS = 16
+COLUMNS = 32
+DIRECTIONS = ROWS * COLUMNS
+SLOTS = 16
+FRAME_WORDS = CHANNELS * BINS
+EQUALIZER_ENTRIES = BINS * 4
+
+ACCUMULATOR_BITS = 37
+GROUP_POWER_BITS = 34
+U32_MAX = 0xFFFFFFFF
+
+ID_VALUE = 0x53484201
+SHIFTS_RESET = 0x080F0C0F
+
+
+# ROUNDING AND SATURATION
+
+def rhe(x, s):
+    if s == 0:
+        return x
+    half = 1 << (s - 1)
+    quotient = x >> s
+    remainder = x & ((1 << s) - 1)
+    up = (remainder > half) | ((remainder == half) & ((quotient & 1) == 1))
+    return quotient + up
+
+
+def sat16(x):
+    if isinstance(x, np.ndarray):
+        return np.clip(x, -32768, 32767)
+    return max(-32768, min(32767, x))
+
+
+def satu32(x):
+    if isinstance(x, np.ndarray):
+        return np.clip(x, 0, U32_MAX)
+    return max(0, min(U32_MAX, x))
+
+
+def check_signed(values, bits, what):
+    low = -(1 << (bits - 1))
+    high = (1 << (bits - 1)) - 1
+    values = np.asarray(values)
+    if values.size and (values.min() < low or values.max() > high):
+        raise OverflowError(f"{what} leaves {bits}-bit signed range")
+
+
+def round_away(value):
+    magnitude = int(math.floor(abs(value) + 0.5))
+    return -magnitude if value < 0 else magnitude
+
+
+def signed16(half_word):
+    half_word &= 0xFFFF
+    return half_word - 0x10000 if half_word & 0x8000 else half_word
+
+
+def pack_complex(real, imaginary):
+    return (real & 0xFFFF) | ((imaginary & 0xFFFF) << 16)
+
+
+def unpack_complex(word):
+    return signed16(word), signed16(word >> 16)
+
+
+def order(n):
+    return math.isqrt(n)
+
+
+def group_count(bin_count, lanes=LANES):
+    return -(-bin_count // lanes)
+
+
+# HARMONIC TABLES
+
+CONSTANT_VALUES = {
+    "S1": math.sqrt(3),
+    "S2": math.sqrt(5 / 4),
+    "S3": math.sqrt(7 / 6),
+    "D0": math.sqrt(3),
+    "D1": math.sqrt(5),
+    "D2": math.sqrt(7),
+    "A20": math.sqrt(15 / 4),
+    "B20": math.sqrt(5 / 4),
+    "A30": math.sqrt(35 / 9),
+    "B30": math.sqrt(28 / 27),
+    "A31": math.sqrt(35 / 8),
+    "B31": math.sqrt(21 / 24),
+}
+
+
+@functools.lru_cache(maxsize=None)
+def _tables():
+    step = math.radians(11.25)
+    colatitudes = [(e + 0.5) * step for e in range(ROWS)]
+    cos_t = tuple(round_away(math.cos(angle) * 2**15) for angle in colatitudes)
+    sin_t = tuple(round_away(math.sin(angle) * 2**15) for angle in colatitudes)
+    az = tuple(round_away(math.cos(2 * math.pi * i / 32) * 2**14) for i in range(32))
+    q00 = round_away(2**15 / math.sqrt(4 * math.pi))
+    constants = tuple((name, round_away(value * 2**13)) for name, value in CONSTANT_VALUES.items())
+    return cos_t, sin_t, az, q00, constants
+
+
+def tables():
+    cos_t, sin_t, az, q00, constants = _tables()
+    result = {"COS_T": list(cos_t), "SIN_T": list(sin_t), "AZ": list(az), "Q00": q00}
+    result.update(dict(constants))
+    return result
+
+
+def mul15(p, q):
+    return sat16(rhe(p * q, 15))
+
+
+def mac13(k1, u, k2, w):
+    return sat16(rhe(k1 * u - k2 * w, 13))
+
+
+@functools.lru_cache(maxsize=None)
+def _legendre_row(e):
+    t = tables()
+    x = t["COS_T"][e]
+    s = t["SIN_T"][e]
+
+    q00 = t["Q00"]
+    q10 = mac13(t["D0"], mul15(x, q00), 0, 0)
+    q11 = mac13(t["S1"], mul15(s, q00), 0, 0)
+    q20 = mac13(t["A20"], mul15(x, q10), t["B20"], q00)
+    q21 = mac13(t["D1"], mul15(x, q11), 0, 0)
+    q22 = mac13(t["S2"], mul15(s, q11), 0, 0)
+    q30 = mac13(t["A30"], mul15(x, q20), t["B30"], q10)
+    q31 = mac13(t["A31"], mul15(x, q21), t["B31"], q11)
+    q32 = mac13(t["D2"], mul15(x, q22), 0, 0)
+    q33 = mac13(t["S3"], mul15(s, q22), 0, 0)
+
+    return ((0, 0, q00), (1, 0, q10), (1, 1, q11), (2, 0, q20), (2, 1, q21),
+            (2, 2, q22), (3, 0, q30), (3, 1, q31), (3, 2, q32), (3, 3, q33))
+
+
+def legendre_row(e):
+    return {(l, m): value for l, m, value in _legendre_row(e)}
+
+
+def harmonic(n, d):
+    row, column = divmod(d, COLUMNS)
+    l = order(n)
+    m = n - l * l - l
+    q = legendre_row(row)[(l, abs(m))]
+    az = tables()["AZ"]
+    if m == 0:
+        factor = 16384
+    elif m > 0:
+        factor = az[(m * column) % 32]
+    else:
+        factor = az[(-m * column - 8) % 32]
+    return sat16(rhe(q * factor, 14))
+
+
+@functools.lru_cache(maxsize=None)
+def _harmonic_table():
+    table = np.array([[harmonic(n, d) for n in range(HARMONICS)] for d in range(DIRECTIONS)],
+                     dtype=np.int64)
+    table.setflags(write=False)
+    return table
+
+
+def harmonic_table():
+    return _harmonic_table()
+
+
+# FRAME DATAPATH
+
+def decode_frame(words):
+    if len(words) != FRAME_WORDS:
+        raise ValueError(f"a frame has {FRAME_WORDS} words, got {len(words)}")
+    raw = np.array([word & U32_MAX for word in words], dtype=np.int64).reshape(CHANNELS, BINS)
+    real = raw & 0xFFFF
+    imaginary = (raw >> 16) & 0xFFFF
+    real = np.where(real >= 0x8000, real - 0x10000, real)
+    imaginary = np.where(imaginary >= 0x8000, imaginary - 0x10000, imaginary)
+    return real, imaginary
+
+
+def _matrix_array(matrix):
+    values = np.array(matrix, dtype=np.int64)
+    if values.shape != (HARMONICS * CHANNELS,):
+        raise ValueError("the matrix has 512 words")
+    check_signed(values, 16, "matrix word")
+    return values.reshape(HARMONICS, CHANNELS)
+
+
+def _accumulate(weights, samples, what):
+    # every partial sum in range
+    products = weights[:, :, None] * samples[None, :, :]
+    partial = np.cumsum(products, axis=1)
+    check_signed(partial, ACCUMULATOR_BITS, what)
+    return partial[:, -1, :]
+
+
+def project(frame, matrix, bins, bin_count, proj_shift, lanes=LANES):
+    real, imaginary = decode_frame(frame)
+    weights = _matrix_array(matrix)
+    slots = group_count(bin_count, lanes) * lanes
+    selected = [bins[k] for k in range(slots)]
+
+    acc_real = _accumulate(weights, real[:, selected], "projection accumulator")
+    acc_imaginary = _accumulate(weights, imaginary[:, selected], "projection accumulator")
+    c_real = sat16(rhe(acc_real, proj_shift))
+    c_imaginary = sat16(rhe(acc_imaginary, proj_shift))
+
+    return [[(int(c_real[n, k]), int(c_imaginary[n, k])) for n in range(HARMONICS)]
+            for k in range(slots)]
+
+
+def equalize(coefficients, equalizer, bins, eq_shift):
+    result = []
+    for k, row in enumerate(coefficients):
+        equalized = []
+        for n, (a, b) in enumerate(row):
+            c, d = equalizer[bins[k] * 4 + order(n)]
+            equalized.append((sat16(rhe(a * c - b * d, eq_shift)),
+                              sat16(rhe(a * d + b * c, eq_shift))))
+        result.append(equalized)
+    return result
+
+
+def beams(coefficients, steer_shift):
+    table = harmonic_table()
+    c_real = np.array([[c[0] for c in row] for row in coefficients], dtype=np.int64).T
+    c_imaginary = np.array([[c[1] for c in row] for row in coefficients], dtype=np.int64).T
+    check_signed(c_real, 16, "coefficient")
+    check_signed(c_imaginary, 16, "coefficient")
+
+    acc_real = _accumulate(table, c_real, "steering accumulator")
+    acc_imaginary = _accumulate(table, c_imaginary, "steering accumulator")
+    return sat16(rhe(acc_real, steer_shift)), sat16(rhe(acc_imaginary, steer_shift))
+
+
+def steer(coefficients, bin_count, steer_shift, power_shift, lanes=LANES):
+    b_real, b_imaginary = beams(coefficients, steer_shift)
+    lane_power = b_real * b_real + b_imaginary * b_imaginary
+
+    increments = []
+    for group in range(group_count(bin_count, lanes)):
+        active = range(group * lanes, min((group + 1) * lanes, bin_count))
+        power = lane_power[:, list(active)].sum(axis=1)
+        if power.max() >= 1 << GROUP_POWER_BITS:
+            raise OverflowError("group power leaves 34 bits")
+        increments.append([int(v) for v in satu32(rhe(power, power_shift))])
+    return increments
+
+
+def integrate(map_words, increments, first_write):
+    words = list(map_words)
+    for group, values in enumerate(increments):
+        if group == 0 and first_write:
+            words = list(values)
+        else:
+            words = [satu32(word + value) for word, value in zip(words, values)]
+    return words
+
+
+# BINARY32 READOUT
+
+def to_float(u):
+    u &= U32_MAX
+    if u == 0:
+        return 0
+    exponent = u.bit_length() - 1
+    if exponent <= 23:
+        mantissa = u << (23 - exponent)
+    else:
+        mantissa = rhe(u, exponent - 23)
+        if mantissa >> 24:
+            mantissa >>= 1
+            exponent += 1
+    return ((127 + exponent) << 23) | (mantissa & 0x7FFFFF)
+
+
+# STREAM FRAMING
+
+class StreamFramer:
+    def __init__(self):
+        self.discarding = True
+        self.words = []
+
+    def push(self, data, last, enable=True):
+        if self.discarding:
+            if last:
+                self.discarding = False
+            return None, False
+
+        self.words.append(data & U32_MAX)
+        if len(self.words) < FRAME_WORDS:
+            if last:
+                self.words = []
+                return None, True
+            return None, False
+
+        frame = self.words
+        self.words = []
+        if not last:
+            self.discarding = True
+            return None, True
+        return (frame if enable else None), False
+
+
+def frames_from_stream(stream):
+    framer = StreamFramer()
+    kept = []
+    errors = 0
+    for entry in stream:
+        frame, error = framer.push(*entry)
+        errors += error
+        if frame is not None:
+            kept.append(frame)
+    return kept, errors
+
+
+# BLOCK
+
+class Beamformer:
+    def __init__(self, lanes=LANES):
+        if lanes not in (2, 4):
+            raise ValueError("LANES is 2 or 4")
+        self.lanes = lanes
+        self.matrix = [0] * (HARMONICS * CHANNELS)
+        self.equalizer = [(4096, 0)] * EQUALIZER_ENTRIES
+        self.map = [0] * DIRECTIONS
+        self.irq_status = 0
+        self.irq_enable = 0
+        self.reset()
+
+    def reset(self):
+        self.enable = False
+        self.hold_enable = False
+        self.bin_count = 16
+        self.bins = list(range(SLOTS))
+        self.set_shifts(SHIFTS_RESET)
+        self.period = 1
+        self.frame_index = 0
+        self.frames = 0
+        self.errors = 0
+        self.framer = StreamFramer()
+
+    def fabric_reset(self):
+        self.irq_status = 0
+        self.irq_enable = 0
+
+    @property
+    def shifts(self):
+        return (self.proj_shift | (self.eq_shift << 8) | (self.steer_shift << 16)
+                | (self.power_shift << 24))
+
+    def set_shifts(self, value):
+        proj = value & 0x1F
+        eq = (value >> 8) & 0x1F
+        steer = (value >> 16) & 0x1F
+        power = (value >> 24) & 0x1F
+        if not (8 <= proj <= 23 and 8 <= eq <= 23 and 8 <= steer <= 23 and power <= 15):
+            return False
+        self.proj_shift, self.eq_shift, self.steer_shift, self.power_shift = proj, eq, steer, power
+        return True
+
+    def run_frame(self, words):
+        first_write = self.frame_index == 0
+        coefficients = project(words, self.matrix, self.bins, self.bin_count, self.proj_shift,
+                               self.lanes)
+        equalized = equalize(coefficients, self.equalizer, self.bins, self.eq_shift)
+        increments = steer(equalized, self.bin_count, self.steer_shift, self.power_shift,
+                           self.lanes)
+        self.map = integrate(self.map, increments, first_write)
+
+        # a PERIOD lowered below the frames already run ends the period at once
+        self.frame_index += 1
+        period_ended = self.frame_index >= self.period
+        if period_ended:
+            self.frame_index = 0
+            self.irq_status |= 1
+        self.frames = (self.frames + 1) & 0xFFFF
+        return list(self.map), period_ended
+
+    def receive(self, stream):
+        results = []
+        for data, last in stream:
+            frame, error = self.framer.push(data, last, self.enable)
+            if error:
+                self.errors = (self.errors + 1) & 0xFFFF
+                self.irq_status |= 2
+            if frame is not None:
+                results.append(self.run_frame(frame))
+        return results
+
+    # HOST ACCESS
+
+    def host_read(self, address):
+        if address & 3:
+            return False, 0
+        if 0x0800 <= address < 0x1000:
+            return True, to_float(self.map[(address - 0x0800) >> 2])
+        if 0x1000 <= address < 0x1800:
+            return True, self.matrix[(address - 0x1000) >> 2] & 0xFFFF
+        if 0x1800 <= address < 0x1A00:
+            return True, pack_complex(*self.equalizer[(address - 0x1800) >> 2])
+        if 0x0040 <= address < 0x0080:
+            return True, self.bins[(address - 0x0040) >> 2]
+        registers = {
+            0x000: ID_VALUE,
+            0x004: int(self.enable) | (int(self.hold_enable) << 1),
+            0x008: 0,
+            0x00C: self.bin_count,
+            0x010: self.shifts,
+            0x014: self.period,
+            0x018: 0,
+            0x01C: self.frames | (self.errors << 16),
+            0x080: self.irq_status,
+            0x084: self.irq_enable,
+        }
+        if address in registers:
+            return True, registers[address]
+        return False, 0
+
+    def host_write(self, address, data):
+        data &= U32_MAX
+        if address & 3:
+            return False
+        if 0x1000 <= address < 0x1800:
+            self.matrix[(address - 0x1000) >> 2] = signed16(data)
+            return True
+        if 0x1800 <= address < 0x1A00:
+            self.equalizer[(address - 0x1800) >> 2] = unpack_complex(data)
+            return True
+        if 0x0040 <= address < 0x0080:
+            self.bins[(address - 0x0040) >> 2] = data & 0x1F
+            return True
+        if address == 0x004:
+            self.enable = bool(data & 1)
+            self.hold_enable = bool(data & 2)
+            return True
+        if address == 0x00C:
+            if not 1 <= data & 0x1F <= 16:
+                return False
+            self.bin_count = data & 0x1F
+            return True
+        if address == 0x010:
+            return self.set_shifts(data)
+        if address == 0x014:
+            if not 1 <= data & 0x1FF <= 256:
+                return False
+            self.period = data & 0x1FF
+            return True
+        if address == 0x080:
+            self.irq_status &= ~data & 3
+            return True
+        if address == 0x084:
+            self.irq_enable = data & 3
+            return True
+        return address in (0x000, 0x008, 0x018, 0x01C)

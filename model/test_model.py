@@ -1,0 +1,307 @@
+import random
+import sys
+from fractions import Fraction
+
+import numpy as np
+
+import plane_wave
+import shb_model
+from shb_model import Beamformer, rhe, to_float
+
+SPEC_CODES = {
+    "Q00": 9244, "S1": 14189, "S2": 9159, "S3": 8848, "D0": 14189, "D1": 18318, "D2": 21674,
+    "A20": 15864, "B20": 9159, "A30": 16155, "B30": 8342, "A31": 17135, "B31": 7663,
+}
+
+
+# HELPERS
+
+def numpy_float(values):
+    return [int(v) for v in np.array(values, dtype=np.uint32).astype(np.float32).view(np.uint32)]
+
+
+def float_mismatches(values):
+    return [(u, to_float(u), expected)
+            for u, expected in zip(values, numpy_float(values)) if to_float(u) != expected]
+
+
+def float_vectors():
+    generator = random.Random(1)
+    values = [0, 1, 2, 3, 0x7FFFFF, 0xFFFFFF, 0x1000000, 0x1000001, 0x1000002, 0x1000003,
+              0x2000002, 0x2000006, 0x7FFFFFFF, 0x80000000, 0xFFFFFF80, 0xFFFFFF7F, 0xFFFFFFFF]
+
+    # exact ties below the kept bits, both parities, every exponent above 23
+    for exponent in range(24, 32):
+        shift = exponent - 23
+        for _ in range(50):
+            mantissa = (1 << 23) | generator.getrandbits(23)
+            values.append((mantissa << shift) | (1 << (shift - 1)))
+            values.append((mantissa << shift) | ((1 << (shift - 1)) - 1 if shift > 1 else 0))
+            values.append((mantissa << shift) | ((1 << (shift - 1)) + 1 if shift > 1 else 1))
+
+    values += [generator.getrandbits(32) for _ in range(20000)]
+    values += [generator.getrandbits(generator.randint(1, 32)) for _ in range(20000)]
+    return values
+
+
+def harmonic_errors():
+    table = shb_model.harmonic_table()
+    worst = 0.0
+    for d in range(shb_model.DIRECTIONS):
+        exact = plane_wave.real_harmonics(*plane_wave.grid_angles(d))
+        for n in range(shb_model.HARMONICS):
+            worst = max(worst, abs(table[d, n] / 2**15 - exact[n]))
+    return worst
+
+
+def adjacent(first, second):
+    row_first, column_first = divmod(first, 32)
+    row_second, column_second = divmod(second, 32)
+    column_distance = min((column_first - column_second) % 32, (column_second - column_first) % 32)
+    return abs(row_first - row_second) <= 1 and column_distance <= 1
+
+
+def plane_wave_block(lanes=4):
+    block = Beamformer(lanes)
+    block.matrix = plane_wave.build_matrix()
+    block.equalizer = plane_wave.unity_equalizer()
+    return block
+
+
+# ROUNDING
+
+def test_rhe():
+    cases = [(0, 1, 0), (1, 1, 0), (2, 1, 1), (3, 1, 2), (5, 1, 2), (-1, 1, 0), (-3, 1, -2),
+             (-5, 1, -2), (6, 2, 2), (-6, 2, -2), (10, 2, 2), (-10, 2, -2), (7, 2, 2),
+             (-7, 2, -2), (12345, 0, 12345)]
+    for x, s, expected in cases:
+        assert rhe(x, s) == expected, (x, s)
+    array = shb_model.rhe(np.array([x for x, s, _ in cases if s == 1]), 1)
+    assert list(array) == [expected for _, s, expected in cases if s == 1]
+
+    generator = random.Random(2)
+    values = [generator.randint(-(1 << 36), 1 << 36) for _ in range(2000)]
+    for s in (1, 8, 13, 15, 23):
+        expected = [round(Fraction(x, 1 << s)) for x in values]
+        assert [rhe(x, s) for x in values] == expected
+        assert list(rhe(np.array(values, dtype=np.int64), s)) == expected
+
+
+def test_saturation():
+    assert shb_model.sat16(40000) == 32767
+    assert shb_model.sat16(-40000) == -32768
+    assert shb_model.satu32(-1) == 0
+    assert shb_model.satu32(1 << 33) == 0xFFFFFFFF
+
+
+# TABLES AND HARMONICS
+
+def test_table_codes():
+    tables = shb_model.tables()
+    for name, code in SPEC_CODES.items():
+        assert tables[name] == code, name
+    assert tables["AZ"][0] == 16384 and tables["AZ"][8] == 0 and tables["AZ"][16] == -16384
+
+
+def test_harmonics_match_closed_form():
+    worst = harmonic_errors()
+    print(f"worst harmonic error {worst:.6f}")
+    assert worst < 0.002
+
+
+def test_harmonic_order():
+    for d in (0, 37, 511):
+        for n in range(16):
+            assert shb_model.harmonic(n, d) == shb_model.harmonic_table()[d, n]
+
+
+# BINARY32
+
+def test_to_float_matches_numpy():
+    values = float_vectors()
+    assert not float_mismatches(values)
+    assert to_float(0xFFFFFFFF) == 0x4F800000
+    assert to_float(0) == 0
+    assert to_float((1 << 24) + 1) == 0x4B800000
+
+
+# NEGATIVE CHECKS
+
+def test_broken_rounding_is_caught():
+    def half_up(x, s):
+        return (x + (1 << (s - 1))) >> s if s else x
+
+    original = shb_model.rhe
+    shb_model.rhe = half_up
+    try:
+        mismatches = float_mismatches(float_vectors())
+    finally:
+        shb_model.rhe = original
+    assert mismatches
+    assert not float_mismatches(float_vectors())
+
+
+def test_broken_sine_index_is_caught():
+    original = shb_model.harmonic
+
+    def wrong(n, d):
+        if n in (1, 4, 5, 9, 10, 11):
+            return -original(n, d)
+        return original(n, d)
+
+    table = np.array([[wrong(n, d) for n in range(16)] for d in range(shb_model.DIRECTIONS)])
+    worst = max(abs(table[d, n] / 2**15 - plane_wave.real_harmonics(*plane_wave.grid_angles(d))[n])
+                for d in range(shb_model.DIRECTIONS) for n in range(16))
+    assert worst > 0.002
+
+
+def test_accumulator_width_check():
+    shb_model.check_signed([(1 << 36) - 1, -(1 << 36)], 37, "accumulator")
+    try:
+        shb_model.check_signed([1 << 36], 37, "accumulator")
+    except OverflowError:
+        return
+    raise AssertionError("37-bit overflow not reported")
+
+
+# PLANE WAVE
+
+def test_plane_wave_peak():
+    for colatitude, azimuth in ((50.0, 100.0), (97.0, 233.0), (140.0, 12.0), (20.0, 300.0)):
+        block = plane_wave_block()
+        frame = plane_wave.plane_wave_frame(colatitude, azimuth, range(16), amplitude=0.9)
+        map_words, period_ended = block.run_frame(frame)
+        peak = int(np.argmax(map_words))
+        nearest = plane_wave.nearest_direction(colatitude, azimuth)
+        print(f"source ({colatitude}, {azimuth}) peak {peak} nearest {nearest} "
+              f"value {map_words[peak]}")
+        assert period_ended
+        assert max(map_words) < 0xFFFFFFFF
+        assert adjacent(peak, nearest), (peak, nearest)
+
+
+def test_plane_wave_no_saturation():
+    bins = list(range(16))
+    frame = plane_wave.plane_wave_frame(60.0, 45.0, bins, amplitude=1.0)
+    matrix = plane_wave.build_matrix()
+    coefficients = shb_model.project(frame, matrix, bins, 16, 15)
+    equalized = shb_model.equalize(coefficients, plane_wave.unity_equalizer(), bins, 12)
+    assert equalized == coefficients
+    real, imaginary = shb_model.beams(equalized, 15)
+    peak = max(abs(int(real.min())), int(real.max()), abs(int(imaginary.min())),
+               int(imaginary.max()))
+    print(f"full-scale beam peak {peak}")
+    assert peak < 32767
+
+
+# LANES
+
+def test_lanes_agree_without_power_shift():
+    for bin_count in (16, 7, 1):
+        maps = []
+        for lanes in (2, 4):
+            block = plane_wave_block(lanes)
+            block.bin_count = bin_count
+            block.bins = [(5 * k + 3) % 32 for k in range(16)]
+            block.power_shift = 0
+            frame = plane_wave.plane_wave_frame(70.0, 200.0, block.bins, amplitude=0.8)
+            maps.append(block.run_frame(frame)[0])
+        assert maps[0] == maps[1], bin_count
+
+
+def test_lanes_differ_by_group_rounding():
+    maps = []
+    for lanes in (2, 4):
+        block = plane_wave_block(lanes)
+        block.power_shift = 8
+        frame = plane_wave.plane_wave_frame(70.0, 200.0, range(16), amplitude=0.05)
+        maps.append(block.run_frame(frame)[0])
+    difference = max(abs(a - b) for a, b in zip(*maps))
+    print(f"largest map difference between two and four lanes {difference}")
+    assert 0 < difference <= 4
+
+
+# MAP INTEGRATION
+
+def test_period_integration():
+    block = plane_wave_block()
+    block.period = 2
+    first = plane_wave.plane_wave_frame(50.0, 100.0, range(16), amplitude=0.5)
+    second = plane_wave.plane_wave_frame(120.0, 300.0, range(16), amplitude=0.5)
+
+    alone_first = plane_wave_block().run_frame(first)[0]
+    alone_second = plane_wave_block().run_frame(second)[0]
+
+    map_words, ended = block.run_frame(first)
+    assert not ended and map_words == alone_first
+    map_words, ended = block.run_frame(second)
+    assert ended
+    assert map_words == [shb_model.satu32(a + b) for a, b in zip(alone_first, alone_second)]
+    map_words, ended = block.run_frame(second)
+    assert not ended and map_words == alone_second
+
+
+def test_map_saturates():
+    words = shb_model.integrate([0xFFFFFF00] * 512, [[0x200] * 512], False)
+    assert words == [0xFFFFFFFF] * 512
+
+
+# FRAMING
+
+def test_framing():
+    frame = list(range(1024))
+    stream = [(7, 0), (8, 1)]
+    stream += [(w, int(i == 1023)) for i, w in enumerate(frame)]
+    stream += [(w, int(i == 99)) for i, w in enumerate(frame[:100])]
+    stream += [(w, 0) for w in frame] + [(1, 0), (2, 1)]
+    stream += [(w, int(i == 1023)) for i, w in enumerate(frame)]
+    stream += [(w, int(i == 1023), 0) for i, w in enumerate(frame)]
+    kept, errors = shb_model.frames_from_stream(stream)
+    assert kept == [frame, frame]
+    assert errors == 2
+
+
+def test_framing_after_reset():
+    frame = list(range(1024))
+    stream = [(w, int(i == 1023)) for i, w in enumerate(frame)]
+    stream += [(w, int(i == 1023)) for i, w in enumerate(frame)]
+    kept, errors = shb_model.frames_from_stream(stream)
+    assert kept == [frame] and errors == 0
+
+
+# REGISTERS
+
+def test_registers():
+    block = Beamformer()
+    assert block.host_read(0x000) == (True, 0x53484201)
+    assert block.host_read(0x010) == (True, 0x080F0C0F)
+    assert block.host_read(0x044) == (True, 1)
+    assert not block.host_write(0x00C, 0)
+    assert not block.host_write(0x00C, 17)
+    assert block.host_write(0x00C, 9) and block.bin_count == 9
+    assert not block.host_write(0x010, 0x100F0C0F)
+    assert not block.host_write(0x010, 0x08070C0F)
+    assert block.host_write(0x010, 0x0F171708) and block.shifts == 0x0F171708
+    assert not block.host_write(0x014, 0) and not block.host_write(0x014, 257)
+    assert block.host_write(0x014, 256) and block.period == 256
+    assert not block.host_write(0x0800, 1)
+    assert not block.host_write(0x0102, 1)
+    assert block.host_write(0x1004, 0xFFFF8000) and block.matrix[1] == -32768
+    assert block.host_read(0x1004) == (True, 0x8000)
+    assert block.host_write(0x1800 + 4 * 9, 0xF0001000) and block.equalizer[9] == (4096, -4096)
+    assert block.host_read(0x0800) == (True, 0)
+    assert block.host_read(0x2000) == (False, 0)
+
+
+if __name__ == "__main__":
+    failures = 0
+    for name, test in sorted(globals().items()):
+        if name.startswith("test_") and callable(test):
+            try:
+                test()
+                print(f"PASS {name}")
+            except Exception as error:
+                failures += 1
+                print(f"FAIL {name}: {type(error).__name__} {error}")
+    print(f"{failures} failed")
+    sys.exit(1 if failures else 0)

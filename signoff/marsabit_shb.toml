@@ -1,0 +1,41 @@
+include = "signoff/marsabit_shb.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/marsabit_shb.v"
+def = "build/final/marsabit_shb.def"
+gds = "build/final/marsabit_shb.gds"
+
+# SRAMS
+# Seven instances of four macros: u_spec_a and u_spec_b, u_matrix, u_equalizer with u_coef_0 and u_coef_1, u_map
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+[power]
+workload = "test=workload"
