@@ -160,8 +160,10 @@ Noted without counting as faults:
   Q1.15. The specification gives them Q2.14 and Q3.13.
 * Rounding four accumulator results a cycle belongs in each lane, not in the
   post unit.
-* The map has no snapshot. A host reading in order at one word per 16 core
-  cycles or faster reads a whole period, and ``HOLD_EN`` covers slower hosts.
+* The map has no snapshot. Back-to-back reads reach the core once every 18
+  core cycles, slower than the 16 at which the next period overwrites the
+  map, so only a host that starts soon after the event reads a whole period.
+  ``HOLD_EN`` (R2-2) covers every other host.
 * Chain 0 (fabric flops) is much shorter than chains 1 to 7. Only chains 1 to
   7 are balanced.
 * The broadcast reaches the far lanes over 850 to 950 um, not 700.

@@ -259,7 +259,8 @@ not take another address phase until the previous one has completed.
 
 A host access to the map, matrix or equalizer takes one stall cycle of the
 core. The four-phase handshake keeps host accesses at least 9 core cycles
-apart.
+apart, and back-to-back transfers reach the core once every 18 core cycles at
+best.
 
 Collisions
 ----------
@@ -292,10 +293,11 @@ Collisions
      - the host's is made first (the stall), the pipeline's one cycle later
 
 The map is not double-buffered. After the frame-done event the next period
-overwrites word ``d`` about ``2,200 + 16 * d`` cycles later with four lanes,
-so a host that reads in order at one word per 16 core cycles or faster reads a
-whole period. A host that can't keep up sets ``CTRL.HOLD_EN`` and writes
-``MAP_RELEASE`` after reading.
+overwrites word ``d`` about ``2,200 + 16 * d`` core cycles later with four
+lanes. Back-to-back host reads reach the core once every 18 core cycles at
+best, so a host that reads in order reads a whole period only if it starts
+within about 1,100 core cycles of the event. A host that can't start that soon
+sets ``CTRL.HOLD_EN`` and writes ``MAP_RELEASE`` after reading.
 
 Resets
 ------
