@@ -1,0 +1,112 @@
+BUILD ?= build
+THREADS = 4
+DESIGN = marsabit_shb
+
+RTL ?= $(filter %_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
+TOP_RTL = rtl/$(DESIGN).sv
+FUNC_SDC = constraints/func.sdc
+SHIFT_SDC = constraints/shift.sdc
+FLOW_COMMON = flow/config.tcl flow/read.tcl flow/measure.tcl flow/scan.tcl $(FUNC_SDC)
+
+include tools/tools.mk
+
+.PHONY: all synth synth-lanes2 floorplan pdn place picture check-floorplan check-floorplan-negative \
+        ci-place early-def signoff-early clean FORCE
+.DELETE_ON_ERROR:
+
+all: place check-floorplan picture
+
+# A stage runs again only when the content of its inputs or its command line changes. Each stamp
+# is rewritten only when its hash differs, so make's timestamps follow content.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+# SYNTHESIS
+$(BUILD)/synth/inputs.sha: $(RTL) tools/synth.tcl $(FUNC_SDC) FORCE
+	$(call stamp,$(RTL) tools/synth.tcl $(FUNC_SDC),$(call synth_run,OUT,SDC,$(RTL)))
+
+$(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
+	$(call synth_run,$(@D),$(FUNC_SDC),$(RTL)) > $(@D)/synth.log 2>&1
+	grep -h "FLOW-040" $(@D)/synth.log
+
+synth: $(BUILD)/synth/$(DESIGN).v
+
+# The two-lane trial builds a copy of the top with the other default
+$(BUILD)/synth_lanes2/src/$(DESIGN).sv: $(TOP_RTL)
+	@mkdir -p $(@D)
+	sed 's/parameter int LANES = 4/parameter int LANES = 2/' $< > $@
+	grep -q 'parameter int LANES = 2' $@
+
+LANES2_RTL = $(filter-out $(TOP_RTL),$(RTL)) $(BUILD)/synth_lanes2/src/$(DESIGN).sv
+
+$(BUILD)/synth_lanes2/inputs.sha: $(LANES2_RTL) tools/synth.tcl $(FUNC_SDC) FORCE
+	$(call stamp,$(LANES2_RTL) tools/synth.tcl $(FUNC_SDC),$(call synth_run,OUT,SDC,$(LANES2_RTL)))
+
+$(BUILD)/synth_lanes2/$(DESIGN).v: $(BUILD)/synth_lanes2/inputs.sha
+	$(call synth_run,$(@D),$(FUNC_SDC),$(LANES2_RTL)) > $(@D)/synth.log 2>&1
+	grep -h "FLOW-040" $(@D)/synth.log
+
+synth-lanes2: $(BUILD)/synth_lanes2/$(DESIGN).v $(BUILD)/synth/$(DESIGN).v
+	@printf 'LANES = 4: '; grep -h '^cells' $(BUILD)/synth/results.rpt
+	@printf 'LANES = 2: '; grep -h '^cells' $(BUILD)/synth_lanes2/results.rpt
+
+# FLOORPLAN, POWER GRID, PLACEMENT
+# stage_rule NAME, INPUTS
+define stage_rule
+$(BUILD)/$(1)/inputs.sha: $(2) flow/$(1).tcl $(FLOW_COMMON) FORCE
+	$$(call stamp,$(2) flow/$(1).tcl $(FLOW_COMMON),$$(call pnr_run,flow/$(1).tcl,LOG))
+
+$(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/inputs.sha
+	@mkdir -p $$(@D)
+	$$(call pnr_run,flow/$(1).tcl,$$(@D)/$(1).log) || { tail -20 $$(@D)/$(1).log; exit 1; }
+	@touch $$@
+
+$(1): $(BUILD)/$(1)/$(DESIGN).odb
+endef
+
+$(eval $(call stage_rule,floorplan,$(BUILD)/synth/$(DESIGN).v))
+$(eval $(call stage_rule,pdn,$(BUILD)/floorplan/$(DESIGN).odb))
+$(eval $(call stage_rule,place,$(BUILD)/pdn/$(DESIGN).odb))
+
+# PICTURE
+doc/layout.png: $(BUILD)/place/$(DESIGN).odb flow/image.tcl
+	$(call picture_run,$(BUILD)/place/placed.def,$@,$(BUILD)/place/image.log)
+
+picture: doc/layout.png
+
+# CHECKS
+# check_run STAGE, DEF, LOG
+check_run = CHECK_STAGE=$(1) CHECK_DEF=$(2) $(call pnr_run,scripts/check_floorplan.tcl,$(3))
+
+check-floorplan: $(BUILD)/place/$(DESIGN).odb
+	$(call check_run,floorplan,$(BUILD)/floorplan/$(DESIGN).def,$(BUILD)/place/check_floorplan.log) \
+		|| { grep -h "FAIL" $(BUILD)/place/check_floorplan.log; exit 1; }
+	$(call check_run,placed,$(BUILD)/place/placed.def,$(BUILD)/place/check_placed.log) \
+		|| { grep -h "FAIL" $(BUILD)/place/check_placed.log; exit 1; }
+	@grep -h "^check" $(BUILD)/place/check_floorplan.log $(BUILD)/place/check_placed.log
+
+# The negative test moves spec_ready to the bottom edge and expects the check to name it
+check-floorplan-negative: $(BUILD)/place/$(DESIGN).odb
+	awk -f scripts/move_pin.awk -v pin=spec_ready $(BUILD)/place/placed.def > $(BUILD)/place/broken.def
+	! $(call check_run,placed,$(BUILD)/place/broken.def,$(BUILD)/place/check_broken.log)
+	grep -h "FAIL.*spec_ready" $(BUILD)/place/check_broken.log
+
+# ci_run SDC, LOG
+ci_run = CI_DB=$(BUILD)/place/$(DESIGN).odb CI_SDC=$(1) $(call pnr_run,scripts/ci_checks.tcl,$(2))
+
+ci-place: $(BUILD)/place/$(DESIGN).odb
+	$(call ci_run,$(FUNC_SDC),$(BUILD)/place/ci_func.log) || { grep -h "FAIL" $(BUILD)/place/ci_func.log; exit 1; }
+	$(call ci_run,$(SHIFT_SDC),$(BUILD)/place/ci_shift.log) || { grep -h "FAIL" $(BUILD)/place/ci_shift.log; exit 1; }
+	@grep -h "^ci_checks" $(BUILD)/place/ci_func.log $(BUILD)/place/ci_shift.log
+
+early-def: $(BUILD)/place/$(DESIGN).odb
+	@ls -l $(BUILD)/place/placed.def
+
+signoff-early: early-def
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/placed.def
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/synth_lanes2 $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place
