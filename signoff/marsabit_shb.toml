@@ -30,6 +30,39 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# PORTS BEYOND THE LOCKED BUDGETS
+# The AHB reset is released synchronously to fabric_clk and takes the budget of an ahb_ input
+[[timing.port]]
+name = "fabric_rst_n"
+modes = ["func"]
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# Scan ports carry the budgets of their chain's clock, since chain 0 runs on fabric_clk
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# Clocks, the asynchronous core reset and the static test controls need only a driver
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "sg13g2_buf_2"
+
+# Scan shift runs every port at 40 ns with the spectra stream's tighter budget
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
