@@ -395,13 +395,16 @@ loads), not every flop. It is not duplicated.
 Each shared SRAM has a read-data register and a hold register, both loaded
 straight from the SRAM output through clock gates:
 
-* On every edge at which a pipeline read completes, both load the SRAM output,
-  except at a stall edge, where only the hold register loads.
-* At the edge after the stall edge the read-data register takes the host's
-  word, and a select flag is set.
-* While the flag is set the pipeline sees the hold register. The flag is
-  cleared at the edge at which the pipeline's next read loads the read-data
-  register.
+* At an edge where a pipeline read completes outside a stall, both load the
+  SRAM output.
+* At a stall edge the read-data register holds. The hold register of the SRAM
+  that the host accesses loads the SRAM output if a pipeline read completes
+  there or the select flag is clear, so it catches either the word in flight
+  or the word that the pipeline is using.
+* At the next edge the read-data register takes the host's word and the
+  select flag is set. While it is set the pipeline sees the hold register. It
+  is cleared at the edge at which the pipeline's next read loads the
+  read-data register.
 
 The word that the pipeline consumed at the stall edge is thus consumed one
 cycle later from the frozen read-data register, and a word that is used for

@@ -59,7 +59,8 @@ Host crossing (``shb_cdc``)
    * - ``core_frame_done``, ``core_frame_error``
      - in
      - core
-     - one-cycle event pulses, turned into toggles
+     - one-cycle event pulses, turned into toggles. Frame-done here is the
+       end of a period, which drives ``irq_frame``
 
 A pending transfer is abandoned with ERROR when ``fabric_core_reset`` is seen
 before the acknowledge. When both arrive in one cycle the acknowledge wins.
@@ -99,7 +100,9 @@ response. Settings leave as ``cfg_enable``, ``cfg_hold_en``,
 ``cfg_proj_shift[4:0]``, ``cfg_eq_shift[4:0]``, ``cfg_steer_shift[4:0]``,
 ``cfg_power_shift[3:0]``, ``cfg_period[8:0]`` and the pulse ``map_release``.
 Status comes in as ``status_busy``, ``status_held``, ``status_full`` and the
-pulses ``frame_done`` and ``frame_error``.
+pulses ``frame_done`` (the end of every frame, counted in ``FRAME_COUNT``) and
+``frame_error``. Event pulses come from ungated registers qualified with the
+stall, because a gated register would stretch a pulse across a stall cycle.
 
 Harmonic generator (``shb_harmonics``)
 --------------------------------------
