@@ -11,7 +11,7 @@ FLOW_COMMON = flow/config.tcl flow/read.tcl flow/measure.tcl flow/scan.tcl $(FUN
 include tools/tools.mk
 
 .PHONY: all synth synth-lanes2 floorplan pdn place picture check-floorplan check-floorplan-negative \
-        ci-place early-def signoff-early clean FORCE
+        ci-place early-def signoff-early equivalence-place ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place check-floorplan picture
@@ -108,5 +108,48 @@ early-def: $(BUILD)/place/$(DESIGN).odb
 signoff-early: early-def
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/placed.def
 
+# EQUIVALENCE
+# The placed netlist is proved against the RTL in functional mode (scan_en and test_mode low). The
+# scan outputs come off both sides, since the RTL ties them low and the layout stitches the chains.
+KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist \
+         RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+SLOW_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+            $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+EQUIVALENCE = $(BUILD)/equivalence_place
+
+$(BUILD)/place/$(DESIGN).v: $(BUILD)/place/$(DESIGN).odb flow/write_netlist.tcl
+	$(call pnr_run,flow/write_netlist.tcl,$(BUILD)/place/write_netlist.log) \
+		|| { tail -20 $(BUILD)/place/write_netlist.log; exit 1; }
+
+$(EQUIVALENCE)/in/reference.v: $(RTL) $(EQUIVALENCE_COMMANDS)
+	@mkdir -p $(@D)
+	$(call reference_run,$@,$(SLOW_LIBS),scan_out,$(RTL)) > $(@D)/reference.log 2>&1 \
+		|| { tail -20 $(@D)/reference.log; exit 1; }
+
+$(EQUIVALENCE)/in/netlist.v: $(BUILD)/place/$(DESIGN).v scripts/drop_output.awk
+	@mkdir -p $(@D)
+	awk -v port=scan_out -f scripts/drop_output.awk $< > $@
+
+# The checker runs in the folder above its inputs, and the stages of synthesis guide it
+equivalence-place: $(EQUIVALENCE)/in/reference.v $(EQUIVALENCE)/in/netlist.v $(EQUIVALENCE_JOB)
+	$(call equivalence_job,$(EQUIVALENCE)/job.yaml,$(SLOW_LIBS),../synth/stages)
+	$(call equivalence_run,$(EQUIVALENCE),run.log)
+
+# CONTINUOUS INTEGRATION
+# Every step runs even after another fails, and each counts as one test
+CI_SIGNOFF_ONLY ?= lock,design,bench
+CI_SIGNOFF = signoff run signoff/$(DESIGN).toml -j $(THREADS)
+
+ci:
+	@bash scripts/ci_steps.sh \
+		"model tests" "python3 model/test_model.py" \
+		"table check" "python3 model/gen_tables.py --check" \
+		"signoff lock" "signoff lock" \
+		"signoff $(CI_SIGNOFF_ONLY)" "$(CI_SIGNOFF) --only $(CI_SIGNOFF_ONLY) --out $(BUILD)/signoff/ci_rtl" \
+		"flow through placement" "$(MAKE) --no-print-directory -k ci-place check-floorplan check-floorplan-negative" \
+		"equivalence after placement" "$(MAKE) --no-print-directory equivalence-place" \
+		"signoff early" "$(CI_SIGNOFF) --early $(BUILD)/place/placed.def --out $(BUILD)/signoff/ci_early"
+
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/synth_lanes2 $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place
+	rm -rf $(BUILD)/synth $(BUILD)/synth_lanes2 $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(EQUIVALENCE)

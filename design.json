@@ -23,20 +23,53 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.474, "target_ns": 8.474},
-    {"port": "fabric_clk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "core_clk",
+      "period_ns": 8.474,
+      "target_ns": 8.474
+    },
+    {
+      "port": "fabric_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "fabric_rst_n", "active": "low", "sync": false}
+    {
+      "port": "fabric_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "marsabit_shb_tb",
-    "files": ["tb/marsabit_shb_tb.sv"],
+    "files": [
+      "tb/marsabit_shb_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=bins",
+      "+test=planewave",
+      "+test=saturation",
+      "+test=framing",
+      "+test=collide",
+      "+test=hold",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_sweep",
+      "+test=irq",
+      "+test=xcheck"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/shb_model.py",
@@ -47,7 +80,20 @@
     "RM_IHPSG13_1P_512x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_frame_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Figueiró, Arquitetura de uma unidade aritmética em ponto flutuante padrão IEEE754 32 bits, sections 2.5.1, 3.4.2.6 and 3.4.2.7"]}
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_frame_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Figueiró, Arquitetura de uma unidade aritmética em ponto flutuante padrão IEEE754 32 bits, sections 2.5.1, 3.4.2.6 and 3.4.2.7"
+    ]
+  }
 }

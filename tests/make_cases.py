@@ -1,0 +1,273 @@
+import math
+import pathlib
+import random
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+import plane_wave  # noqa: E402
+import shb_model  # noqa: E402
+from shb_model import Beamformer, pack_complex, sat16, to_float  # noqa: E402
+
+CASES = ROOT / "tests" / "cases"
+
+DEFAULT_SHIFTS = 0x080F0C0F
+
+
+def shifts_word(proj, eq, steer, power):
+    return proj | (eq << 8) | (steer << 16) | (power << 24)
+
+
+# FILE WRITERS
+
+def write_hex(path, comment, words, digits):
+    mask = (1 << (4 * digits)) - 1
+    lines = [f"// {comment}"] + [f"{word & mask:0{digits}x}" for word in words]
+    path.write_text("\n".join(lines) + "\n")
+
+
+class Case:
+    def __init__(self, name, seed):
+        self.name = name
+        self.random = random.Random(seed)
+        self.block = Beamformer()
+        self.frames = []
+        self.settings = []
+        self.maps = []
+        self.parameters = []
+
+    def load(self, matrix, equalizer):
+        self.matrix = list(matrix)
+        self.equalizer = list(equalizer)
+        self.block.matrix = list(matrix)
+        self.block.equalizer = list(equalizer)
+
+    def configure(self, bins, shifts=DEFAULT_SHIFTS, period=1):
+        slots = list(bins) + [k for k in range(16) if k not in bins]
+        slots = slots[:16]
+        self.block.bin_count = len(bins)
+        self.block.bins = slots
+        assert self.block.set_shifts(shifts)
+        self.block.period = period
+        self.settings += [len(bins), shifts, period] + slots
+
+    def run(self, frame, keep_map=True):
+        self.frames.append(frame)
+        words, period_ended = self.block.run_frame(frame)
+        if keep_map:
+            self.maps.append([to_float(word) for word in words])
+        return words, period_ended
+
+    def save(self):
+        folder = CASES / self.name
+        folder.mkdir(parents=True, exist_ok=True)
+        for old in folder.glob("*.hex"):
+            old.unlink()
+        write_hex(folder / "matrix.hex", "matrix, word n*32+ch, Q1.15", self.matrix, 4)
+        equalizer = [pack_complex(real, imaginary) for real, imaginary in self.equalizer]
+        write_hex(folder / "equalizer.hex", "equalizer, entry bin*4+l, Q4.12 complex",
+                  equalizer, 8)
+        if self.frames:
+            words = [word for frame in self.frames for word in frame]
+            write_hex(folder / "frames.hex", f"{len(self.frames)} frames of 1024 stream words",
+                      words, 8)
+        if self.settings:
+            write_hex(folder / "settings.hex",
+                      "per set: BIN_COUNT, SHIFTS, PERIOD, BIN[0..15]", self.settings, 8)
+        if self.maps:
+            words = [word for map_words in self.maps for word in map_words]
+            write_hex(folder / "expect.hex", f"{len(self.maps)} maps as binary32", words, 8)
+        if self.parameters:
+            write_hex(folder / "parameters.hex", "run parameters", self.parameters, 8)
+
+
+# DATA
+
+def random_matrix(generator, magnitude):
+    return [generator.randint(-magnitude, magnitude) for _ in range(512)]
+
+
+def random_frame(generator, magnitude):
+    return [pack_complex(generator.randint(-magnitude, magnitude),
+                         generator.randint(-magnitude, magnitude)) for _ in range(1024)]
+
+
+def order_equalizer(generator):
+    # mode-strength style: gain rising with the order, a small phase per bin
+    entries = []
+    for bin_index in range(32):
+        for l in range(4):
+            gain = (1.0 + 0.35 * l) * (0.9 + 0.2 * generator.random())
+            phase = 0.3 * math.sin(bin_index + l)
+            entries.append((sat16(round(gain * 4096 * math.cos(phase))),
+                            sat16(round(gain * 4096 * math.sin(phase)))))
+    return entries
+
+
+def scene_frame(generator, sources, bins, noise):
+    words = [0] * 1024
+    for colatitude, azimuth, amplitude in sources:
+        wave = plane_wave.plane_wave_frame(colatitude, azimuth, bins, amplitude)
+        for index, word in enumerate(wave):
+            real = shb_model.signed16(words[index]) + shb_model.signed16(word)
+            imaginary = shb_model.signed16(words[index] >> 16) + shb_model.signed16(word >> 16)
+            words[index] = pack_complex(sat16(real), sat16(imaginary))
+    for index in range(1024):
+        real = shb_model.signed16(words[index]) + generator.randint(-noise, noise)
+        imaginary = shb_model.signed16(words[index] >> 16) + generator.randint(-noise, noise)
+        words[index] = pack_complex(sat16(real), sat16(imaginary))
+    return words
+
+
+# RUNS
+
+def workload():
+    case = Case("workload", 101)
+    case.load(plane_wave.build_matrix(), order_equalizer(case.random))
+    bins = [2, 3, 4, 5, 6, 7, 8, 9, 11, 13, 15, 17, 19, 22, 25, 28]
+    case.configure(bins)
+    scenes = [[(50.0, 100.0, 0.3), (120.0, 250.0, 0.2)],
+              [(55.0, 110.0, 0.3), (115.0, 240.0, 0.2)],
+              [(60.0, 120.0, 0.3), (110.0, 230.0, 0.2)]]
+    for index, sources in enumerate(scenes):
+        case.run(scene_frame(case.random, sources, bins, 300), keep_map=index == 2)
+    case.save()
+
+
+def bins():
+    case = Case("bins", 102)
+    case.load(random_matrix(case.random, 2000), order_equalizer(case.random))
+    lists = [[3, 17, 8, 30], [21], [0, 31, 12, 5, 26], [1, 9, 14, 18, 23, 27, 2, 6, 10, 29, 4, 16, 24]]
+    for selected in lists:
+        case.configure(selected)
+        case.run(random_frame(case.random, 12000))
+    case.save()
+
+
+def planewave():
+    case = Case("planewave", 103)
+    case.load(plane_wave.build_matrix(), plane_wave.unity_equalizer())
+    selected = [5, 6, 7, 9]
+    case.configure(selected)
+    colatitude, azimuth = 52.0, 98.5
+    words, _ = case.run(plane_wave.plane_wave_frame(colatitude, azimuth, selected, 0.7))
+    peak = max(range(512), key=lambda d: words[d])
+    nearest = plane_wave.nearest_direction(colatitude, azimuth)
+    assert peak == nearest, (peak, nearest)
+    assert max(words) < 0xFFFFFFFF
+    case.parameters = [peak]
+    case.save()
+
+
+def saturation():
+    case = Case("saturation", 104)
+    generator = case.random
+    full = (-32768, 32767)
+
+    # rows 0 to 7 full scale, rows 8 to 15 one-hot with unit weight for rounding ties
+    matrix = [generator.choice(full) for _ in range(256)]
+    for n in range(8, 16):
+        row = [0] * 32
+        row[n] = generator.choice((1, -1))
+        matrix += row
+    equalizer = [(generator.choice((32767, -32768, 4096, 1, 0)),
+                  generator.choice((32767, -32768, 4096, 1, 0))) for _ in range(128)]
+    case.load(matrix, equalizer)
+
+    case.configure([13, 0], shifts_word(8, 8, 8, 0), period=2)
+    tie_values = (0x0080, 0x0180, -0x0080, -0x0180, 0x7F80, -0x7F80, 0x4080, 0x7FFF, -0x8000)
+    for index in range(2):
+        frame = []
+        for ch in range(32):
+            for b in range(32):
+                if b in (13, 31):
+                    real, imaginary = generator.choice(full), generator.choice(full)
+                else:
+                    real, imaginary = generator.choice(tie_values), generator.choice(tie_values)
+                frame.append(pack_complex(real, imaginary))
+        words, _ = case.run(frame)
+        assert 0xFFFFFFFF in words
+        if index == 0:
+            assert any(word != 0xFFFFFFFF for word in words)
+    case.save()
+
+
+def framing():
+    case = Case("framing", 105)
+    case.load(random_matrix(case.random, 3000), order_equalizer(case.random))
+    case.configure([11])
+    case.run(random_frame(case.random, 15000))
+    case.run(random_frame(case.random, 15000))
+    case.save()
+
+
+def collide():
+    case = Case("collide", 106)
+    case.load(random_matrix(case.random, 3000), order_equalizer(case.random))
+    case.configure([4, 19, 27, 10])
+    case.run(random_frame(case.random, 12000))
+
+    # a matrix word written during the first frame's steering is used by the second frame
+    word = 7 * 32 + 21
+    value = (case.block.matrix[word] + 12345 + 32768) % 65536 - 32768
+    case.block.matrix[word] = value
+    case.run(random_frame(case.random, 12000))
+    case.parameters = [word, value & 0xFFFF]
+    case.save()
+
+
+def hold():
+    case = Case("hold", 107)
+    case.load(random_matrix(case.random, 3000), order_equalizer(case.random))
+    case.configure([6])
+    case.run(random_frame(case.random, 14000))
+    case.run(random_frame(case.random, 14000))
+    case.configure([20, 1, 9], shifts_word(14, 11, 14, 9), period=2)
+    case.run(random_frame(case.random, 8000), keep_map=False)
+    case.run(random_frame(case.random, 8000))
+    case.save()
+
+
+def reset_core():
+    case = Case("reset_core", 108)
+    case.load(random_matrix(case.random, 3000), order_equalizer(case.random))
+    case.configure([25])
+    case.frames.append(random_frame(case.random, 15000))
+    case.run(random_frame(case.random, 15000))
+    case.save()
+
+
+def reset_fabric():
+    case = Case("reset_fabric", 109)
+    case.load(random_matrix(case.random, 3000), order_equalizer(case.random))
+    case.configure([16])
+    case.run(random_frame(case.random, 15000))
+    case.save()
+
+
+def reset_sweep():
+    case = Case("reset_sweep", 110)
+    case.load(random_matrix(case.random, 32767), order_equalizer(case.random))
+    case.save()
+
+
+def irq():
+    case = Case("irq", 111)
+    case.load(random_matrix(case.random, 3000), order_equalizer(case.random))
+    case.configure([2])
+    case.run(random_frame(case.random, 15000))
+    case.save()
+
+
+def xcheck():
+    case = Case("xcheck", 112)
+    case.load(random_matrix(case.random, 32767), order_equalizer(case.random))
+    case.save()
+
+
+if __name__ == "__main__":
+    for generate in (workload, bins, planewave, saturation, framing, collide, hold, reset_core,
+                     reset_fabric, reset_sweep, irq, xcheck):
+        generate()
+        print(f"{generate.__name__}: {CASES / generate.__name__}")

@@ -1,0 +1,62 @@
+#!/bin/bash
+set -u
+cd "$(dirname "$0")/.."
+
+build=${BENCH_BUILD:-build/bench}
+mkdir -p "$build"
+
+# The kit's clock-gate cell reaches its clock only through specify-block
+# delayed nets, which Verilator drops, so a functional latch model stands in.
+cat > "$build/sg13g2_slgcp_1.sv" <<'EOF'
+module sg13g2_slgcp_1 (output logic GCLK, input logic GATE, input logic CLK, input logic SCE);
+  logic enable_latched;
+  always_latch
+    if (!CLK)
+      enable_latched = GATE | SCE;
+  assign GCLK = CLK & enable_latched;
+endmodule
+EOF
+
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+models="$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+  $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+  $sram/RM_IHPSG13_1P_512x16_c2_bm_bist.v
+  $sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v
+  $sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v
+  $build/sg13g2_slgcp_1.sv"
+rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  -Wno-TIMESCALEMOD -Wno-MODDUP -DFUNCTIONAL -j 4 --Mdir "$build/obj" \
+  --top-module marsabit_shb_tb -o marsabit_shb_tb \
+  $models $rtl tb/marsabit_shb_tb.sv > "$build/build.log" 2>&1
+if [ $? -ne 0 ]; then
+  tail -20 "$build/build.log"
+  echo "bench does not build"
+  exit 1
+fi
+
+runs=${BENCH_RUNS:-"workload bins planewave saturation framing collide hold reset_core reset_fabric reset_sweep irq xcheck"}
+failed=0
+for run in $runs; do
+  log="$build/$run.log"
+  start=$(date +%s.%N)
+  "$build/obj/marsabit_shb_tb" +test="$run" +seed=1 +period_ns=8.474 > "$log" 2>&1
+  status=$?
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+
+  # the simulator's own closing lines follow $finish
+  verdict=$(sed '/^- .*Verilog \$finish/,$d' "$log" | tail -1)
+  if [ $status -ne 0 ] || [ "$verdict" != "BENCH PASS" ] || grep -q "BENCH FAIL" "$log"; then
+    verdict="FAIL (exit $status, last line: $verdict)"
+    failed=$((failed + 1))
+  fi
+  printf '%-14s %6.1f s  %s\n' "$run" "$seconds" "$verdict"
+  grep -h "^FIGURE" "$log"
+done
+
+if [ $failed -ne 0 ]; then
+  echo "$failed of $(echo $runs | wc -w) runs failed"
+  exit 1
+fi
+echo "all runs passed"
