@@ -41,10 +41,15 @@ lassign $site_grid site_width row_height
 lassign $die_margin margin_x margin_y
 set l_area [expr {($cell_area + $macro_area) / $target_utilization}]
 set box_area [expr {$l_area / (1.0 - $notch_x_share * $notch_y_share)}]
-set core_width [snap [expr {sqrt($box_area * $plan_width / $plan_height)}] $site_width]
-set core_height [snap [expr {$box_area / $core_width}] $row_height]
-set notch_width [snap [expr {$notch_x_share * $core_width}] $site_width]
-set notch_height [snap [expr {$notch_y_share * $core_height}] $row_height]
+
+# The notch's share is of the block's outline, the die, so the L's area is corrected a few times
+for {set pass 0} {$pass < 4} {incr pass} {
+    set core_width [snap [expr {sqrt($box_area * $plan_width / $plan_height)}] $site_width]
+    set core_height [snap [expr {$box_area / $core_width}] $row_height]
+    set notch_width [snap [expr {$notch_x_share * ($core_width + 2 * $margin_x)}] $site_width]
+    set notch_height [snap [expr {$notch_y_share * ($core_height + 2 * $margin_y)}] $row_height]
+    set box_area [expr {$box_area * $l_area / ($core_width * $core_height - $notch_width * $notch_height)}]
+}
 set notch_x [expr {$core_width - $notch_width}]
 set notch_y [expr {$core_height - $notch_height}]
 puts [format "Core %.2f x %.2f um, notch %.2f x %.2f um, cells %.0f um2, macros %.0f um2" \
@@ -59,7 +64,7 @@ set yn [expr {$y0 + $notch_y}]
 set die_x1 [expr {$x1 + $margin_x}]
 set die_y1 [expr {$y1 + $margin_y}]
 set core_points [list $x0 $y0 $x1 $y0 $x1 $yn $xn $yn $xn $y1 $x0 $y1]
-set die_points [list 0 0 $die_x1 0 $die_x1 [expr {$yn - $margin_y}] [expr {$xn + $margin_x}] [expr {$yn - $margin_y}] \
+set die_points [list 0 0 $die_x1 0 $die_x1 [expr {$yn + $margin_y}] [expr {$xn + $margin_x}] [expr {$yn + $margin_y}] \
     [expr {$xn + $margin_x}] $die_y1 0 $die_y1]
 initialize_floorplan -die_area $die_points -core_area $core_points -site $site
 make_tracks

@@ -18,10 +18,12 @@ proc um {value} {
     return [[ord::get_db_block] dbuToMicrons $value]
 }
 
+# Boxes that only touch don't overlap, to within a database unit
 proc overlaps {a b} {
     lassign $a ax0 ay0 ax1 ay1
     lassign $b bx0 by0 bx1 by1
-    return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+    set grid 0.001
+    return [expr {$ax0 < $bx1 - $grid && $bx0 < $ax1 - $grid && $ay0 < $by1 - $grid && $by0 < $ay1 - $grid}]
 }
 
 proc box_of {rect} {
@@ -52,13 +54,17 @@ foreach point $points {
     lassign $point x y
     if {$x > $die_x0 && $x < $die_x1 && $y > $die_y0 && $y < $die_y1} {
         set notch_x [expr {$x - $margin_x}]
-        set notch_y [expr {$y + $margin_y}]
+        set notch_y [expr {$y - $margin_y}]
+        set die_notch_width [expr {$die_x1 - $x}]
+        set die_notch_height [expr {$die_y1 - $y}]
     }
 }
 if {$notch_x eq ""} {
     fail "die outline has no notch"
     set notch_x $core_x1
     set notch_y $core_y1
+    set die_notch_width 0
+    set die_notch_height 0
 }
 set notch [list $notch_x $notch_y $core_x1 $core_y1]
 lassign $plan_core plan_width plan_height
@@ -66,8 +72,9 @@ lassign $notch_share share_x share_y
 lassign $site_grid site_width row_height
 set aspect [expr {($core_width / $core_height) / (double($plan_width) / $plan_height)}]
 if {abs($aspect - 1) > 0.01} { fail [format "core aspect is %.3f of the plan's" $aspect] }
-if {abs(($core_x1 - $notch_x) - $share_x * $core_width) > $site_width} { fail "notch width is not [expr {100 * $share_x}]% of the core" }
-if {abs(($core_y1 - $notch_y) - $share_y * $core_height) > $row_height} { fail "notch height is not [expr {100 * $share_y}]% of the core" }
+# The notch's share is of the die, the block's outline
+if {abs($die_notch_width - $share_x * ($die_x1 - $die_x0)) > $site_width} { fail "notch width is not [expr {100 * $share_x}]% of the die" }
+if {abs($die_notch_height - $share_y * ($die_y1 - $die_y0)) > $row_height} { fail "notch height is not [expr {100 * $share_y}]% of the die" }
 puts [format "check outline: core %.2f x %.2f um, notch %.2f x %.2f um" $core_width $core_height \
     [expr {$core_x1 - $notch_x}] [expr {$core_y1 - $notch_y}]]
 
