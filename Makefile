@@ -138,7 +138,7 @@ equivalence-place: $(EQUIVALENCE)/in/reference.v $(EQUIVALENCE)/in/netlist.v $(E
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after another fails, and each counts as one test
-CI_SIGNOFF_ONLY ?= lock,design,bench
+CI_SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage
 CI_SIGNOFF = signoff run signoff/$(DESIGN).toml -j $(THREADS)
 
 ci:
