@@ -314,7 +314,9 @@ Resets
        side answers every core access with ERROR and abandons a pending
        request. A transfer whose acknowledge was raised before the reset
        completes normally with its data. A write answered ERROR may already
-       have been made. After release, the core acts on a request only once it
+       have been made. The fabric side sees the release two to three
+       ``fabric_clk`` cycles later, and answers core accesses with ERROR
+       until then. After release, the core acts on a request only once it
        has seen the request low, and the stream input discards words up to the
        next ``spec_last``. No interrupt is raised.
    * - ``fabric_rst_n`` alone
