@@ -26,7 +26,7 @@ proc l_core_area {} {
         if {$x > [$block dbuToMicrons [$die xMin]] && $x < [$block dbuToMicrons [$die xMax]] &&
             $y > [$block dbuToMicrons [$die yMin]] && $y < [$block dbuToMicrons [$die yMax]]} {
             set notch [expr {([$block dbuToMicrons [$core xMax]] - ($x - $margin_x)) *
-                             ([$block dbuToMicrons [$core yMax]] - ($y + $margin_y))}]
+                             ([$block dbuToMicrons [$core yMax]] - ($y - $margin_y))}]
         }
     }
     return [expr {[rect_area $core] - $notch}]
