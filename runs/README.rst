@@ -1,0 +1,47 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is at the slow corner
+(1.08 V, 125 C) with 5% derates and the locked uncertainties. Before the clock
+tree the clocks are ideal, so hold figures there are not judged. Area is the
+standard-cell area over the L-shaped core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - cells / area
+   * - `R1 <r01-trial-synthesis.rst>`_
+     - 6d21153
+     - synthesis, LANES 4 and 2
+     - (estimate) -1.05
+     - (estimate) -82.3
+     -
+     -
+     -
+     - 30,102 / 20,880 cells
+   * - `R2 <r02-first-placement.rst>`_
+     - 87fc58a
+     - placement
+     - +0.938
+     - 0
+     - -0.672
+     -
+     -
+     - 53.08% of the L core
+   * - `R3 <r03-notch-rows.rst>`_
+     - 219071a
+     - placement
+     - +1.134
+     - 0
+     - -0.672
+     -
+     -
+     - 533,593 um2, 53.05%
