@@ -13,3 +13,5 @@ pnr_run = $(PNR) $(1) > $(2) 2>&1
 picture_run = IMAGE_DEF=$(1) IMAGE_PNG=$(2) $(PICTURE) flow/image.tcl > $(3) 2>&1
 
 include tools/eqcheck.mk
+include tools/sim.mk
+include tools/backend_tools.mk
