@@ -11,7 +11,7 @@ FLOW_COMMON = flow/config.tcl flow/read.tcl flow/measure.tcl flow/scan.tcl $(FUN
 include tools/tools.mk
 
 .PHONY: all synth synth-lanes2 floorplan pdn place picture check-floorplan check-floorplan-negative \
-        ci-place early-def signoff-early equivalence-place ci clean FORCE
+        ci-place early-def signoff-early equivalence-place xcheck ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place check-floorplan picture
@@ -136,6 +136,24 @@ equivalence-place: $(EQUIVALENCE)/in/reference.v $(EQUIVALENCE)/in/netlist.v $(E
 	$(call equivalence_job,$(EQUIVALENCE)/job.yaml,$(SLOW_LIBS),../synth/stages)
 	$(call equivalence_run,$(EQUIVALENCE),run.log)
 
+# FOUR-STATE CHECK
+# The xcheck run of the bench in the four-state simulator, on the kit's SRAM and clock-gate models.
+# It passes only when the simulator exits 0 and the last line of its log is BENCH PASS.
+XCHECK = $(BUILD)/xcheck
+XCHECK_MODELS = $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v)
+XCHECK_CELLS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+BENCH = tb/$(DESIGN)_tb.sv
+
+xcheck:
+	@mkdir -p $(XCHECK)
+	@printf '%s\n' +define+FUNCTIONAL $(XCHECK_MODELS) $(addprefix -v ,$(XCHECK_CELLS)) $(RTL) $(BENCH) \
+		> $(XCHECK)/files.f
+	@$(call four_state_run,$(XCHECK)/files.f,$(DESIGN)_tb,+test=xcheck +period_ns=8.474,$(XCHECK)/xcheck.log); \
+		status=$$?; verdict=$$(tail -1 $(XCHECK)/xcheck.log); \
+		echo "four-state xcheck: $$verdict (exit $$status)"; \
+		[ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ]
+
 # CONTINUOUS INTEGRATION
 # Every step runs even after another fails, and each counts as one test
 CI_SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage
@@ -147,9 +165,13 @@ ci:
 		"table check" "python3 model/gen_tables.py --check" \
 		"signoff lock" "signoff lock" \
 		"signoff $(CI_SIGNOFF_ONLY)" "$(CI_SIGNOFF) --only $(CI_SIGNOFF_ONLY) --out $(BUILD)/signoff/ci_rtl" \
+		"four-state check" "$(MAKE) --no-print-directory xcheck" \
 		"flow through placement" "$(MAKE) --no-print-directory -k ci-place check-floorplan check-floorplan-negative" \
 		"equivalence after placement" "$(MAKE) --no-print-directory equivalence-place" \
 		"signoff early" "$(CI_SIGNOFF) --early $(BUILD)/place/placed.def --out $(BUILD)/signoff/ci_early"
+
+# CLOCK TREE, ROUTING, FINISHING AND GDS
+include flow/backend.mk
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/synth_lanes2 $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(EQUIVALENCE)

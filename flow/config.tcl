@@ -31,7 +31,7 @@ set macro_plan {
     u_spec_a    {20 1133}  N
     u_spec_b    {20 765}   FS
     u_equalizer {20 655}   N
-    u_matrix    {857 480}  N
+    u_matrix    {868 300}  FS
     u_map       {1300 525} N
     u_coef_0    {20 20}    FS
     u_coef_1    {1145 20}  FS
@@ -60,3 +60,4 @@ set macro_strap_width 2.0
 # PLACEMENT
 set place_density 0.62
 set max_displacement 100
+set port_buffer_master sg13g2_buf_4

@@ -1,30 +1,12 @@
-source flow/config.tcl
+source flow/corners.tcl
 source flow/measure.tcl
-set_thread_count $threads
-
-# LIBRARIES
-# Both corners are loaded, so that hold is repaired at the fast one too
-set fast_libs [concat $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-    [lmap master $macro_masters { string cat $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib }]]
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $macro_lefs {
-    read_lef $lef
-}
-define_corners slow fast
-foreach lib $slow_libs {
-    read_liberty -corner slow $lib
-}
-foreach lib $fast_libs {
-    read_liberty -corner fast $lib
-}
 
 read_db $build/place/$design.odb
 read_sdc $func_sdc
 set_wire_rc -signal -layer Metal3
 set_wire_rc -clock -layer Metal4
-# Repair buffers against crosstalk, which no limit asks for, so those cures stay off
-set_signoff_parts -noise_cures 0
+# Settings of the tool's own that OpenROAD's commands don't reach
+source $::env(PNR_SETTINGS)
 set block [ord::get_db_block]
 set reports $build/cts
 file mkdir $reports
@@ -38,6 +20,7 @@ set sram_clock_pin A_CLK
 set sram_clock_buffer sg13g2_buf_4
 set tree_buffer sg13g2_buf_4
 set hold_margin 0.1
+set electrical_margin 10           ;# percent
 
 # Rising-edge arrival at a pin, midway between early and late, or empty where the edge is inverted
 proc rise_arrival {pin clock corner} {
@@ -60,8 +43,8 @@ proc output_iterm {inst} {
     return NULL
 }
 
-# Nets of a clock's own tree, from its port through buffers and inverters but not through clock gates
-proc tree_nets {port} {
+# Nets of a clock's tree from its port, through buffers and inverters and, if asked, through clock gates
+proc tree_nets {port {through_gates 0}} {
     set block [ord::get_db_block]
     set start [[$block findBTerm $port] getNet]
     set nets [list $start]
@@ -71,7 +54,8 @@ proc tree_nets {port} {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
-            if {![is_tree_cell $inst]} continue
+            set gate [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [[$iterm getMTerm] getName] eq "CLK"}]
+            if {![is_tree_cell $inst] && !($through_gates && $gate)} continue
             set out [[output_iterm $inst] getNet]
             if {$out ne "NULL" && $out ni $nets} {
                 lappend nets $out
@@ -124,24 +108,26 @@ proc worst_slack {corner side} {
 }
 
 # CLOCK TREES
-clock_tree_synthesis -max_skew $max_skew -sink_clustering_size $fanout_limit -buf_list {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8}
+clock_tree_synthesis -max_skew $max_skew -sink_clustering_size $fanout_limit \
+    -buf_list {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8}
 report_cts -out_file $reports/cts.rpt
 
 # A clock that the builder left without a tree gets a buffer at its port, and every clock net is held to
 # the fanout limit, since Liberty's limit of 8 binds clock pins too.
 foreach port $clock_ports {
+    set net [[$block findBTerm $port] getNet]
     set bare 0
-    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    foreach iterm [$net getITerms] {
         if {![is_tree_cell [$iterm getInst]]} { set bare 1 }
     }
     if {$bare} {
         puts "Clock $port has no tree at its port: buffering it"
-        insert_buffer -buffer_cell $tree_buffer -net $port -buffer_name ${port}_root -net_name ${port}_root
+        insert_buffer -buffer_cell $tree_buffer -net [$net getName] -buffer_name ${port}_root -net_name ${port}_root
     }
 }
 
 foreach port $clock_ports {
-    foreach net [tree_nets $port] {
+    foreach net [tree_nets $port 1] {
         set loads {}
         foreach iterm [$net getITerms] {
             if {[$iterm isInputSignal]} { lappend loads $iterm }
@@ -158,11 +144,9 @@ foreach port $clock_ports {
 }
 
 # SRAM CLOCK ADVANCE
-# The tree builder ignores pin latencies, so each SRAM clock pin gets a buffer of its own after the tree,
-# fed from the upper net of the register tree that brings the pin nearest to the register mean less the
-# advance. The buffer stands beside that net's driver, so the tree sees one small load and the buffer
-# drives the long wire. Nets behind clock gates and inverted nets are left out. Later passes choose again,
-# with the delay that buffer and wire were measured to add, for each pin that missed by over 50 ps.
+# The tree builder ignores pin latencies, so each SRAM clock pin gets a buffer of its own, fed from the
+# ungated, upright net of the tree that brings the pin nearest to the register mean less the advance. The
+# buffer stands beside that net's driver, so the tree sees one small load.
 proc driver_pin {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] }
@@ -186,7 +170,10 @@ proc tree_taps {clock corner latest} {
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set macros [lsearch -all -inline -not [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : ""} }] {}]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
 set buffer_of [dict create]
 set added [dict create]            ;# ns of buffer delay at the start of the wire, per macro
 set wire_delay 0.0003              ;# ns per um, first guess
@@ -200,6 +187,8 @@ foreach inst $macros {
     dict set added $inst 0.12
 }
 
+# Passes after the first choose again for a pin that missed by over 50 ps, with the delay that its
+# buffer and wire were measured to add
 for {set pass 1} {$pass <= 3} {incr pass} {
     set register_mean [mean_arrival [flop_clock_pins core_clk] core_clk slow]
     set target [expr {$register_mean - $sram_advance}]
@@ -212,6 +201,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
             lassign $tap net time x y
             set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
             set miss [expr {abs($target - $time - [dict get $added $inst] - $wire_delay * $distance)}]
+            # 100 um of wire weighs as much as 10 ps of miss
             set cost [expr {$miss + 0.0001 * $distance}]
             if {![llength $best] || $cost < [lindex $best 0]} { set best [list $cost $net $time $x $y $distance] }
         }
@@ -254,7 +244,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # REPAIR
-repair_design -case_ports
+repair_design -case_ports -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 global_connect
@@ -264,45 +254,42 @@ detailed_placement -max_displacement $max_displacement
 check_placement -verbose
 
 # SCAN ENABLE
-# Every clock gate's SCE and every scan flop's SCE hangs on the scan_en tree, within the fanout limit
-proc scan_enable_tree {} {
-    global fanout_limit
-    set block [ord::get_db_block]
-    set queue [list [list [[$block findBTerm scan_en] getNet] 0]]
-    set reached 0
-    set widest 0
-    while {[llength $queue]} {
-        set queue [lassign $queue item]
-        lassign $item net inverted
-        set fanout 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            incr fanout
-            set inst [$iterm getInst]
-            if {[is_tree_cell $inst]} {
-                set flip [string match sg13g2_inv_* [[$inst getMaster] getName]]
-                lappend queue [list [[output_iterm $inst] getNet] [expr {$inverted ^ $flip}]]
-            } elseif {[[$iterm getMTerm] getName] eq "SCE" && !$inverted} {
-                incr reached
-            }
+# Every clock gate's and every scan flop's SCE must hang on the scan_en tree, upright and within the
+# fanout limit
+set queue [list [list [[$block findBTerm scan_en] getNet] 0]]
+set reached 0
+set widest 0
+while {[llength $queue]} {
+    set queue [lassign $queue item]
+    lassign $item net inverted
+    set fanout 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        incr fanout
+        set inst [$iterm getInst]
+        if {[is_tree_cell $inst]} {
+            set flip [string match sg13g2_inv_* [[$inst getMaster] getName]]
+            lappend queue [list [[output_iterm $inst] getNet] [expr {$inverted ^ $flip}]]
+        } elseif {[[$iterm getMTerm] getName] eq "SCE" && !$inverted} {
+            incr reached
         }
-        set widest [expr {max($widest, $fanout)}]
     }
-    set expected 0
-    foreach inst [$block getInsts] {
-        if {[$inst findITerm SCE] ne "NULL"} { incr expected }
-    }
-    if {$reached != $expected} { error "scan_en reaches $reached of $expected SCE pins" }
-    if {$widest > $fanout_limit} { error "a net of the scan_en tree drives $widest pins" }
-    puts "scan_en tree: $reached SCE pins, widest fanout $widest"
+    set widest [expr {max($widest, $fanout)}]
 }
-scan_enable_tree
+set expected 0
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCE] ne "NULL"} { incr expected }
+}
+if {$reached != $expected} { error "scan_en reaches $reached of $expected SCE pins" }
+if {$widest > $fanout_limit} { error "a net of the scan_en tree drives $widest pins" }
+puts "scan_en tree: $reached SCE pins, widest fanout $widest"
 
 # TIMING
 estimate_parasitics -placement
 foreach corner {slow fast} {
-    report_checks -scene $corner -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 > $reports/setup_$corner.rpt
-    report_checks -scene $corner -path_delay min -group_path_count 20 -digits 3 > $reports/hold_$corner.rpt
+    report_checks -scenes $corner -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 \
+        > $reports/setup_$corner.rpt
+    report_checks -scenes $corner -path_delay min -group_path_count 20 -digits 3 > $reports/hold_$corner.rpt
 }
 report_clock_skew > $reports/skew.rpt
 set channel [open $reports/summary.rpt w]

@@ -144,13 +144,17 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# The notch outside the die is an obstruction on every layer, so these pins keep the layer's spacing
+# from the edge
 set edge_x [expr {$xn + $margin_x}]
-set low [expr {$yn - $margin_y + $macro_halo}]
+set low [expr {$yn + $margin_y + $macro_halo}]
 set step [expr {($die_y1 - $macro_halo - $low) / [llength $notch_ports]}]
 set pitch [layer_pitch $notch_pin_layer]
+set inset [$block dbuToMicrons [[[[ord::get_db] getTech] findLayer $notch_pin_layer] getSpacing]]
 foreach name [lsort -dictionary $notch_ports] {
     set y [snap [expr {$low + $step / 2.0}] $pitch]
-    place_pin -pin_name $name -layer $notch_pin_layer -location [list [expr {$edge_x - 0.5}] $y] -pin_size {1.0 0.2}
+    set x [expr {$edge_x - $inset - 0.5}]
+    place_pin -pin_name $name -layer $notch_pin_layer -location [list $x $y] -pin_size {1.0 0.2}
     set low [expr {$low + $step}]
 }
 

@@ -15,8 +15,15 @@ global_placement -density $place_density
 stitch_scan_chains $reports/scan_chains.rpt
 
 # SECOND GLOBAL PLACEMENT
-global_placement -incremental -timing_driven -density $place_density
+global_placement -incremental -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
+
+# PORT BUFFERS
+# Port buffering leaves out ports under case analysis, so the test controls get their buffers by hand
+buffer_ports -inputs -outputs
+foreach port {scan_en test_mode} {
+    insert_buffer -net $port -buffer_cell $port_buffer_master -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+}
 
 # REPAIR
 # scan_en is held by case analysis in this mode and still needs its buffer tree

@@ -194,7 +194,9 @@ foreach bterm [$block getBTerms] {
             set layer [[$box getTechLayer] getName]
             if {[[$box getTechLayer] getRoutingLevel] > 5} { fail "$name is on $layer, above Metal5" }
             if {$on_notch} {
-                if {abs($x1 - $edge_x) > 0.01 || $y0 < $notch_y - $margin_y || $y1 > $die_y1} {
+                # A notch pin keeps its layer's spacing from the notch, which is an obstruction
+                set inset [um [[$box getTechLayer] getSpacing]]
+                if {abs($x1 + $inset - $edge_x) > 0.01 || $y0 < $notch_y + $margin_y || $y1 > $die_y1} {
                     fail [format "%s is not on the notch's inner edge (%.2f %.2f)" $name $x0 $y0]
                 }
             } elseif {$y0 > $die_y0 + 0.01} {
