@@ -131,7 +131,6 @@ module shb_stream_in (
       fill_half <= 1'b0;
       project_half <= 1'b0;
       projecting <= 1'b0;
-      frame_error <= 1'b0;
       write <= 1'b0;
       read_done <= 1'b0;
     end else begin
@@ -139,7 +138,6 @@ module shb_stream_in (
       filled <= filled_next;
       write <= odd_accept;
       read_done <= read;
-      frame_error <= 1'b0;
 
       if (keep) begin
         fill_half <= ~fill_half;
@@ -161,15 +159,24 @@ module shb_stream_in (
           word <= '0;
           if (!spec_last) begin
             discarding <= 1'b1;
-            frame_error <= 1'b1;
           end
         end else if (spec_last) begin
           word <= '0;
-          frame_error <= 1'b1;
         end else begin
           word <= word + 10'd1;
         end
       end
+    end
+  end
+
+  // FRAMING ERROR
+  // The event is an ungated register, since a gated one would stretch the pulse across a stall
+  // cycle and count it twice. A word is never accepted in a stall cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_error <= 1'b0;
+    end else begin
+      frame_error <= accept & ~discarding & (last_word ^ spec_last);
     end
   end
 
