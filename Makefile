@@ -173,5 +173,25 @@ ci:
 # CLOCK TREE, ROUTING, FINISHING AND GDS
 include flow/backend.mk
 
+# POWER FEED POINTS
+# The feed points follow the routed grid; the generated include is committed with its generator
+power-sources: $(BUILD)/final/$(DESIGN).odb scripts/power_sources.tcl
+	SOURCES_DB=$< SOURCES_TOML=signoff/power_sources.toml $(call pnr_run,scripts/power_sources.tcl,$(BUILD)/final/power_sources.log) \
+		|| { tail -5 $(BUILD)/final/power_sources.log; exit 1; }
+	git diff --quiet -- signoff/power_sources.toml || echo "signoff/power_sources.toml changed: commit it"
+
+# SIGN-OFF
+# Every result from the sources, then the sign-off command and the project's own checks. The own
+# checks run even when the command fails, and each failure is printed.
+SIGNOFF_OUT = $(BUILD)/signoff/$(DESIGN)
+
+signoff: backend power-sources
+	@bash scripts/ci_steps.sh \
+		"signoff" "signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT)" \
+		"floorplan and scan targets" "$(MAKE) --no-print-directory check-floorplan check-floorplan-negative" \
+		"clock figures" "$(MAKE) --no-print-directory clock-report && cat $(BUILD)/final/clocks.rpt" \
+		"scan shift" "$(MAKE) --no-print-directory scan-shift scan-shift-negative" \
+		"equivalence after placement" "$(MAKE) --no-print-directory equivalence-place"
+
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/synth_lanes2 $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(EQUIVALENCE)

@@ -337,6 +337,6 @@ Frame time
 ----------
 
 The frame time is the number of ``core_clk`` cycles between the starts of two
-successive frames while the stream always has the next frame ready. With four
-lanes, 16 bins and the host polling the map continuously it stays under
-42,000 cycles.
+successive frames while the stream always has the next frame ready. With 16
+bins and the host polling the map continuously it stays under 42,000 cycles
+with four lanes and under 84,000 with two.

@@ -10,7 +10,8 @@ import plane_wave  # noqa: E402
 import shb_model  # noqa: E402
 from shb_model import Beamformer, pack_complex, sat16, to_float  # noqa: E402
 
-CASES = ROOT / "tests" / "cases"
+# the two-lane build rounds each group's power differently
+CASE_FOLDERS = {4: ROOT / "tests" / "cases", 2: ROOT / "tests" / "cases_lanes2"}
 
 DEFAULT_SHIFTS = 0x080F0C0F
 
@@ -28,10 +29,11 @@ def write_hex(path, comment, words, digits):
 
 
 class Case:
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, lanes):
         self.name = name
+        self.folder = CASE_FOLDERS[lanes] / name
         self.random = random.Random(seed)
-        self.block = Beamformer()
+        self.block = Beamformer(lanes)
         self.frames = []
         self.settings = []
         self.maps = []
@@ -60,7 +62,7 @@ class Case:
         return words, period_ended
 
     def save(self):
-        folder = CASES / self.name
+        folder = self.folder
         folder.mkdir(parents=True, exist_ok=True)
         for old in folder.glob("*.hex"):
             old.unlink()
@@ -120,10 +122,19 @@ def scene_frame(generator, sources, bins, noise):
     return words
 
 
+def first_group_map(block, frame):
+    coefficients = shb_model.project(frame, block.matrix, block.bins, block.bin_count,
+                                     block.proj_shift, block.lanes)
+    equalized = shb_model.equalize(coefficients, block.equalizer, block.bins, block.eq_shift)
+    increments = shb_model.steer(equalized, block.bin_count, block.steer_shift, block.power_shift,
+                                 block.lanes)
+    return shb_model.integrate(block.map, increments[:1], block.frame_index == 0)
+
+
 # RUNS
 
-def workload():
-    case = Case("workload", 101)
+def workload(lanes):
+    case = Case("workload", 101, lanes)
     case.load(plane_wave.build_matrix(), order_equalizer(case.random))
     bins = [2, 3, 4, 5, 6, 7, 8, 9, 11, 13, 15, 17, 19, 22, 25, 28]
     case.configure(bins)
@@ -135,8 +146,8 @@ def workload():
     case.save()
 
 
-def bins():
-    case = Case("bins", 102)
+def bins(lanes):
+    case = Case("bins", 102, lanes)
     case.load(random_matrix(case.random, 2000), order_equalizer(case.random))
     lists = [[3, 17, 8, 30], [21], [0, 31, 12, 5, 26], [1, 9, 14, 18, 23, 27, 2, 6, 10, 29, 4, 16, 24]]
     for selected in lists:
@@ -145,8 +156,8 @@ def bins():
     case.save()
 
 
-def planewave():
-    case = Case("planewave", 103)
+def planewave(lanes):
+    case = Case("planewave", 103, lanes)
     case.load(plane_wave.build_matrix(), plane_wave.unity_equalizer())
     selected = [5, 6, 7, 9]
     case.configure(selected)
@@ -160,8 +171,8 @@ def planewave():
     case.save()
 
 
-def saturation():
-    case = Case("saturation", 104)
+def saturation(lanes):
+    case = Case("saturation", 104, lanes)
     generator = case.random
     full = (-32768, 32767)
 
@@ -193,8 +204,8 @@ def saturation():
     case.save()
 
 
-def framing():
-    case = Case("framing", 105)
+def framing(lanes):
+    case = Case("framing", 105, lanes)
     case.load(random_matrix(case.random, 3000), order_equalizer(case.random))
     case.configure([11])
     case.run(random_frame(case.random, 15000))
@@ -202,8 +213,8 @@ def framing():
     case.save()
 
 
-def collide():
-    case = Case("collide", 106)
+def collide(lanes):
+    case = Case("collide", 106, lanes)
     case.load(random_matrix(case.random, 3000), order_equalizer(case.random))
     case.configure([4, 19, 27, 10])
     case.run(random_frame(case.random, 12000))
@@ -212,13 +223,18 @@ def collide():
     word = 7 * 32 + 21
     value = (case.block.matrix[word] + 12345 + 32768) % 65536 - 32768
     case.block.matrix[word] = value
-    case.run(random_frame(case.random, 12000))
+    frame = random_frame(case.random, 12000)
+
+    # with two lanes the host can read the map between the second frame's two groups
+    partial = first_group_map(case.block, frame)
+    case.run(frame)
+    case.maps.append([to_float(word) for word in partial])
     case.parameters = [word, value & 0xFFFF]
     case.save()
 
 
-def hold():
-    case = Case("hold", 107)
+def hold(lanes):
+    case = Case("hold", 107, lanes)
     case.load(random_matrix(case.random, 3000), order_equalizer(case.random))
     case.configure([6])
     case.run(random_frame(case.random, 14000))
@@ -229,45 +245,46 @@ def hold():
     case.save()
 
 
-def reset_core():
-    case = Case("reset_core", 108)
+def reset_core(lanes):
+    case = Case("reset_core", 108, lanes)
     case.load(random_matrix(case.random, 3000), order_equalizer(case.random))
     case.configure([25])
-    case.frames.append(random_frame(case.random, 15000))
+    case.run(random_frame(case.random, 15000))
     case.run(random_frame(case.random, 15000))
     case.save()
 
 
-def reset_fabric():
-    case = Case("reset_fabric", 109)
+def reset_fabric(lanes):
+    case = Case("reset_fabric", 109, lanes)
     case.load(random_matrix(case.random, 3000), order_equalizer(case.random))
     case.configure([16])
     case.run(random_frame(case.random, 15000))
     case.save()
 
 
-def reset_sweep():
-    case = Case("reset_sweep", 110)
+def reset_sweep(lanes):
+    case = Case("reset_sweep", 110, lanes)
     case.load(random_matrix(case.random, 32767), order_equalizer(case.random))
     case.save()
 
 
-def irq():
-    case = Case("irq", 111)
+def irq(lanes):
+    case = Case("irq", 111, lanes)
     case.load(random_matrix(case.random, 3000), order_equalizer(case.random))
     case.configure([2])
     case.run(random_frame(case.random, 15000))
     case.save()
 
 
-def xcheck():
-    case = Case("xcheck", 112)
+def xcheck(lanes):
+    case = Case("xcheck", 112, lanes)
     case.load(random_matrix(case.random, 32767), order_equalizer(case.random))
     case.save()
 
 
 if __name__ == "__main__":
-    for generate in (workload, bins, planewave, saturation, framing, collide, hold, reset_core,
-                     reset_fabric, reset_sweep, irq, xcheck):
-        generate()
-        print(f"{generate.__name__}: {CASES / generate.__name__}")
+    for lanes, folder in CASE_FOLDERS.items():
+        for generate in (workload, bins, planewave, saturation, framing, collide, hold, reset_core,
+                         reset_fabric, reset_sweep, irq, xcheck):
+            generate(lanes)
+            print(f"{generate.__name__}: {folder / generate.__name__}")

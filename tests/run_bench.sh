@@ -2,7 +2,15 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=${BENCH_BUILD:-build/bench}
+lanes=${LANES:-4}
+case $lanes in
+  4) build=${BENCH_BUILD:-build/bench}
+     cases=tests/cases ;;
+  2) build=${BENCH_BUILD:-build/bench_lanes2}
+     cases=tests/cases_lanes2 ;;
+  *) echo "LANES is 2 or 4, not $lanes"
+     exit 1 ;;
+esac
 mkdir -p "$build"
 
 # The kit's clock-gate cell reaches its clock only through specify-block
@@ -26,6 +34,17 @@ models="$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v
   $build/sg13g2_slgcp_1.sv"
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
+# the two-lane build runs on a copy of the top with the other default
+if [ "$lanes" = 2 ]; then
+  mkdir -p "$build/src"
+  sed 's/parameter int LANES = 4/parameter int LANES = 2/' rtl/marsabit_shb.sv > "$build/src/marsabit_shb.sv"
+  if ! grep -q 'parameter int LANES = 2' "$build/src/marsabit_shb.sv"; then
+    echo "no LANES default to change in rtl/marsabit_shb.sv"
+    exit 1
+  fi
+  rtl=${rtl/rtl\/marsabit_shb.sv/$build/src/marsabit_shb.sv}
+fi
+
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   -Wno-TIMESCALEMOD -Wno-MODDUP -DFUNCTIONAL -j 4 --Mdir "$build/obj" \
   --top-module marsabit_shb_tb -o marsabit_shb_tb \
@@ -41,7 +60,7 @@ failed=0
 for run in $runs; do
   log="$build/$run.log"
   start=$(date +%s.%N)
-  "$build/obj/marsabit_shb_tb" +test="$run" +seed=1 +period_ns=8.474 > "$log" 2>&1
+  "$build/obj/marsabit_shb_tb" +test="$run" +seed=1 +period_ns=8.474 +cases=$cases +lanes=$lanes > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
 
