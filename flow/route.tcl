@@ -47,16 +47,21 @@ if {$step eq "global"} {
     if {$failed} {
         error "global routing failed ($message): see $reports/congestion.rpt and global.png"
     }
+    # The router writes the report only when some gcell edge ends over its capacity
     set overflow 0
     set edges 0
-    set channel [open $reports/congestion.rpt r]
-    while {[gets $channel line] >= 0} {
-        if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage] && $usage > $capacity} {
-            incr overflow [expr {$usage - $capacity}]
-            incr edges
+    if {[file exists $reports/congestion.rpt]} {
+        set channel [open $reports/congestion.rpt r]
+        while {[gets $channel line] >= 0} {
+            if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage] && $usage > $capacity} {
+                incr overflow [expr {$usage - $capacity}]
+                incr edges
+            }
         }
+        close $channel
+    } else {
+        close [open $reports/congestion.rpt w]
     }
-    close $channel
     puts "Global routing overflow: $overflow tracks on $edges gcell edges (limit $overflow_limit)"
     if {$overflow > $overflow_limit} {
         error "global routing overflows by $overflow tracks on $edges gcell edges, over the limit of\

@@ -1,4 +1,4 @@
-include = "signoff/marsabit_shb.limits.toml"
+include = ["signoff/marsabit_shb.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 
@@ -70,5 +70,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 
+# The workload's activity gives power. Feed points are where the chip's TopMetal2 straps would cross
+# the block's TopMetal1 straps, in the generated include above.
 [power]
 workload = "test=workload"
+
+# Over 10,000 cells, as at a release: the kit's extra rules are left out and the run says so
+[decks]
+extra_rules = false
