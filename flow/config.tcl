@@ -56,6 +56,7 @@ set metal5_strap_pitch 75.6
 set topmetal1_strap_width 5.0
 set topmetal1_strap_pitch 75.0
 set macro_strap_width 2.0
+set rail_via_columns 2
 
 # PLACEMENT
 set place_density 0.62

@@ -154,6 +154,14 @@ proc driver_pin {net} {
     return ""
 }
 
+proc net_loads {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr count }
+    }
+    return $count
+}
+
 proc tree_taps {clock corner latest} {
     set taps {}
     foreach net [tree_nets $clock] {
@@ -197,8 +205,11 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         if {[dict exists $advance_of $inst] && abs([dict get $advance_of $inst] - $sram_advance) <= 0.05} continue
         lassign [iterm_location [$inst findITerm $sram_clock_pin]] pin_x pin_y
         set best {}
+        set own_net [[[dict get $buffer_of $inst] findITerm A] getNet]
         foreach tap $taps {
             lassign $tap net time x y
+            # A tap keeps within the fanout limit with this buffer on it
+            if {$net ne $own_net && [net_loads $net] >= $fanout_limit} continue
             set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
             set miss [expr {abs($target - $time - [dict get $added $inst] - $wire_delay * $distance)}]
             # 100 um of wire weighs as much as 10 ps of miss

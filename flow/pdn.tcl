@@ -20,7 +20,9 @@ add_pdn_stripe -grid core -layer Metal5 -width $metal5_strap_width -pitch $metal
     -offset [expr {5 * $row_height + ($row_height - $metal5_strap_width) / 2}]
 add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_strap_width -pitch $topmetal1_strap_pitch \
     -offset [expr {$topmetal1_strap_pitch / 4}]
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# A stack as wide as the 5 um TopMetal1 strap on every rail blocks Metal2 and Metal4 across the whole
+# strap, so the stacks keep to two columns of cuts and vertical routes can pass beside them
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # MACRO GRIDS
