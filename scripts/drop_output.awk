@@ -32,8 +32,20 @@ in_header {
 }
 
 # DECLARATION AND DRIVERS
+# A port buffer that drives the output goes with it. Its statement is held until it ends.
 $1 == "output" && $NF == port ";" { dropped_declarations++; next }
 $1 == "assign" && index($2, port "[") == 1 { dropped_assigns++; next }
+statement == "" && $1 ~ /^sg13g2_buf_[0-9]+$/ { statement = $0; if ($0 !~ /\);[ \t]*$/) next }
+statement != "" && statement != $0 { statement = statement "\n" $0; if ($0 !~ /\);[ \t]*$/) next }
+statement != "" {
+    if (index(statement, ".X(" port "[")) {
+        dropped_buffers++
+    } else {
+        print statement
+    }
+    statement = ""
+    next
+}
 index($0, port) {
     if ($0 ~ "[^A-Za-z0-9_$]" port "[^A-Za-z0-9_$]") fail("the netlist still uses " port ": " $0)
 }
@@ -42,5 +54,5 @@ index($0, port) {
 END {
     if (failed) exit 1
     if (dropped_ports != 1 || dropped_declarations != 1) fail("no single output " port " in the module header")
-    if (dropped_assigns == 0) fail("no assign drives " port)
+    if (dropped_assigns + dropped_buffers == 0) fail("no assign or buffer drives " port)
 }
