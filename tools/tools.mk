@@ -15,3 +15,4 @@ picture_run = IMAGE_DEF=$(1) IMAGE_PNG=$(2) $(PICTURE) flow/image.tcl > $(3) 2>&
 include tools/eqcheck.mk
 include tools/sim.mk
 include tools/backend_tools.mk
+include tools/handoff_tools.mk
