@@ -173,6 +173,9 @@ ci:
 # CLOCK TREE, ROUTING, FINISHING AND GDS
 include flow/backend.mk
 
+# HAND-OFF VIEWS
+include flow/handoff.mk
+
 # POWER FEED POINTS
 # The feed points follow the routed grid; the generated include is committed with its generator
 power-sources: $(BUILD)/final/$(DESIGN).odb scripts/power_sources.tcl

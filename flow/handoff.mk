@@ -1,0 +1,100 @@
+
+HANDOFF = $(BUILD)/handoff
+HANDOFF_WORK = $(HANDOFF)/work
+HANDOFF_CHECK = $(HANDOFF)/check
+HANDOFF_CORNERS = slow_1p08V_125C fast_1p32V_m40C
+HANDOFF_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
+HANDOFF_COPIES = $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef \
+	$(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc
+
+# The finishing step extracts with the platform's single RC model, so both corners read one SPEF
+HANDOFF_SPEF = $(BUILD)/final/$(DESIGN).spef
+
+.PHONY: handoff handoff-check handoff-check-negative
+
+handoff: $(HANDOFF)/$(DESIGN).lef $(HANDOFF_LIBS) $(HANDOFF_COPIES)
+	@ls -l $^
+
+# COPIES
+$(HANDOFF)/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef: $(HANDOFF)/%: $(BUILD)/final/$(DESIGN).odb
+	@mkdir -p $(@D)
+	cp $(BUILD)/final/$* $@
+
+$(HANDOFF)/$(DESIGN)_func.sdc: $(FUNC_SDC)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN)_shift.sdc: $(SHIFT_SDC)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# ABSTRACT
+$(eval $(call backend_stamp,$(HANDOFF)/lef.sha,$(BUILD)/final/$(DESIGN).odb flow/handoff_lef.tcl flow/config.tcl,$(call pnr_run,flow/handoff_lef.tcl,LOG)))
+
+$(HANDOFF)/$(DESIGN).lef: $(HANDOFF)/lef.sha
+	@mkdir -p $(HANDOFF_WORK)
+	$(call pnr_run,flow/handoff_lef.tcl,$(HANDOFF_WORK)/lef.log) || { tail -20 $(HANDOFF_WORK)/lef.log; exit 1; }
+	@grep -h "^handoff_lef" $(HANDOFF_WORK)/lef.log
+	@touch $@
+
+# TIMING VIEWS
+# The views are written without a driving cell on the clock ports. Any other form of the driving-cell
+# line stops here, so that a changed SDC can't bring the clock driver back into the views.
+$(HANDOFF_WORK)/views.sdc: $(FUNC_SDC)
+	@mkdir -p $(@D)
+	awk '/^set_driving_cell/ { if (!sub(/\[all_inputs\]$$/, "[all_inputs -no_clocks]")) { print "unexpected: " $$0 > "/dev/stderr"; bad = 1 } } \
+		{ print } END { exit bad }' $< > $@
+
+HANDOFF_TIMING_INPUTS = $(BUILD)/final/$(DESIGN).odb $(HANDOFF_SPEF) $(HANDOFF_WORK)/views.sdc flow/handoff_timing.tcl \
+	flow/config.tcl
+
+# view_run CORNER, LOG
+view_run = HANDOFF_CORNER=$(1) HANDOFF_SDC=$(HANDOFF_WORK)/views.sdc HANDOFF_SPEF=$(HANDOFF_SPEF) \
+	$(call pnr_run,flow/handoff_timing.tcl,$(2))
+
+# handoff_view CORNER
+define handoff_view
+$(HANDOFF)/$(1).sha: $(HANDOFF_TIMING_INPUTS) FORCE
+	$$(call stamp,$(HANDOFF_TIMING_INPUTS),$(call view_run,$(1),LOG))
+
+$(HANDOFF)/$(DESIGN)_$(1).lib: $(HANDOFF)/$(1).sha
+	$$(call view_run,$(1),$(HANDOFF_WORK)/$(1).log) || { tail -20 $(HANDOFF_WORK)/$(1).log; exit 1; }
+	@grep -h "^handoff_timing" $(HANDOFF_WORK)/$(1).log
+	@touch $$@
+endef
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(corner))))
+
+# CHECKS
+# The LEF and the views are read back by the router and by sta. Their pins must equal the RTL's ports,
+# the notch must be closed, and the port arcs must fit the port budgets at both corners.
+$(HANDOFF_CHECK)/rtl_ports.txt: $(RTL)
+	@mkdir -p $(@D)
+	$(call port_list_run,$(SLOW_LIBS),$(RTL),$@) > $(@D)/rtl_ports.log 2>&1 || { tail -5 $(@D)/rtl_ports.log; exit 1; }
+
+# check_views_run LEF, LOG
+check_views_run = CHECK_LEF=$(1) CHECK_PORTS=$(HANDOFF_CHECK)/rtl_ports.txt CHECK_LIBS="$(HANDOFF_LIBS)" \
+	$(call pnr_run,flow/handoff_check.tcl,$(2))
+
+check_timing_run = CHECK_DESIGN=$(DESIGN) CHECK_PORTS=$(HANDOFF_CHECK)/rtl_ports.txt CHECK_LIBS="$(HANDOFF_LIBS)" \
+	CHECK_NETLIST=$(HANDOFF)/$(DESIGN).v \
+	CHECK_CORNERS="$(HANDOFF_CORNERS)" CHECK_WORK=$(HANDOFF_CHECK) CHECK_ARRIVALS=$(HANDOFF_WORK) \
+	$(call sta_run,flow/handoff_check_timing.tcl,$(1))
+
+handoff-check: handoff $(HANDOFF_CHECK)/rtl_ports.txt
+	@status=0; \
+	$(call check_views_run,$(HANDOFF)/$(DESIGN).lef,$(HANDOFF_CHECK)/views.log) || status=1; \
+	$(call check_timing_run,$(HANDOFF_CHECK)/timing.log) || status=1; \
+	grep -h "^FAIL\|^Error\|^Warning\|^handoff_check\|^FIGURE" $(HANDOFF_CHECK)/views.log $(HANDOFF_CHECK)/timing.log; \
+	exit $$status
+
+# The negative run drops spec_ready from a copy of the LEF and expects the check to name it
+handoff-check-negative: handoff $(HANDOFF_CHECK)/rtl_ports.txt
+	awk '$$1 == "PIN" && $$2 == "spec_ready" { skip = 1 } !skip { print } $$1 == "END" && $$2 == "spec_ready" { skip = 0 }' \
+		$(HANDOFF)/$(DESIGN).lef > $(HANDOFF_CHECK)/broken.lef
+	! $(call check_views_run,$(HANDOFF_CHECK)/broken.lef,$(HANDOFF_CHECK)/broken.log)
+	grep -h "FAIL.*spec_ready" $(HANDOFF_CHECK)/broken.log
