@@ -63,6 +63,47 @@ output_ns = [0.0, 3.4]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.request", "u_cdc.acknowledge"]
+reason = "four-phase handshake levels, each through two flops into the other clock"
+
+# The toggles take a third stage so that the core's reset state always arrives first
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.frame_toggle", "u_cdc.error_toggle"]
+stages = 3
+reason = "event toggles of the core, through three flops into fabric_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.payload_address", "u_cdc.payload_write", "u_cdc.payload_write_data"]
+reason = "held stable by the fabric side while the request is high, and read only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.response_data", "u_cdc.response_error"]
+reason = "held stable by the core side while the acknowledge is high, and sampled only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage"]
+modes = ["func"]
+reason = "the core reset pin, synchronized in assertion and release by three flops without a clear"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage[2]"]
+reason = "the core's reset state, through two flops into fabric_clk, where it answers core accesses with ERROR"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ahb_trans[0]"]
+reason = "HTRANS bit 0 tells SEQ from NONSEQ, which this slave of single-word transfers treats alike"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
