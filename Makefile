@@ -14,7 +14,7 @@ include tools/tools.mk
         ci-place early-def signoff-early equivalence-place xcheck ci clean FORCE
 .DELETE_ON_ERROR:
 
-all: place check-floorplan picture
+all: place check-floorplan
 
 # A stage runs again only when the content of its inputs or its command line changes. Each stamp
 # is rewritten only when its hash differs, so make's timestamps follow content.
@@ -72,8 +72,8 @@ $(eval $(call stage_rule,pdn,$(BUILD)/floorplan/$(DESIGN).odb))
 $(eval $(call stage_rule,place,$(BUILD)/pdn/$(DESIGN).odb))
 
 # PICTURE
-doc/layout.png: $(BUILD)/place/$(DESIGN).odb flow/image.tcl
-	$(call picture_run,$(BUILD)/place/placed.def,$@,$(BUILD)/place/image.log)
+doc/layout.png: $(BUILD)/final/$(DESIGN).odb flow/image.tcl
+	$(call picture_run,$(BUILD)/final/$(DESIGN).def,$@,$(BUILD)/final/image.log)
 
 picture: doc/layout.png
 

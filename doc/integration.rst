@@ -11,12 +11,24 @@ Outline and notch
 The block is L-shaped. The FFT block sits in the notch at the top right,
 which takes 40% of the width and 45% of the height of the bounding box. The
 outline is computed from 52% utilization of the synthesized netlist and is
-fixed at RTL freeze. Until then the figures in the README's table are those of
-the latest placed run.
+fixed at RTL freeze. The outline of run R5 is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value (um)
+   * - bounding box
+     - 1948.80 x 1353.24
+   * - notch, from its inner corner to the top right
+     - (1169.28, 744.66) to (1948.80, 1353.24), 779.52 x 608.58
+   * - core inside the die
+     - 10.08 in x and 11.34 in y from every edge, the notch's too
 
 The LEF gives the bounding box as the macro size, with the notch covered by an
-obstruction on every layer that the block uses, so that the SoC can place the
-FFT block there only through its own abstract of the notch.
+obstruction on every layer from Metal1 to TopMetal1, so that the SoC places
+the FFT block there only by its own abstract. TopMetal2 is left free over the
+whole block.
 
 Pins
 ----
@@ -33,12 +45,14 @@ Pins
 Power
 -----
 
-The block's supply pins are its TopMetal1 vertical straps (VDD and VSS,
-about 75 um apart). The chip's TopMetal2 straps cross them and connect by
-vias. The static IR-drop analysis feeds the grid where TopMetal2 straps would
-cross, at the pitch given in the README's results. The requirement of 3% per
-rail is shared between the levels, so the block's own share is stated with
-its result.
+The block's supply pins are its TopMetal1 vertical straps, VDD and VSS each
+every 75 um, 5 um wide. The chip's TopMetal2 straps cross them and connect by
+vias. The static IR-drop analysis assumes horizontal TopMetal2 straps every
+75.6 um for each supply, VSS 37.8 um from VDD, and feeds the block's grid at
+every crossing with a TopMetal1 strap of the same net (370 points on VDD and
+388 on VSS). The requirement of 3% per rail is shared between the levels: we
+take 1% for the block and leave 2% to the chip's grid. The block's own drop at
+the sustained workload's 28.3 mW is 0.15% (run R5).
 
 Clocks and resets
 -----------------
@@ -66,6 +80,19 @@ port registers. ``spec_`` ports have 3.4 ns outside the block, ``ahb_`` and
 Hand-off views
 --------------
 
-``make handoff`` writes the GDS, LEF, Liberty timing views at the slow and
-fast corners, the netlist, SPEF and the SDC of each mode into
-``build/handoff``.
+``make handoff`` writes into ``build/handoff`` the GDS, the LEF, Liberty
+timing views at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners, the
+netlist, the SPEF and the SDC of each mode. ``make handoff-check`` reads them
+back and holds them to the RTL's ports. Points for the chip's timing:
+
+* The Liberty views carry no on-chip-variation derate in their delay arcs.
+  The chip derates the block's arcs as it does its own cells.
+* Both views were written from one extraction with the kit's nominal rules,
+  and the SPEF is that one file. Sign-off times the slow corner with maximum
+  and the fast corner with minimum RC, so the slow view is slightly
+  optimistic.
+* The views leave out the block's set_max_delay exceptions: the crossings
+  and ``core_rst_n`` appear as ordinary paths.
+* The SDCs count port budgets from the mean clock arrival through a helper of
+  the sign-off tool. The mean arrivals of the delivered layout are written
+  beside the views.

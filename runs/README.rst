@@ -45,3 +45,21 @@ standard-cell area over the L-shaped core.
      -
      -
      - 533,593 um2, 53.05%
+   * - `R4 <r04-first-route.rst>`_
+     - a2c162a
+     - GDS
+     - +0.725 (flow)
+     - 0
+     - +0.077 (fast, flow)
+     - 2 tracks on 2 edges
+     - 0
+     - 553,303 um2, 54.02%
+   * - `R5 <r05-first-signoff.rst>`_
+     - a2c162a
+     - sign-off, 27 of 30 checks
+     - +0.657
+     - 0
+     - +0.107
+     - 2 tracks on 2 edges
+     - 0
+     - 553,303 um2, 54.02%
