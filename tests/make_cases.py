@@ -153,6 +153,14 @@ def bins(lanes):
     for selected in lists:
         case.configure(selected)
         case.run(random_frame(case.random, 12000))
+
+    # the second and third of these sets are written while the frame before each runs
+    case.configure([7, 30, 1, 12, 25, 18, 3, 22, 15])
+    case.run(random_frame(case.random, 12000))
+    case.configure([28, 5, 16, 9, 0, 21], shifts_word(13, 10, 14, 6), period=2)
+    case.run(random_frame(case.random, 12000))
+    case.configure([11, 26, 4], shifts_word(14, 11, 15, 5))
+    case.run(random_frame(case.random, 12000))
     case.save()
 
 
@@ -230,6 +238,11 @@ def collide(lanes):
     case.run(frame)
     case.maps.append([to_float(word) for word in partial])
     case.parameters = [word, value & 0xFFFF]
+
+    # one-group frames for host reads across equalization
+    case.configure([13, 29, 2, 22][:lanes])
+    for _ in range(4):
+        case.run(random_frame(case.random, 12000))
     case.save()
 
 
