@@ -187,14 +187,18 @@ power-sources: $(BUILD)/final/$(DESIGN).odb scripts/power_sources.tcl
 # Every result from the sources, then the sign-off command and the project's own checks. The own
 # checks run even when the command fails, and each failure is printed.
 SIGNOFF_OUT = $(BUILD)/signoff/$(DESIGN)
+SIGNOFF_FLAGS ?=
 
 signoff: backend power-sources
 	@bash scripts/ci_steps.sh \
-		"signoff" "signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT)" \
+		"signoff" "signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)" \
 		"floorplan and scan targets" "$(MAKE) --no-print-directory check-floorplan check-floorplan-negative" \
 		"clock figures" "$(MAKE) --no-print-directory clock-report && cat $(BUILD)/final/clocks.rpt" \
 		"scan shift" "$(MAKE) --no-print-directory scan-shift scan-shift-negative" \
-		"equivalence after placement" "$(MAKE) --no-print-directory equivalence-place"
+		"equivalence after placement" "$(MAKE) --no-print-directory equivalence-place" \
+		"four-state check" "$(MAKE) --no-print-directory xcheck" \
+		"bench at two lanes" "LANES=2 BENCH_BUILD=$(BUILD)/bench_lanes2 tests/run_bench.sh" \
+		"hand-off views" "$(MAKE) --no-print-directory handoff handoff-check handoff-check-negative"
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/synth_lanes2 $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(EQUIVALENCE)
