@@ -63,3 +63,12 @@ standard-cell area over the L-shaped core.
      - 2 tracks on 2 edges
      - 0
      - 553,303 um2, 54.02%
+   * - `R6 <r06-signoff-pass-and-freeze.rst>`_
+     - b4dd8ac
+     - SIGNOFF PASS, RTL freeze
+     - +0.657
+     - 0
+     - +0.107
+     - 2 tracks on 2 edges
+     - 0
+     - 553,303 um2, 54.02%

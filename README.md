@@ -8,53 +8,74 @@ into a map that the host reads over AHB-Lite as binary32. It is one flat hard
 block on IHP SG13G2 with seven single-port SRAMs, about 30,000 standard cells,
 a 118 MHz core clock and a 50 MHz AHB clock.
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/layout.png)
 
-The picture is the placed design of run R3 (commit 219071a): the L-shaped core
-with the FFT's notch at the top right, the two spectra SRAMs at the top left,
-the lanes over the coefficient banks along the bottom, the matrix in the hub
-and the map to its right.
+The picture is the routed block of run R6: the L-shaped outline with the FFT's
+notch at the top right, the two spectra SRAMs at the top left, the equalizer
+below them, the matrix in the hub, the map to its right and the two
+coefficient banks along the bottom under the lanes.
 
-**Status: not signed off.** The design has been placed, not yet routed. No
-whole `signoff` run has been made, so no check beyond the ones listed below
-has a verdict.
+**Status: signed off.** `make signoff` at commit b4dd8ac rebuilt the block
+from the sources to GDS and gave `SIGNOFF PASS marsabit_shb: 29 passed`, and
+every one of the project's own checks passed in the same run (run R6). The
+RTL is frozen at commit 6797829, with the outline below.
 
 ## Targets and results
 
-| target | specification | result | from |
-|---|---|---|---|
-| core clock, setup at the slow corner | 8.474 ns, slack >= 0 | +1.134 ns after placement, ideal clocks | R3, commit 219071a |
-| hold at the slow and fast corners | slack >= 0 | not measured before the clock tree | |
-| fabric clock | 20 ns | met in the same placed run | R3 |
-| frame time, four lanes, host polling the map | under 42,000 cycles | 36,802 cycles (`FIGURE frame_cycles`), 3,746 stall cycles | bench `+test=workload`, commit 0d3b6cf |
-| standard cells | about 32,000 | 30,102 at four lanes, 20,880 at two | R1 |
-| starting utilization of the L-shaped core | 52% | 52.00% at the floorplan, 53.05% placed | R3 |
-| notch | 40% x 45% of the outline, top right | 780.00 x 608.58 um of 1949.76 x 1353.24 um | R3 |
-| pin edges | spectra on the notch's inner edge, the rest at the bottom | held by the floorplan check | R3 |
-| scan | full scan, eight chains | chain 0: 116 `fabric_clk` flops, chains 1 to 7: 585 `core_clk` flops each | R3 |
-| signal layers | Metal1 to Metal5 | set in the flow; not routed yet | |
-| static IR drop | 3% per rail | not analysed yet | |
-| equivalence of the placed netlist with the RTL | proved | proved | `make equivalence-place` |
-| bench on the RTL | every run passes | 12 of 12 | `signoff --only lock,design,bench` |
-| mutants, coverage | within the bars, 90% | within the bars (four survivors), 99.7% of lines and 99.5% of branches | `signoff --only mutants,coverage` |
-| sign-off | SIGNOFF PASS | not run | |
+All figures are from run R6 unless another run is named.
 
-Runs are recorded in [runs/](runs/README.rst).
+| target | specification | result |
+|---|---|---|
+| core clock, setup, every mode at the slow corner (1.08 V, 125 C), 5% OCV | 8.474 ns, slack >= 0 | +0.657 ns |
+| hold at the slow and fast corners | slack >= 0 | +0.107 ns (fast), +0.295 ns (slow) |
+| fabric clock, scan shift at 25 MHz | 20 ns, 40 ns | met in the same checks (func and shift modes) |
+| frame time, four lanes, 16 bins, host polling the map | under 42,000 cycles | 36,802 cycles, 3,746 of them host stalls |
+| frame time, two lanes | under 84,000 cycles | 73,446 cycles (bench at two lanes) |
+| standard cells | about 32,000 | 30,039 synthesized (20,880 at two lanes, R1), 34,825 placed |
+| starting utilization of the L-shaped core | 52% | 52.00% at the floorplan, 54.02% routed without fill |
+| outline (frozen) | L-shaped, notch 40% x 45% at the top right | 1948.80 x 1353.24 um, notch 779.52 x 608.58 um |
+| pin edges | spectra on the notch's inner edge, the rest at the bottom | as required, held by the floorplan check |
+| scan | full scan, eight chains, clock gating | chain 0: 116 `fabric_clk` flops, chains 1 to 7: 585 `core_clk` flops; every chain shifts |
+| clock skew and insertion (project's script, slow) | | core_clk 0.167 and 1.489 ns, fabric_clk 0.058 and 0.751 ns |
+| signal layers, supply layers | Metal1 to Metal5, Metal5 and TopMetal1 | as required (sign-off routing check) |
+| static IR drop | 3% per rail, shared with the chip | 0.15% at 28.3 mW |
+| DRC, LVS, antennas, router | clean | clean |
+| equivalence, placed netlist to RTL | proved | proved |
+| bench, gate simulation, mutants, coverage | every run, within the bars | 12 of 12 runs, 24 of 24 gate runs, 93% of mutants, 99.7% of lines |
+
+Runs are recorded in [runs/](runs/README.rst), and the sign-off figures in
+`runs/signoff.csv`.
+
+## Open
+
+The hand-off views have limits that the chip team should know, listed in the
+integration notes (doc/integration.rst): the Liberty views carry no OCV derate
+in their arcs, both come from one nominal extraction, they leave out the
+block's set_max_delay exceptions, and the delivered SDCs count port budgets
+through a helper of the sign-off tool. One global-route gcell edge pair beside
+the matrix ends a track over the adjusted capacity; detailed routing closes it
+(R4).
 
 ## Build and test
 
 The test command is `make ci`, which CI runs through `.ci/run`. It runs the
 model's self-tests, the lock, design, bench, mutant and coverage checks of
 `signoff`, the flow through placement with its floorplan, grid and
-constraint checks, the equivalence of the placed netlist with the RTL, and the
-early sign-off run on the placed DEF.
+constraint checks, the equivalence of the placed netlist with the RTL, the
+four-state check and the early sign-off run on the placed DEF.
+
+`make signoff` rebuilds everything from the sources to GDS, runs the
+sign-off command and then the project's own checks. `make handoff` writes the
+views for chip integration into `build/handoff`.
 
 ```
 make synth             # synthesis at the slow corner
 make place             # floorplan, power grid, scan, placement
 make check-floorplan   # outline, utilization, keep-outs, pins, chains
+make backend           # clock trees, routing, fill, GDS and their checks
 make synth-lanes2      # cell counts at four and two lanes
-tests/run_bench.sh     # every bench run on the RTL
+tests/run_bench.sh     # every bench run on the RTL; LANES=2 for two lanes
+make xcheck            # the four-state check
 ```
 
 `build/` holds every result. Make it a link to a folder with room, for example
