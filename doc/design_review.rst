@@ -33,7 +33,7 @@ column names the bench run (``+test=NAME``) or flow run that covers it.
      - With two lanes, bank ``b`` holds lane ``b`` at word
        ``(g / 2) * 16 + n``, half ``g mod 2``. The wrappers assert the
        address range on a port one bit wider than the macro.
-     - the bench at ``LANES`` = 2 (``make bench-lanes2``) and the wrapper
+     - the bench at ``LANES`` = 2 (``LANES=2 tests/run_bench.sh``), and the wrapper
        assertion
    * - DR-3
      - The schedule summed to 35,244 cycles, not 35,200, and the host polling
@@ -107,7 +107,8 @@ column names the bench run (``+test=NAME``) or flow run that covers it.
      - The core reset is synchronized in assertion and release, and every
        core register, ``spec_ready`` included, is reset synchronously with
        the clock gates open.
-     - ``reset_sweep`` and ``reset_core``
+     - ``reset_sweep`` and ``reset_core``, and sign-off's crossings check
+       (the pin reaches only its synchronizer)
    * - R2-2
      - A period ends and the next frame overwrites direction 0 about 19 us
        later. A host that starts reading 25 us after the interrupt gets a map
@@ -125,15 +126,16 @@ column names the bench run (``+test=NAME``) or flow run that covers it.
      - The hold register is selected from the edge at which the host word
        enters the read-data register until the pipeline's next read loads
        that register.
-     - ``collide``: host reads of matrix and equalizer during projection and
-       equalization, bit-exact frame results
+     - ``collide``: host reads stall every cycle of every equalization pass
+       and of projection, with every frame bit-exact
    * - R2-4
      - A bin-list write between quads mixes two bins in one frame's
        coefficients, with the wrong equalizer entry, and no error.
      - major
      - ``BIN_COUNT``, ``BIN[k]``, ``SHIFTS``, ``PERIOD`` and ``HOLD_EN`` are
        copied into working registers at the start of each frame.
-     - ``hold``: settings written mid-frame take effect from the next frame
+     - ``bins``: every setting written during the projection and during the
+       steering of running frames takes effect from the next frame
    * - R2-5
      - Event toggles without a reset never become known in a four-state
        simulation, so ``irq_frame`` and ``irq_error`` are X after reset in the
