@@ -1,7 +1,8 @@
 Runs
 ====
 
-Each row is a run that decided something. Timing is at the slow corner
+Each row is a run that decided something. `R7 <r07-verification-status.rst>`_
+records the state of verification at the freeze, with its known weak points. Timing is at the slow corner
 (1.08 V, 125 C) with 5% derates and the locked uncertainties. Before the clock
 tree the clocks are ideal, so hold figures there are not judged. Area is the
 standard-cell area over the L-shaped core.
