@@ -1,11 +1,19 @@
 R6: SIGNOFF PASS, and the RTL freeze
 ====================================
 
-``make signoff SIGNOFF_FLAGS=--record`` from the sources at commit b4dd8ac,
-which rebuilt the block from synthesis to GDS and ran the sign-off command and
-the project's own checks in 14.5 minutes on four cores. The command gave::
+``make signoff SIGNOFF_FLAGS=--record`` at commit b4dd8ac ran the sign-off
+command and the project's own checks on the layout of R4, whose sources it
+shares, in 14.5 minutes on four cores, and wrote ``runs/signoff.csv``::
 
    SIGNOFF PASS marsabit_shb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+A fresh clone at commit 29581ca with an empty build folder then ran
+``make signoff``, which rebuilt the block from synthesis to GDS (14.2
+minutes). Its final DEF was byte for byte the one above, and the command
+compared the figures with ``runs/signoff.csv`` too::
+
+   SIGNOFF PASS marsabit_shb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   8 passed, 0 failed
 
 The checks' verdict lines:
 

@@ -15,10 +15,11 @@ notch at the top right, the two spectra SRAMs at the top left, the equalizer
 below them, the matrix in the hub, the map to its right and the two
 coefficient banks along the bottom under the lanes.
 
-**Status: signed off.** `make signoff` at commit b4dd8ac rebuilt the block
-from the sources to GDS and gave `SIGNOFF PASS marsabit_shb: 29 passed`, and
-every one of the project's own checks passed in the same run (run R6). The
-RTL is frozen at commit 6797829, with the outline below.
+**Status: signed off.** `make signoff` in a fresh clone at commit 29581ca
+rebuilt the block from the sources to GDS and gave `SIGNOFF PASS
+marsabit_shb: 30 passed`, and every one of the project's own checks passed in
+the same run (run R6). The RTL is frozen at commit 6797829, with the outline
+below.
 
 ## Targets and results
 
