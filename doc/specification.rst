@@ -509,35 +509,39 @@ Floorplan
 ---------
 
 The die is L-shaped: the FFT block takes a notch of 40% of the width by 45% of
-the height at the top right. Coordinates below are core coordinates in um of
-the first cut (1,950 x 1,345 bounding core, notch 780 x 605). The outline is
-recomputed from the first synthesis so that cells and macros fill 52% of the
-L-shaped core, and is fixed at RTL freeze.
+the height at the top right. The floorplan script sizes the core so that cells
+(flops at the scan flop's size) and macros fill 52% of the L-shaped core, keeps
+the plan's aspect ratio of 1,950 to 1,345, and leaves a margin of 10.08 um in x
+and 11.34 um in y between core and die, the notch included. The outline was
+fixed at RTL freeze. Coordinates below are core coordinates in um.
 
 ::
 
-    1345 +------------------------------+.........................
-         | u_spec_a  (pins down)        | stream :
-    1133 |------------------------------| input, :    notch
-         |  spectra channel             | spec_  :    (FFT)
-     956 |------------------------------| pins   :
-         | u_spec_b  (flipped, pins up) |        :
-     740 +------------------------------+--------+----------------+
-         | u_equalizer (pins down) | u_matrix | u_map (pins down)  |
-         |   lane 0     lane 1     | hub      |   lane 2   lane 3  |
-         |                         | stall_q  |                    |
-         | u_coef_0 (flipped, up)  | AHB pins | u_coef_1 (flipped) |
-       0 +---------------------------------------------------------+
-         0                       804  1146                      1950
+    1331 +-----------------------------+.........................
+         | u_spec_a  (pins down)       | stream :
+    1119 |-----------------------------| input, :    notch
+         |  spectra channel            | spec_  :    (FFT)
+     946 |-----------------------------| pins   :
+         | u_spec_b  (flipped, pins up)|        :
+     722 | u_equalizer (pins down)     +--------+-----------------+
+         |                             | hub    | u_map (pins down)|
+         |   lane 0      lane 1        | u_matrix                  |
+         |                             | (flipped, lane 2  lane 3  |
+         |                             |  pins up)                 |
+         | u_coef_0 (flipped, up)      |AHB pins| u_coef_1 (flipped)|
+       0 +--------------------------------------------------------+
+         0                          804     1160                1929
 
 * The two spectra macros face each other across a channel that holds the
   packer's write port and the read-data registers. The channel opens to the
   right into the column along the notch edge, where the spectra pins and the
   stream input sit.
-* The hub holds ``u_matrix`` with its read-data register, the broadcast mux
-  and driver, the harmonic generator, the post unit and the sequencer.
-  ``stall_q`` sits at the top of the hub, so that its branch to ``spec_ready``
-  on the notch edge stays under 500 um.
+* The hub holds ``u_matrix`` in its lower half with its pins up, so that the
+  column above it stays open between the spectra SRAMs and the lanes. The
+  broadcast mux and driver, the harmonic generator, the post unit and the
+  sequencer sit around it, and spread into the notch column and the inner
+  edges of the lane regions. ``stall_q`` sits in the hub, below the notch
+  edge that carries ``spec_ready``.
 * Lanes 0 and 1 sit over ``u_coef_0``, lanes 2 and 3 over ``u_coef_1``.
   ``u_equalizer`` and ``u_map`` face the lanes and the hub.
 * The AHB slave and the fabric half of the crossing sit at the bottom of the
@@ -546,14 +550,19 @@ L-shaped core, and is fixed at RTL freeze.
   sizes, snapped to the 0.48 x 3.78 um site grid. Orientations are N and FS
   only, and every pin edge faces the logic that uses it.
 
-Pins: the spectra stream on the notch's inner vertical edge, facing the FFT.
-AHB-Lite, interrupts, clocks, resets and test ports on the bottom edge.
+Pins: the spectra stream on the notch's inner vertical edge, facing the FFT,
+kept Metal3's spacing inside that edge because the notch is an obstruction on
+every layer. AHB-Lite, interrupts, clocks, resets and test ports on the bottom
+edge below the hub. The integration notes give the frozen outline and pin
+positions.
 
 Power grid
 ----------
 
 Metal1 follow-pin rails, Metal5 horizontal straps and TopMetal1 vertical
-straps about 75 um apart, which are the block's supply pins. Each SRAM gets
+straps 75 um apart for each supply, which are the block's supply pins. The
+rails climb to TopMetal1 by via stacks of two columns of cuts, narrow enough
+that vertical routes on Metal2 and Metal4 pass beside them. Each SRAM gets
 its own Metal5 pattern, placed from that macro's supply pins by query, so that
 every ``VDD!``, ``VDDARRAY!`` and ``VSS!`` stripe is crossed. The
 ``VDDARRAY!`` stripes of the 64x64 macros span only 19 um of their height, and
