@@ -530,7 +530,7 @@ fixed at RTL freeze. Coordinates below are core coordinates in um.
          |                             |  pins up)                 |
          | u_coef_0 (flipped, up)      |AHB pins| u_coef_1 (flipped)|
        0 +--------------------------------------------------------+
-         0                          804     1160                1929
+         0                          804     1149                1929
 
 * The two spectra macros face each other across a channel that holds the
   packer's write port and the read-data registers. The channel opens to the
