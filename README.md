@@ -36,7 +36,7 @@ All figures are from run R6 unless another run is named.
 | starting utilization of the L-shaped core | 52% | 52.00% at the floorplan, 54.02% routed without fill |
 | outline (frozen) | L-shaped, notch 40% x 45% at the top right | 1948.80 x 1353.24 um, notch 779.52 x 608.58 um |
 | pin edges | spectra on the notch's inner edge, the rest at the bottom | as required, held by the floorplan check |
-| scan | full scan, eight chains, clock gating | chain 0: 116 `fabric_clk` flops, chains 1 to 7: 585 `core_clk` flops; every chain shifts |
+| scan | full scan, eight chains, clock gating | chain 0: 116 `fabric_clk` flops, chains 1 to 7: 585 `core_clk` flops, every chain shifts |
 | clock skew and insertion (project's script, slow) | | core_clk 0.167 and 1.489 ns, fabric_clk 0.058 and 0.751 ns |
 | signal layers, supply layers | Metal1 to Metal5, Metal5 and TopMetal1 | as required (sign-off routing check) |
 | static IR drop | 3% per rail, shared with the chip | 0.15% at 28.3 mW |
@@ -53,9 +53,10 @@ The hand-off views have limits that the chip team should know, listed in the
 integration notes (doc/integration.rst): the Liberty views carry no OCV derate
 in their arcs, both come from one nominal extraction, they leave out the
 block's set_max_delay exceptions, and the delivered SDCs count port budgets
-through a helper of the sign-off tool. One global-route gcell edge pair beside
-the matrix ends a track over the adjusted capacity; detailed routing closes it
-(R4).
+through a helper of the sign-off tool. One or two global-route gcell edges
+beside the matrix end a track over the adjusted capacity, which detailed
+routing closes (R4). Three mutants survive, argued but not proved to change no
+output (R7).
 
 ## Build and test
 
