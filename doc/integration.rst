@@ -34,10 +34,10 @@ Pins
 ----
 
 * The spectra stream (``spec_data``, ``spec_valid``, ``spec_last``,
-  ``spec_ready``; 35 pins) sits on the notch's inner vertical edge, facing
+  ``spec_ready``, 35 pins) sits on the notch's inner vertical edge, facing
   the FFT block, in the upper part of that edge.
 * Everything else (AHB-Lite, interrupts, both clocks, both resets and the test
-  ports; 112 pins) sits on the bottom edge, below the hub between the left
+  ports, 112 pins) sits on the bottom edge, below the hub between the left
   and right halves of the block.
 * Signal pins are on Metal2 to Metal4. The block routes signals on Metal1 to
   Metal5 only, and TopMetal2 is left to the chip.

@@ -14,7 +14,7 @@ Each survivor got a directed test where one could be found. One did (the
 power phase that lost its reset, now caught by resets across steering in
 ``reset_core``). Three remain. For each, the mutant was applied by hand and
 every output port was recorded in all 12 runs from all-zero and all-one
-starts; the records were identical to the design's. This is evidence, not a
+starts, and the records were identical to the design's. This is evidence, not a
 proof.
 
 .. list-table::
@@ -41,8 +41,8 @@ Known weak points of the tests
 
 * ``collide`` aims host reads at equalization passes whose cycle positions
   were read off the RTL (pass ``q`` from cycle 139 + 128q). A schedule change
-  would leave the coverage report complete while the reads miss; the map
-  checks would still run.
+  would leave the coverage report complete while the reads miss, though the
+  map checks would still run.
 * ``bins`` judges "during projection" and "during steering" by fixed margins
   from the frame start, not from anything seen at the ports.
 * Stalls are located from ``spec_ready``, which only works while a spectra
@@ -56,4 +56,4 @@ Known weak points of the tests
   only 0.19 to 0.33 ns at the fast corner, where sign-off's hold slack is
   +0.107 ns.
 * Every run uses the 8.474 ns core period. Seeds 1, 2, 3 and 7 were run by
-  hand; sign-off runs its own starts.
+  hand, and sign-off runs its own starts.

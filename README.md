@@ -76,7 +76,7 @@ make place             # floorplan, power grid, scan, placement
 make check-floorplan   # outline, utilization, keep-outs, pins, chains
 make backend           # clock trees, routing, fill, GDS and their checks
 make synth-lanes2      # cell counts at four and two lanes
-tests/run_bench.sh     # every bench run on the RTL; LANES=2 for two lanes
+tests/run_bench.sh     # every bench run on the RTL, LANES=2 for two lanes
 make xcheck            # the four-state check
 ```
 
