@@ -93,6 +93,8 @@ back and holds them to the RTL's ports. Points for the chip's timing:
   optimistic.
 * The views leave out the block's set_max_delay exceptions: the crossings
   and ``core_rst_n`` appear as ordinary paths.
-* The SDCs count port budgets from the mean clock arrival through a helper of
-  the sign-off tool. The mean arrivals of the delivered layout are written
-  beside the views.
+* The SDCs of the modes count port budgets from the mean clock arrival
+  through a helper of the sign-off tool. Resolved copies
+  (``marsabit_shb_func_resolved.sdc`` and ``_shift_resolved.sdc``) name the
+  reference pin of every budget, taken at the slow corner, and need no
+  helper.

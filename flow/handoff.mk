@@ -5,7 +5,8 @@ HANDOFF_CHECK = $(HANDOFF)/check
 HANDOFF_CORNERS = slow_1p08V_125C fast_1p32V_m40C
 HANDOFF_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
 HANDOFF_COPIES = $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef \
-	$(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc
+	$(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc \
+	$(HANDOFF)/$(DESIGN)_func_resolved.sdc $(HANDOFF)/$(DESIGN)_shift_resolved.sdc
 
 # The finishing step extracts with the platform's single RC model, so both corners read one SPEF
 HANDOFF_SPEF = $(BUILD)/final/$(DESIGN).spef
@@ -31,6 +32,13 @@ $(HANDOFF)/$(DESIGN)_func.sdc: $(FUNC_SDC)
 $(HANDOFF)/$(DESIGN)_shift.sdc: $(SHIFT_SDC)
 	@mkdir -p $(@D)
 	cp $< $@
+
+# The resolved SDCs name the reference pin of every port budget, taken at the slow corner
+$(HANDOFF)/$(DESIGN)_%_resolved.sdc: constraints/%.sdc $(BUILD)/final/$(DESIGN).odb $(HANDOFF_SPEF) flow/handoff_sdc.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	HANDOFF_MODE_SDC=$< HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_RESOLVED_SDC=$@ \
+		$(call pnr_run,flow/handoff_sdc.tcl,$(HANDOFF_WORK)/$*_resolved.log) || { tail -5 $(HANDOFF_WORK)/$*_resolved.log; exit 1; }
+	! grep -q "at_mean_arrival\|^source" $@
 
 # ABSTRACT
 $(eval $(call backend_stamp,$(HANDOFF)/lef.sha,$(BUILD)/final/$(DESIGN).odb flow/handoff_lef.tcl flow/config.tcl,$(call pnr_run,flow/handoff_lef.tcl,LOG)))
