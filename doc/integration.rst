@@ -82,15 +82,14 @@ Hand-off views
 
 ``make handoff`` writes into ``build/handoff`` the GDS, the LEF, Liberty
 timing views at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners, the
-netlist, the SPEF and the SDC of each mode. ``make handoff-check`` reads them
+netlist, a SPEF for each corner and the SDC of each mode. ``make handoff-check`` reads them
 back and holds them to the RTL's ports. Points for the chip's timing:
 
 * The Liberty views carry no on-chip-variation derate in their delay arcs.
   The chip derates the block's arcs as it does its own cells.
-* Both views were written from one extraction with the kit's nominal rules,
-  and the SPEF is that one file. Sign-off times the slow corner with maximum
-  and the fast corner with minimum RC, so the slow view is slightly
-  optimistic.
+* The flow extracts once, with the kit's nominal rules. As sign-off does,
+  the slow view and its SPEF take that capacitance times 1.12 (maximum RC)
+  and the fast view times 0.88 (minimum RC), with resistance unchanged.
 * The views leave out the block's set_max_delay exceptions: the crossings
   and ``core_rst_n`` appear as ordinary paths.
 * The SDCs of the modes count port budgets from the mean clock arrival

@@ -4,12 +4,16 @@ HANDOFF_WORK = $(HANDOFF)/work
 HANDOFF_CHECK = $(HANDOFF)/check
 HANDOFF_CORNERS = slow_1p08V_125C fast_1p32V_m40C
 HANDOFF_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
-HANDOFF_COPIES = $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef \
+HANDOFF_COPIES = $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).v \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef) \
 	$(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc \
 	$(HANDOFF)/$(DESIGN)_func_resolved.sdc $(HANDOFF)/$(DESIGN)_shift_resolved.sdc
 
-# The finishing step extracts with the platform's single RC model, so both corners read one SPEF
+# The finishing step extracts with the platform's single, nominal RC model. As sign-off does, the slow
+# corner takes its capacitance times 1.12 (maximum RC) and the fast corner times 0.88 (minimum RC).
 HANDOFF_SPEF = $(BUILD)/final/$(DESIGN).spef
+HANDOFF_CAP_FACTOR_slow_1p08V_125C = 1.12
+HANDOFF_CAP_FACTOR_fast_1p32V_m40C = 0.88
 
 .PHONY: handoff handoff-check handoff-check-negative
 
@@ -21,9 +25,13 @@ $(HANDOFF)/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef: $(HANDOFF)/%: $(BUILD)/final/$(DESIGN).odb
+$(HANDOFF)/$(DESIGN).v: $(BUILD)/final/$(DESIGN).odb
 	@mkdir -p $(@D)
-	cp $(BUILD)/final/$* $@
+	cp $(BUILD)/final/$(DESIGN).v $@
+
+$(HANDOFF)/$(DESIGN)_%.spef: $(HANDOFF_SPEF) scripts/scale_spef.awk
+	@mkdir -p $(@D)
+	awk -v factor=$(HANDOFF_CAP_FACTOR_$*) -f scripts/scale_spef.awk $< > $@
 
 $(HANDOFF)/$(DESIGN)_func.sdc: $(FUNC_SDC)
 	@mkdir -p $(@D)
@@ -34,9 +42,10 @@ $(HANDOFF)/$(DESIGN)_shift.sdc: $(SHIFT_SDC)
 	cp $< $@
 
 # The resolved SDCs name the reference pin of every port budget, taken at the slow corner
-$(HANDOFF)/$(DESIGN)_%_resolved.sdc: constraints/%.sdc $(BUILD)/final/$(DESIGN).odb $(HANDOFF_SPEF) flow/handoff_sdc.tcl
+$(HANDOFF)/$(DESIGN)_%_resolved.sdc: constraints/%.sdc $(BUILD)/final/$(DESIGN).odb \
+		$(HANDOFF)/$(DESIGN)_slow_1p08V_125C.spef flow/handoff_sdc.tcl
 	@mkdir -p $(HANDOFF_WORK)
-	HANDOFF_MODE_SDC=$< HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_RESOLVED_SDC=$@ \
+	HANDOFF_MODE_SDC=$< HANDOFF_SPEF=$(HANDOFF)/$(DESIGN)_slow_1p08V_125C.spef HANDOFF_RESOLVED_SDC=$@ \
 		$(call pnr_run,flow/handoff_sdc.tcl,$(HANDOFF_WORK)/$*_resolved.log) || { tail -5 $(HANDOFF_WORK)/$*_resolved.log; exit 1; }
 	! grep -q "at_mean_arrival\|^source" $@
 
@@ -57,17 +66,17 @@ $(HANDOFF_WORK)/views.sdc: $(FUNC_SDC)
 	awk '/^set_driving_cell/ { if (!sub(/\[all_inputs\]$$/, "[all_inputs -no_clocks]")) { print "unexpected: " $$0 > "/dev/stderr"; bad = 1 } } \
 		{ print } END { exit bad }' $< > $@
 
-HANDOFF_TIMING_INPUTS = $(BUILD)/final/$(DESIGN).odb $(HANDOFF_SPEF) $(HANDOFF_WORK)/views.sdc flow/handoff_timing.tcl \
+HANDOFF_TIMING_INPUTS = $(BUILD)/final/$(DESIGN).odb $(HANDOFF_WORK)/views.sdc flow/handoff_timing.tcl \
 	flow/config.tcl
 
 # view_run CORNER, LOG
-view_run = HANDOFF_CORNER=$(1) HANDOFF_SDC=$(HANDOFF_WORK)/views.sdc HANDOFF_SPEF=$(HANDOFF_SPEF) \
+view_run = HANDOFF_CORNER=$(1) HANDOFF_SDC=$(HANDOFF_WORK)/views.sdc HANDOFF_SPEF=$(HANDOFF)/$(DESIGN)_$(1).spef \
 	$(call pnr_run,flow/handoff_timing.tcl,$(2))
 
 # handoff_view CORNER
 define handoff_view
-$(HANDOFF)/$(1).sha: $(HANDOFF_TIMING_INPUTS) FORCE
-	$$(call stamp,$(HANDOFF_TIMING_INPUTS),$(call view_run,$(1),LOG))
+$(HANDOFF)/$(1).sha: $(HANDOFF_TIMING_INPUTS) $(HANDOFF)/$(DESIGN)_$(1).spef FORCE
+	$$(call stamp,$(HANDOFF_TIMING_INPUTS) $(HANDOFF)/$(DESIGN)_$(1).spef,$(call view_run,$(1),LOG))
 
 $(HANDOFF)/$(DESIGN)_$(1).lib: $(HANDOFF)/$(1).sha
 	$$(call view_run,$(1),$(HANDOFF_WORK)/$(1).log) || { tail -20 $(HANDOFF_WORK)/$(1).log; exit 1; }

@@ -51,7 +51,7 @@ Runs are recorded in [runs/](runs/README.rst), and the sign-off figures in
 
 The hand-off views have limits that the chip team should know, listed in the
 integration notes (doc/integration.rst): the Liberty views carry no OCV derate
-in their arcs, both come from one nominal extraction, they leave out the
+in their arcs, their parasitics scale one nominal extraction, they leave out the
 block's set_max_delay exceptions, and the resolved SDCs take their reference
 pins at the slow corner alone. One or two global-route gcell edges
 beside the matrix end a track over the adjusted capacity, which detailed
