@@ -4,7 +4,8 @@ Unit interfaces
 These are the module boundaries of the RTL below the top. Every signal is
 active high unless its name ends in ``_n``. ``rst`` in the core domain is the
 synchronous reset from ``shb_reset_sync``. ``stall`` is ``stall_q`` of the map
-port.
+port. Every module with clock gates also takes ``scan_en``, as its last port
+where the lists below leave it out.
 
 Host crossing (``shb_cdc``)
 ---------------------------
