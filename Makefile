@@ -131,9 +131,12 @@ $(EQUIVALENCE)/in/netlist.v: $(BUILD)/place/$(DESIGN).v scripts/drop_output.awk
 	@mkdir -p $(@D)
 	awk -v port=scan_out -f scripts/drop_output.awk $< > $@
 
-# The checker runs in the folder above its inputs, and the stages of synthesis guide it
+# The checker runs in the folder above its inputs, and the stages of synthesis guide it. It takes no
+# hint path that leaves its folder, so the stages are copied below it.
 equivalence-place: $(EQUIVALENCE)/in/reference.v $(EQUIVALENCE)/in/netlist.v $(EQUIVALENCE_JOB)
-	$(call equivalence_job,$(EQUIVALENCE)/job.yaml,$(SLOW_LIBS),../synth/stages)
+	rm -rf $(EQUIVALENCE)/in/stages
+	cp -r $(BUILD)/synth/stages $(EQUIVALENCE)/in/stages
+	$(call equivalence_job,$(EQUIVALENCE)/job.yaml,$(SLOW_LIBS),in/stages)
 	$(call equivalence_run,$(EQUIVALENCE),run.log)
 
 # FOUR-STATE CHECK

@@ -310,7 +310,8 @@ Resets
    * - ``core_rst_n`` alone
      - The core domain returns to idle, the frame in progress is dropped, both
        spectra halves are emptied and the core registers return to their
-       reset values. SRAM contents are kept. ``spec_ready`` is low. The fabric
+       reset values. SRAM contents are kept, and a map write still pending
+       when the reset takes effect is not made. ``spec_ready`` is low. The fabric
        side answers every core access with ERROR and abandons a pending
        request. A transfer whose acknowledge was raised before the reset
        completes normally with its data. A write answered ERROR may already
