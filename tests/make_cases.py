@@ -264,6 +264,9 @@ def reset_core(lanes):
     case.configure([25])
     case.run(random_frame(case.random, 15000))
     case.run(random_frame(case.random, 15000))
+
+    # frame 0 cut short by resets after frame 1 must differ from it at every map word
+    assert all(new != old for new, old in zip(*case.maps))
     case.save()
 
 
