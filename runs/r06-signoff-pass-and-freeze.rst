@@ -15,7 +15,11 @@ compared the figures with ``runs/signoff.csv`` too::
    SIGNOFF PASS marsabit_shb: 30 passed; not applicable: frozen, rebuilt, levels, faults
    8 passed, 0 failed
 
-The checks' verdict lines:
+After the freeze the bench gained one directed test (R7). ``make signoff
+SIGNOFF_FLAGS=--record`` at commit e4ae8f9 gave SIGNOFF PASS again, 29 checks
+with the same recorded figures, and 29 of 30 mutants caught.
+
+The checks' verdict lines of the first run:
 
 .. code-block:: text
 

@@ -18,8 +18,9 @@ coefficient banks along the bottom under the lanes.
 **Status: signed off.** `make signoff` in a fresh clone at commit 29581ca
 rebuilt the block from the sources to GDS and gave `SIGNOFF PASS
 marsabit_shb: 30 passed`, and every one of the project's own checks passed in
-the same run (run R6). The RTL is frozen at commit 6797829, with the outline
-below.
+the same run (run R6). A repeat at commit e4ae8f9, after the last bench
+change, gave SIGNOFF PASS again with the same recorded figures. The RTL is
+frozen at commit 6797829, with the outline below.
 
 ## Targets and results
 
@@ -42,7 +43,7 @@ All figures are from run R6 unless another run is named.
 | static IR drop | 3% per rail, shared with the chip | 0.15% at 28.3 mW |
 | DRC, LVS, antennas, router | clean | clean |
 | equivalence, placed netlist to RTL | proved | proved |
-| bench, gate simulation, mutants, coverage | every run, within the bars | 12 of 12 runs, 24 of 24 gate runs, 93% of mutants, 99.7% of lines |
+| bench, gate simulation, mutants, coverage | every run, within the bars | 12 of 12 runs, 24 of 24 gate runs, 97% of mutants (95% in control logic), 99.7% of lines |
 
 Runs are recorded in [runs/](runs/README.rst), and the sign-off figures in
 `runs/signoff.csv`.
@@ -55,7 +56,7 @@ in their arcs, their parasitics scale one nominal extraction, they leave out the
 block's set_max_delay exceptions, and the resolved SDCs take their reference
 pins at the slow corner alone. One or two global-route gcell edges
 beside the matrix end a track over the adjusted capacity, which detailed
-routing closes (R4). Three mutants survive, argued but not proved to change no
+routing closes (R4). Two mutants survive, argued but not proved to change no
 output (R7).
 
 ## Build and test
