@@ -88,11 +88,15 @@ check-floorplan: $(BUILD)/place/$(DESIGN).odb
 		|| { grep -h "FAIL" $(BUILD)/place/check_placed.log; exit 1; }
 	@grep -h "^check" $(BUILD)/place/check_floorplan.log $(BUILD)/place/check_placed.log
 
-# The negative test moves spec_ready to the bottom edge and expects the check to name it
+# The negative tests move spec_ready to the bottom edge, and the notch corner by one site, and expect
+# the check to name each
 check-floorplan-negative: $(BUILD)/place/$(DESIGN).odb
 	awk -f scripts/move_pin.awk -v pin=spec_ready $(BUILD)/place/placed.def > $(BUILD)/place/broken.def
 	! $(call check_run,placed,$(BUILD)/place/broken.def,$(BUILD)/place/check_broken.log)
 	grep -h "FAIL.*spec_ready" $(BUILD)/place/check_broken.log
+	awk -f scripts/move_notch.awk -v dx=480 -v dy=0 $(BUILD)/place/placed.def > $(BUILD)/place/moved_notch.def
+	! $(call check_run,placed,$(BUILD)/place/moved_notch.def,$(BUILD)/place/check_moved_notch.log)
+	grep -h "FAIL die polygon" $(BUILD)/place/check_moved_notch.log
 
 # ci_run SDC, LOG
 ci_run = CI_DB=$(BUILD)/place/$(DESIGN).odb CI_SDC=$(1) $(call pnr_run,scripts/ci_checks.tcl,$(2))

@@ -509,11 +509,35 @@ Floorplan
 ---------
 
 The die is L-shaped: the FFT block takes a notch of 40% of the width by 45% of
-the height at the top right. The floorplan script sizes the core so that cells
-(flops at the scan flop's size) and macros fill 52% of the L-shaped core, keeps
-the plan's aspect ratio of 1,950 to 1,345, and leaves a margin of 10.08 um in x
-and 11.34 um in y between core and die, the notch included. The outline was
-fixed at RTL freeze. Coordinates below are core coordinates in um.
+the height at the top right. The outline was derived once, at the RTL freeze,
+and is fixed from there on. The floorplan settings carry the die and core
+polygons and the macro corners as numbers, and the floorplan check holds the
+built layout to them.
+
+The derivation sized the core so that cells (flops at the scan flop's size) and
+macros of the frozen netlist fill 52% of the L-shaped core, at a first-cut
+aspect ratio of 1,950 to 1,345 um, with a margin of 10.08 um in x and 11.34 um
+in y between core and die, the notch included. The core was snapped to the
+0.48 x 3.78 um site grid and the notch's shares were taken of the die. The
+macros' first-cut corners were scaled with the core and snapped to the grid.
+
+.. list-table:: Frozen outline (um)
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die polygon
+     - (0, 0) (1948.80, 0) (1948.80, 744.66) (1169.28, 744.66)
+       (1169.28, 1353.24) (0, 1353.24)
+   * - core polygon
+     - (10.08, 11.34) (1938.72, 11.34) (1938.72, 733.32) (1159.20, 733.32)
+       (1159.20, 1341.90) (10.08, 1341.90)
+   * - notch of the die
+     - 779.52 x 608.58 (40.00% x 44.97% of the 1948.80 x 1353.24 box)
+   * - utilization at the freeze
+     - 51.99% of the 2,091,771 um2 L-shaped core
+
+Coordinates below are core coordinates in um.
 
 ::
 
@@ -546,9 +570,9 @@ fixed at RTL freeze. Coordinates below are core coordinates in um.
   ``u_equalizer`` and ``u_map`` face the lanes and the hub.
 * The AHB slave and the fabric half of the crossing sit at the bottom of the
   hub, beside the bottom-edge pins.
-* Macros keep a 20 um halo. The scripts place them by query from the LEF
-  sizes, snapped to the 0.48 x 3.78 um site grid. Orientations are N and FS
-  only, and every pin edge faces the logic that uses it.
+* Macros keep a 20 um halo and sit on the 0.48 x 3.78 um site grid.
+  Orientations are N and FS only, and every pin edge faces the logic that
+  uses it.
 
 Pins: the spectra stream on the notch's inner vertical edge, facing the FFT,
 kept Metal3's spacing inside that edge because the notch is an obstruction on

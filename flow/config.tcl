@@ -18,28 +18,30 @@ set slow_libs [concat $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set func_sdc constraints/func.sdc
 
 # FLOORPLAN
+# The outline was fixed at the RTL freeze from 52% utilization of that netlist, so it no longer follows
+# the netlist. The specification gives the derivation.
 set site CoreSite
 set site_grid {0.48 3.78}
-set target_utilization 0.52
-set utilization_tolerance 0.01
-set plan_core {1950 1345}          ;# first-cut bounding core, um
-set notch_share {0.40 0.45}        ;# width and height at the top right
+set die_polygon {0 0  1948.80 0  1948.80 744.66  1169.28 744.66  1169.28 1353.24  0 1353.24}
+set core_polygon {10.08 11.34  1938.72 11.34  1938.72 733.32  1159.20 733.32  1159.20 1341.90  10.08 1341.90}
 set die_margin {10.08 11.34}       ;# core to die, two sites and three rows
+set notch_share {0.40 0.45}        ;# of the die's bounding box, at the top right
+set target_utilization 0.52        ;# at the freeze
 set macro_halo 20
-# instance, first-cut lower-left corner in um, orientation
+# instance, lower-left corner in the core in um, orientation
 set macro_plan {
-    u_spec_a    {20 1133}  N
-    u_spec_b    {20 765}   FS
-    u_equalizer {20 655}   N
-    u_matrix    {868 300}  FS
-    u_map       {1300 525} N
-    u_coef_0    {20 20}    FS
-    u_coef_1    {1145 20}  FS
+    u_spec_a    {20.16 1118.88}  N
+    u_spec_b    {20.16 759.78}   FS
+    u_equalizer {20.16 650.16}   N
+    u_matrix    {858.72 298.62}  FS
+    u_map       {1285.92 510.30} N
+    u_coef_0    {20.16 22.68}    FS
+    u_coef_1    {1124.16 22.68}  FS
 }
 set notch_pins {spec_data* spec_valid spec_last spec_ready}
 set notch_pin_layer Metal3
 set bottom_pin_layer Metal2
-set bottom_pin_span {804 1146}     ;# first-cut x range of the hub, beside the AHB logic
+set bottom_pin_span {795.1931 1133.4469} ;# x range in the core of the hub, beside the AHB logic
 set signal_layers Metal1-Metal5
 
 # SCAN

@@ -33,65 +33,94 @@ proc box_of {rect} {
 # SETTINGS
 if {$signal_layers ne "Metal1-Metal5"} { fail "signal routing layers are $signal_layers, not Metal1-Metal5" }
 if {$macro_halo != 20} { fail "macro halo is $macro_halo um, not 20" }
-if {$target_utilization != 0.52} { fail "target utilization is $target_utilization, not 0.52" }
 
 # OUTLINE
+# The die and the core must be the frozen polygons of the settings, corner for corner in any order
+proc corners {values} {
+    set points {}
+    foreach {x y} $values {
+        lappend points [list [format %.3f $x] [format %.3f $y]]
+    }
+    return [lsort $points]
+}
+
+proc same_points {built frozen} {
+    return [expr {[corners $built] eq [corners $frozen]}]
+}
+
+proc same_values {built frozen} {
+    return [expr {[lmap value $built { format %.3f $value }] eq [lmap value $frozen { format %.3f $value }]}]
+}
+
+set built_die {}
+foreach point [[$block getDieAreaPolygon] getPoints] {
+    lappend built_die {*}[lmap value $point { um $value }]
+}
+if {![same_points $built_die $die_polygon]} { fail "die polygon ($built_die) is not the frozen one ($die_polygon)" }
+
+lassign $core_polygon core_x0 core_y0 core_x1 - - notch_y notch_x - - core_y1
+set core [list $core_x0 $core_y0 $core_x1 $core_y1]
+set notch [list $notch_x $notch_y $core_x1 $core_y1]
+if {![same_values [box_of [$block getCoreArea]] $core]} {
+    fail "core box ([box_of [$block getCoreArea]]) is not the frozen core's ($core)"
+}
+
+# Rows fill the L-shaped core from edge to edge, rows in the notch are caught below
+set rows_x0 $core_x1
+set rows_y0 $core_y1
+set lower_x1 0
+set upper_x1 0
+set rows_y1 0
+foreach row [$block getRows] {
+    lassign [box_of [$row getBBox]] x0 y0 x1 y1
+    set rows_x0 [expr {min($rows_x0, $x0)}]
+    set rows_y0 [expr {min($rows_y0, $y0)}]
+    set rows_y1 [expr {max($rows_y1, $y1)}]
+    if {$y1 <= $notch_y + 0.001} {
+        set lower_x1 [expr {max($lower_x1, $x1)}]
+    } else {
+        set upper_x1 [expr {max($upper_x1, $x1)}]
+    }
+}
+if {![same_values [list $rows_x0 $rows_y0 $lower_x1 $upper_x1 $rows_y1] [list $core_x0 $core_y0 $core_x1 $notch_x $core_y1]]} {
+    fail "rows span x $rows_x0 to $lower_x1 (to $upper_x1 beside the notch) and y $rows_y0 to $rows_y1, not the frozen core"
+}
+
+# The notch's share is of the die's bounding box
 set die [box_of [$block getDieArea]]
 lassign $die die_x0 die_y0 die_x1 die_y1
 lassign $die_margin margin_x margin_y
-set core [list [expr {$die_x0 + $margin_x}] [expr {$die_y0 + $margin_y}] [expr {$die_x1 - $margin_x}] [expr {$die_y1 - $margin_y}]]
-lassign $core core_x0 core_y0 core_x1 core_y1
-set core_width [expr {$core_x1 - $core_x0}]
-set core_height [expr {$core_y1 - $core_y0}]
-set points {}
-foreach point [[$block getDieAreaPolygon] getPoints] {
-    lappend points [lmap value $point { um $value }]
-}
-if {[llength $points] != 6} { fail "die outline has [llength $points] corners, not the six of an L" }
-# The notch's inner corner is the one point strictly inside the die's box
-set notch_x ""
-foreach point $points {
-    lassign $point x y
+lassign $notch_share share_x share_y
+lassign $site_grid site_width row_height
+set die_notch_width 0
+set die_notch_height 0
+foreach {x y} $built_die {
     if {$x > $die_x0 && $x < $die_x1 && $y > $die_y0 && $y < $die_y1} {
-        set notch_x [expr {$x - $margin_x}]
-        set notch_y [expr {$y - $margin_y}]
         set die_notch_width [expr {$die_x1 - $x}]
         set die_notch_height [expr {$die_y1 - $y}]
     }
 }
-if {$notch_x eq ""} {
-    fail "die outline has no notch"
-    set notch_x $core_x1
-    set notch_y $core_y1
-    set die_notch_width 0
-    set die_notch_height 0
+if {abs($die_notch_width - $share_x * ($die_x1 - $die_x0)) > $site_width} {
+    fail [format "notch width %.2f um is not %.0f%% of the die's %.2f um" $die_notch_width [expr {100 * $share_x}] [expr {$die_x1 - $die_x0}]]
 }
-set notch [list $notch_x $notch_y $core_x1 $core_y1]
-lassign $plan_core plan_width plan_height
-lassign $notch_share share_x share_y
-lassign $site_grid site_width row_height
-set aspect [expr {($core_width / $core_height) / (double($plan_width) / $plan_height)}]
-if {abs($aspect - 1) > 0.01} { fail [format "core aspect is %.3f of the plan's" $aspect] }
-# The notch's share is of the die, the block's outline
-if {abs($die_notch_width - $share_x * ($die_x1 - $die_x0)) > $site_width} { fail "notch width is not [expr {100 * $share_x}]% of the die" }
-if {abs($die_notch_height - $share_y * ($die_y1 - $die_y0)) > $row_height} { fail "notch height is not [expr {100 * $share_y}]% of the die" }
-puts [format "check outline: core %.2f x %.2f um, notch %.2f x %.2f um" $core_width $core_height \
-    [expr {$core_x1 - $notch_x}] [expr {$core_y1 - $notch_y}]]
+if {abs($die_notch_height - $share_y * ($die_y1 - $die_y0)) > $row_height} {
+    fail [format "notch height %.2f um is not %.0f%% of the die's %.2f um" $die_notch_height [expr {100 * $share_y}] [expr {$die_y1 - $die_y0}]]
+}
+puts [format "check outline: die %.2f x %.2f um, notch %.2f x %.2f um (%.2f%% x %.2f%%)" \
+    [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] $die_notch_width $die_notch_height \
+    [expr {100 * $die_notch_width / ($die_x1 - $die_x0)}] [expr {100 * $die_notch_height / ($die_y1 - $die_y0)}]]
 
 # UTILIZATION
+# A figure of the current netlist at the frozen outline, not a limit
 set area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-set l_area [expr {$core_width * $core_height - ($core_x1 - $notch_x) * ($core_y1 - $notch_y)}]
-set utilization [expr {$area / $l_area}]
-puts [format "check utilization: %.2f%% of the L-shaped core" [expr {100 * $utilization}]]
-if {$stage eq "floorplan" && abs($utilization - $target_utilization) > $utilization_tolerance} {
-    fail [format "utilization %.2f%% is not within %.0f%% of %.0f%%" [expr {100 * $utilization}] \
-        [expr {100 * $utilization_tolerance}] [expr {100 * $target_utilization}]]
-}
+set l_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0) - ($core_x1 - $notch_x) * ($core_y1 - $notch_y)}]
+puts [format "check utilization: %.2f%% of the L-shaped core at %s (%.0f of %.0f um2)" \
+    [expr {100 * $area / $l_area}] $stage $area $l_area]
 
 # ROWS AND CELLS IN THE NOTCH
 foreach row [$block getRows] {
