@@ -20,27 +20,93 @@ fixed at RTL freeze. The outline of run R5 is:
      - value (um)
    * - bounding box
      - 1948.80 x 1353.24
-   * - notch, from its inner corner to the top right
-     - (1169.28, 744.66) to (1948.80, 1353.24), 779.52 x 608.58
+   * - outline polygon, from the origin clockwise
+     - (0, 0), (0, 1353.24), (1169.28, 1353.24), (1169.28, 744.66),
+       (1948.80, 744.66), (1948.80, 0)
+   * - notch, from its inner corner clockwise
+     - (1169.28, 744.66), (1169.28, 1353.24), (1948.80, 1353.24),
+       (1948.80, 744.66), 779.52 x 608.58
    * - core inside the die
      - 10.08 in x and 11.34 in y from every edge, the notch's too
 
-The LEF gives the bounding box as the macro size, with the notch covered by an
-obstruction on every layer from Metal1 to TopMetal1, so that the SoC places
-the FFT block there only by its own abstract. TopMetal2 is left free over the
-whole block.
+Every corner lies on the 0.48 x 3.78 um site grid and on the tracks of Metal2
+(0.48 um) and Metal3 (0.42 um) from the origin, so a neighbour placed at the
+notch's inner corner keeps both grids.
+
+Abstract
+--------
+
+The LEF gives the bounding box as the macro size and the L as a polygon on
+the technology's OVERLAP layer. The placer's overlap check takes that polygon
+as the block's shape, so another macro can abut the two inner edges of the
+notch.
+
+The obstructions cover the L alone, on every layer that the block draws on:
+the base layers, Metal1 to TopMetal1 and the vias between them. The notch is
+free on every layer, and TopVia2 and TopMetal2 are free over the whole block.
+Each pin is left open in its own layer:
+
+* A signal pin is open over its shape and the strip between it and the edge
+  that it faces, grown by the layer's minimum spacing (0.21 um on Metal2 and
+  Metal3). A chip wire of the pin's net reaches it in that layer from outside
+  the edge, and no wire of another net fits into the opening.
+* A supply strap is open over its shape grown by the TopMetal1 spacing
+  (1.64 um). The chip reaches it from TopMetal2 through TopVia2.
+
+The block's own wires near a pin stay hidden under the obstruction. The
+hand-off flow stops if a wire, via or cell of another net of the block lies
+inside an opening, because a chip wire there would break the spacing rules.
+
+``make handoff-check`` reads the LEF back and fails if the OVERLAP outline is
+not the die polygon, if an obstruction enters the notch, leaves the outline or
+lies above TopMetal1, if a pin lies under an obstruction or has no free strip
+to its edge, or if a layer is open away from its pins.
 
 Pins
 ----
 
 * The spectra stream (``spec_data``, ``spec_valid``, ``spec_last``,
-  ``spec_ready``, 35 pins) sits on the notch's inner vertical edge, facing
-  the FFT block, in the upper part of that edge.
+  ``spec_ready``, 35 pins) sits on Metal3 on the notch's inner vertical edge,
+  facing the FFT block, in the upper part of that edge. The pins end 0.21 um
+  inside the edge (x = 1169.07 um).
 * Everything else (AHB-Lite, interrupts, both clocks, both resets and the test
-  ports, 112 pins) sits on the bottom edge, below the hub between the left
-  and right halves of the block.
-* Signal pins are on Metal2 to Metal4. The block routes signals on Metal1 to
-  Metal5 only, and TopMetal2 is left to the chip.
+  ports, 112 pins) sits on Metal2 on the bottom edge, below the hub between
+  the left and right halves of the block.
+* The block routes signals on Metal1 to Metal5 only, and TopMetal2 is left to
+  the chip.
+
+The table below is generated from the hand-off LEF by ``make pin-table``, and
+``make handoff-check`` fails while it differs from the LEF. Positions are the
+pin centres in block coordinates, x along the bottom edge and y along the
+notch edge.
+
+.. include:: pin_table.rst
+
+Abutment with the FFT block
+---------------------------
+
+The FFT block's outline is the notch, 779.52 x 608.58 um. Its lower-left
+corner is placed on the notch's inner corner, at (1169.28, 744.66) from our
+origin, so that it abuts both inner edges. Its 35 stream pins sit on Metal3
+on its left edge, in the order and at the y positions of ours, and each stream
+net is a straight Metal3 wire across the 0.21 um between the facing pins.
+
+``make handoff-check`` proves this on a trial chip. It reads the technology
+and cell LEFs, our LEF and a stand-in FFT abstract kept with the test cases,
+and builds a die of 2044.80 x 1504.44 um with the block at (48.00, 113.40).
+The FFT is placed in the notch, the 35 stream nets join the facing pins, and
+the 112 bottom-edge pins go to chip pins on the die edge straight below. The
+chip is routed globally and in detail, and the trial passes only with:
+
+* no fault from the placement check on the two macros,
+* no violation in the router's DRC report,
+* every net's wire joining all of its pins.
+
+``make handoff-check-negative`` runs the same trial twice more, and both runs
+must fail: once with the rectangular abstract that we delivered before, whose
+notch and pins are closed, and once with our LEF and the FFT moved one site
+(0.48 um) into the L. Both fail the placement check, and the rectangular
+abstract also leaves router violations at its closed pins.
 
 Power
 -----

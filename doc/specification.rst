@@ -575,8 +575,8 @@ Coordinates below are core coordinates in um.
   uses it.
 
 Pins: the spectra stream on the notch's inner vertical edge, facing the FFT,
-kept Metal3's spacing inside that edge because the notch is an obstruction on
-every layer. AHB-Lite, interrupts, clocks, resets and test ports on the bottom
+kept Metal3's spacing inside that edge, so that the FFT block's pins can abut
+it. AHB-Lite, interrupts, clocks, resets and test ports on the bottom
 edge below the hub. The integration notes give the frozen outline and pin
 positions.
 

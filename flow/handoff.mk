@@ -15,7 +15,7 @@ HANDOFF_SPEF = $(BUILD)/final/$(DESIGN).spef
 HANDOFF_CAP_FACTOR_slow_1p08V_125C = 1.12
 HANDOFF_CAP_FACTOR_fast_1p32V_m40C = 0.88
 
-.PHONY: handoff handoff-check handoff-check-negative
+.PHONY: handoff handoff-check handoff-check-negative handoff-soc-negative pin-table
 
 handoff: $(HANDOFF)/$(DESIGN).lef $(HANDOFF_LIBS) $(HANDOFF_COPIES)
 	@ls -l $^
@@ -50,7 +50,7 @@ $(HANDOFF)/$(DESIGN)_%_resolved.sdc: constraints/%.sdc $(BUILD)/final/$(DESIGN).
 	! grep -q "at_mean_arrival\|^source" $@
 
 # ABSTRACT
-$(eval $(call backend_stamp,$(HANDOFF)/lef.sha,$(BUILD)/final/$(DESIGN).odb flow/handoff_lef.tcl flow/config.tcl,$(call pnr_run,flow/handoff_lef.tcl,LOG)))
+$(eval $(call backend_stamp,$(HANDOFF)/lef.sha,$(BUILD)/final/$(DESIGN).odb flow/handoff_lef.tcl flow/handoff_outline.tcl flow/config.tcl,$(call pnr_run,flow/handoff_lef.tcl,LOG)))
 
 $(HANDOFF)/$(DESIGN).lef: $(HANDOFF)/lef.sha
 	@mkdir -p $(HANDOFF_WORK)
@@ -88,7 +88,8 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(corner))))
 
 # CHECKS
 # The LEF and the views are read back by the router and by sta. Their pins must equal the RTL's ports,
-# the notch must be closed, and the port arcs must fit the port budgets at both corners.
+# the obstructions must close the L and leave the notch and the pins free, and the port arcs must fit
+# the port budgets at both corners.
 $(HANDOFF_CHECK)/rtl_ports.txt: $(RTL)
 	@mkdir -p $(@D)
 	$(call port_list_run,$(SLOW_LIBS),$(RTL),$@) > $(@D)/rtl_ports.log 2>&1 || { tail -5 $(@D)/rtl_ports.log; exit 1; }
@@ -102,16 +103,85 @@ check_timing_run = CHECK_DESIGN=$(DESIGN) CHECK_PORTS=$(HANDOFF_CHECK)/rtl_ports
 	CHECK_CORNERS="$(HANDOFF_CORNERS)" CHECK_WORK=$(HANDOFF_CHECK) CHECK_ARRIVALS=$(HANDOFF_WORK) \
 	$(call sta_run,flow/handoff_check_timing.tcl,$(1))
 
+# The trial chip places the block and the FFT's abstract in the notch and routes every signal pin
+SOC_FFT_LEF = tests/cases/soc/fft_abstract.lef
+
+# soc_run LEF, FOLDER, FFT SHIFT IN SITES
+soc_run = SOC_BLOCK_LEF=$(1) SOC_FFT_LEF=$(SOC_FFT_LEF) SOC_WORK=$(2) SOC_FFT_SHIFT=$(3) \
+	$(call pnr_run,flow/handoff_soc.tcl,$(2)/soc.log)
+
+# The pin table of the integration notes is generated from the LEF and committed
+PIN_TABLE = doc/pin_table.rst
+
+pin_table_run = python3 scripts/pin_table.py $(1) > $(2)
+
+pin-table: $(HANDOFF)/$(DESIGN).lef scripts/pin_table.py
+	$(call pin_table_run,$<,$(PIN_TABLE))
+	git diff --quiet -- $(PIN_TABLE) || echo "$(PIN_TABLE) changed: commit it"
+
 handoff-check: handoff $(HANDOFF_CHECK)/rtl_ports.txt
 	@status=0; \
 	$(call check_views_run,$(HANDOFF)/$(DESIGN).lef,$(HANDOFF_CHECK)/views.log) || status=1; \
 	$(call check_timing_run,$(HANDOFF_CHECK)/timing.log) || status=1; \
-	grep -h "^FAIL\|^Error\|^Warning\|^handoff_check\|^FIGURE" $(HANDOFF_CHECK)/views.log $(HANDOFF_CHECK)/timing.log; \
+	mkdir -p $(HANDOFF_CHECK)/soc; \
+	$(call soc_run,$(HANDOFF)/$(DESIGN).lef,$(HANDOFF_CHECK)/soc,0) || status=1; \
+	grep -h "^FAIL\|^Error\|^Warning\|^handoff_check\|^handoff_soc\|^FIGURE" $(HANDOFF_CHECK)/views.log \
+		$(HANDOFF_CHECK)/timing.log $(HANDOFF_CHECK)/soc/soc.log; \
+	{ $(call pin_table_run,$(HANDOFF)/$(DESIGN).lef,$(HANDOFF_CHECK)/pin_table.rst) && \
+		cmp -s $(HANDOFF_CHECK)/pin_table.rst $(PIN_TABLE); } || \
+		{ echo "FAIL $(PIN_TABLE) is not the table of the hand-off LEF: make pin-table"; status=1; }; \
 	exit $$status
 
-# The negative run drops spec_ready from a copy of the LEF and expects the check to name it
-handoff-check-negative: handoff $(HANDOFF_CHECK)/rtl_ports.txt
+# RECTANGULAR ABSTRACT
+# The negative runs take a copy of the LEF with the outline dropped and every obstruction layer closed
+# over the bounding box, as abstracts were written before the L
+$(HANDOFF_CHECK)/rectangular.lef: $(HANDOFF)/$(DESIGN).lef
+	@mkdir -p $(@D)
+	awk '$$1 == "SIZE" { size = $$2 " " $$4 } \
+		$$1 == "OBS" { obstructions = 1; print; next } \
+		obstructions && $$1 == "END" { obstructions = 0 } \
+		obstructions && $$1 == "LAYER" && $$2 != "OVERLAP" { print; print "      RECT 0 0 " size " ;" } \
+		!obstructions { print }' $< > $@
+	! grep -q OVERLAP $@
+
+# A third copy keeps the L but gives the bounding box as its outline, opens Metal4 and closes TopMetal2
+$(HANDOFF_CHECK)/mangled.lef: $(HANDOFF)/$(DESIGN).lef
+	@mkdir -p $(@D)
+	awk '$$1 == "SIZE" { size = $$2 " " $$4; split(size, box, " ") } \
+		$$1 == "OBS" { obstructions = 1 } \
+		obstructions && $$1 == "LAYER" { layer = $$2 } \
+		obstructions && $$1 == "POLYGON" { $$0 = "      POLYGON 0 0 0 " box[2] " " size " " box[1] " 0 ;" } \
+		obstructions && layer == "Metal4" && $$1 == "RECT" { next } \
+		obstructions && $$1 == "END" { print "    LAYER TopMetal2 ;"; print "      RECT 0 0 " size " ;"; obstructions = 0 } \
+		{ print }' $< > $@
+
+# The first negative run drops spec_ready from a copy of the LEF and expects the check and the pin
+# table to name it. The second expects the rectangular abstract to fail on its outline, on the notch
+# and on its covered pins, the third the mangled copy on its outline and on Metal4 and TopMetal2.
+handoff-check-negative: handoff $(HANDOFF_CHECK)/rtl_ports.txt $(HANDOFF_CHECK)/rectangular.lef \
+		$(HANDOFF_CHECK)/mangled.lef handoff-soc-negative
 	awk '$$1 == "PIN" && $$2 == "spec_ready" { skip = 1 } !skip { print } $$1 == "END" && $$2 == "spec_ready" { skip = 0 }' \
 		$(HANDOFF)/$(DESIGN).lef > $(HANDOFF_CHECK)/broken.lef
 	! $(call check_views_run,$(HANDOFF_CHECK)/broken.lef,$(HANDOFF_CHECK)/broken.log)
 	grep -h "FAIL.*spec_ready" $(HANDOFF_CHECK)/broken.log
+	$(call pin_table_run,$(HANDOFF_CHECK)/broken.lef,$(HANDOFF_CHECK)/broken_pin_table.rst)
+	! cmp -s $(HANDOFF_CHECK)/broken_pin_table.rst $(PIN_TABLE)
+	! $(call check_views_run,$(HANDOFF_CHECK)/rectangular.lef,$(HANDOFF_CHECK)/rectangular.log)
+	grep -h "^FAIL no outline on the OVERLAP layer" $(HANDOFF_CHECK)/rectangular.log
+	grep -h -m 1 "^FAIL obstruction on Metal3 enters the notch" $(HANDOFF_CHECK)/rectangular.log
+	grep -h -m 1 "^FAIL pin spec_ready on Metal3 .* lies under an obstruction" $(HANDOFF_CHECK)/rectangular.log
+	@grep -c "^FAIL" $(HANDOFF_CHECK)/rectangular.log | sed 's/$$/ failures on the rectangular abstract/'
+	! $(call check_views_run,$(HANDOFF_CHECK)/mangled.lef,$(HANDOFF_CHECK)/mangled.log)
+	grep -h "^FAIL the OVERLAP outline differs" $(HANDOFF_CHECK)/mangled.log
+	grep -h "^FAIL Metal4 is open" $(HANDOFF_CHECK)/mangled.log
+	grep -h "^FAIL obstruction on TopMetal2, above" $(HANDOFF_CHECK)/mangled.log
+
+# The trial chip fails with the rectangular abstract, on placement and on routing, and with the FFT one
+# site into the L, on placement
+handoff-soc-negative: $(HANDOFF)/$(DESIGN).lef $(HANDOFF_CHECK)/rectangular.lef
+	@mkdir -p $(HANDOFF_CHECK)/soc_rectangular $(HANDOFF_CHECK)/soc_shifted
+	! $(call soc_run,$(HANDOFF_CHECK)/rectangular.lef,$(HANDOFF_CHECK)/soc_rectangular,0)
+	grep -h "^FAIL placement check" $(HANDOFF_CHECK)/soc_rectangular/soc.log
+	grep -h "^FAIL router reports" $(HANDOFF_CHECK)/soc_rectangular/soc.log
+	! $(call soc_run,$(HANDOFF)/$(DESIGN).lef,$(HANDOFF_CHECK)/soc_shifted,1)
+	grep -h "^FAIL placement check" $(HANDOFF_CHECK)/soc_shifted/soc.log

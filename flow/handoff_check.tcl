@@ -1,4 +1,5 @@
 source flow/config.tcl
+source flow/handoff_outline.tcl
 
 set failures 0
 proc fail {text} {
@@ -24,64 +25,55 @@ close $channel
 if {![dict size $rtl]} { fail "no ports read from $::env(CHECK_PORTS)" }
 
 # OUTLINE
-# The die polygon of the final DEF gives the bounding box and the notch
-set channel [open $build/final/$design.def r]
-set points {}
-set def_units 1000
-while {[gets $channel line] >= 0} {
-    regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> def_units
-    if {[string match "DIEAREA *" $line]} {
-        set points [regexp -all -inline {\-?\d+} $line]
-        break
-    }
-}
-close $channel
-if {[llength $points] < 8} { fail "no polygon outline in the final DEF" }
-
-# LEF
+# The die polygon of the final DEF is the reference for the outline and the notch
 read_lef $tech_lef
 read_lef $::env(CHECK_LEF)
 set tech [ord::get_db_tech]
 set units [$tech getDbUnitsPerMicron]
-set points [lmap value $points { expr {$value * $units / $def_units} }]
+set points [outline_from_def $build/final/$design.def $units]
+if {[llength $points] < 8 || ![outline_is_rectilinear $points]} {
+    fail "no rectilinear polygon outline in the final DEF"
+    exit 1
+}
 set master [[ord::get_db] findMaster $design]
 if {$master eq "NULL" || $master eq ""} {
     fail "no macro $design in $::env(CHECK_LEF)"
     exit 1
 }
-set xs [lsort -integer -unique [lmap {x y} $points { set x }]]
-set ys [lsort -integer -unique [lmap {x y} $points { set y }]]
-set width [expr {[lindex $xs end] - [lindex $xs 0]}]
-set height [expr {[lindex $ys end] - [lindex $ys 0]}]
-if {[$master getWidth] != $width || [$master getHeight] != $height} {
-    fail "LEF size [$master getWidth] x [$master getHeight] against the outline's $width x $height"
+set body [outline_set $points]
+set box [outline_box_set $points]
+set notch [odb::subtractSet $box $body]
+if {[set_is_empty $notch]} { fail "the outline has no notch" }
+lassign [lindex [set_rects $box] 0] x1 y1 x2 y2
+if {[$master getWidth] != $x2 - $x1 || [$master getHeight] != $y2 - $y1} {
+    fail "LEF size [$master getWidth] x [$master getHeight] against the outline's [expr {$x2 - $x1}] x [expr {$y2 - $y1}]"
 }
+proc microns {rect} { lmap value $rect { expr {double($value) / $::units} } }
 
-# Every cell of the grid through the polygon's corners that lies outside the polygon is part of the notch
-proc inside {points x y} {
-    set count 0
-    set n [expr {[llength $points] / 2}]
-    for {set i 0} {$i < $n} {incr i} {
-        set x1 [lindex $points [expr {2 * $i}]]
-        set y1 [lindex $points [expr {2 * $i + 1}]]
-        set j [expr {($i + 1) % $n}]
-        set x2 [lindex $points [expr {2 * $j}]]
-        set y2 [lindex $points [expr {2 * $j + 1}]]
-        if {($y1 > $y) != ($y2 > $y) && $x < $x1 + double($x2 - $x1) * ($y - $y1) / ($y2 - $y1)} {
-            incr count
-        }
-    }
-    expr {$count % 2}
+# The obstructions of each layer are gathered into one set, and the OVERLAP layer's is the outline
+set overlap_layer ""
+foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "OVERLAP"} { set overlap_layer [$layer getName] }
 }
-set notch {}
-for {set i 0} {$i < [llength $xs] - 1} {incr i} {
-    for {set j 0} {$j < [llength $ys] - 1} {incr j} {
-        set cell [list [lindex $xs $i] [lindex $ys $j] [lindex $xs $i+1] [lindex $ys $j+1]]
-        lassign $cell x1 y1 x2 y2
-        if {![inside $points [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]]} { lappend notch $cell }
-    }
+set closed [dict create]
+foreach obstruction [$master getObstructions] {
+    set layer_name [[$obstruction getTechLayer] getName]
+    set rect [odb::newSetFromRect [$obstruction xMin] [$obstruction yMin] [$obstruction xMax] [$obstruction yMax]]
+    if {[dict exists $closed $layer_name]} { set rect [odb::orSet [dict get $closed $layer_name] $rect] }
+    dict set closed $layer_name $rect
 }
-if {![llength $notch]} { fail "the outline has no notch" }
+if {$overlap_layer eq "" || ![dict exists $closed $overlap_layer]} {
+    fail "no outline on the OVERLAP layer"
+} else {
+    set outline [dict get $closed $overlap_layer]
+    set extra [set_rects [odb::subtractSet $outline $body]]
+    set missing [set_rects [odb::subtractSet $body $outline]]
+    if {[llength $extra] || [llength $missing]} {
+        fail "the OVERLAP outline differs from the die polygon: beyond it [lmap rect $extra { microns $rect }],\
+            short of it [lmap rect $missing { microns $rect }]"
+    }
+    dict unset closed $overlap_layer
+}
 
 # SUPPLY PINS
 set supply_layer TopMetal1
@@ -113,37 +105,76 @@ foreach {name kind} {VDD POWER VSS GROUND} {
     }
 }
 
-# NOTCH OBSTRUCTIONS
-# Every metal and cut layer from Metal1 up to the supply pins' layer closes the whole notch, and no
-# layer above it is obstructed
+# OBSTRUCTIONS
+# Every metal and cut layer from Metal1 up to the supply pins' layer closes the L, and nothing outside
+# the L or above that layer is closed
 set top_level [[$tech findLayer $supply_layer] getRoutingLevel]
-set closed {}
+set guarded {}
 set started 0
+set above 0
 foreach layer [$tech getLayers] {
-    if {[$layer getName] eq "Metal1"} { set started 1 }
-    if {!$started || [$layer getType] ni {ROUTING CUT}} { continue }
-    lappend closed [$layer getName]
-    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] == $top_level} { break }
+    set layer_name [$layer getName]
+    if {$layer_name eq "Metal1"} { set started 1 }
+    if {$above && [dict exists $closed $layer_name]} { fail "obstruction on $layer_name, above the block's top layer" }
+    if {!$started || $above || [$layer getType] ni {ROUTING CUT}} { continue }
+    lappend guarded $layer_name
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] == $top_level} { set above 1 }
 }
-set boxes [dict create]
-foreach box [$master getObstructions] {
-    dict lappend boxes [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-foreach layer $closed {
-    foreach cell $notch {
-        lassign $cell x1 y1 x2 y2
-        set covered 0
-        foreach box [expr {[dict exists $boxes $layer] ? [dict get $boxes $layer] : {}}] {
-            lassign $box bx1 by1 bx2 by2
-            if {$bx1 <= $x1 && $by1 <= $y1 && $bx2 >= $x2 && $by2 >= $y2} { set covered 1 }
-        }
-        if {!$covered} { fail "notch [lmap value $cell { expr {double($value) / $units} }] open on $layer" }
+dict for {layer_name rects} $closed {
+    set outside [set_rects [odb::subtractSet $rects $body]]
+    set in_notch [set_rects [odb::andSet $rects $notch]]
+    if {[llength $in_notch]} {
+        fail "obstruction on $layer_name enters the notch at [lmap rect $in_notch { microns $rect }]"
+    } elseif {[llength $outside]} {
+        fail "obstruction on $layer_name leaves the outline at [lmap rect $outside { microns $rect }]"
     }
 }
-foreach layer [dict keys $boxes] {
-    set tech_layer [$tech findLayer $layer]
-    if {[$tech_layer getType] eq "ROUTING" && [$tech_layer getRoutingLevel] > $top_level} {
-        fail "obstruction on $layer, above the block's top layer"
+
+# PIN ACCESS
+# No pin shape lies under an obstruction of its layer, and each signal pin has a free strip to the
+# outline edge that it faces
+set allowed [dict create]
+foreach mterm [$master getMTerms] {
+    set name [$mterm getName]
+    set supply [expr {[$mterm getSigType] in {POWER GROUND}}]
+    foreach mpin [$mterm getMPins] {
+        foreach pin_box [$mpin getGeometry] {
+            set layer [$pin_box getTechLayer]
+            set layer_name [$layer getName]
+            set rect [list [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]]
+            set pin_set [odb::newSetFromRect {*}$rect]
+            set blocked [odb::newSetFromRect 0 0 0 0]
+            if {[dict exists $closed $layer_name]} { set blocked [dict get $closed $layer_name] }
+            if {![set_is_empty [odb::andSet $pin_set $blocked]]} {
+                fail "pin $name on $layer_name at [microns $rect] lies under an obstruction"
+            }
+            if {!$supply} {
+                set strip [outline_edge_strip $points {*}$rect]
+                if {$strip eq ""} {
+                    fail "pin $name on $layer_name at [microns $rect] faces no edge of the outline"
+                } elseif {![set_is_empty [odb::andSet [odb::newSetFromRect {*}$strip] $blocked]]} {
+                    fail "pin $name on $layer_name at [microns $rect] has no free way to the edge"
+                } else {
+                    set pin_set [odb::orSet $pin_set [odb::newSetFromRect {*}$strip]]
+                }
+            }
+            dict lappend allowed $layer_name [odb::bloatSet $pin_set [$layer getPitch]]
+        }
+    }
+}
+
+# Openings in the obstructions stay within a pitch of a pin or of its strip to the edge
+foreach layer_name $guarded {
+    set open $body
+    if {[dict exists $closed $layer_name]} {
+        set open [odb::subtractSet $open [dict get $closed $layer_name]]
+    }
+    if {[dict exists $allowed $layer_name]} {
+        set open [odb::subtractSet $open [odb::orSets [dict get $allowed $layer_name]]]
+    }
+    set open [set_rects $open]
+    if {[llength $open]} {
+        fail "$layer_name is open over [llength $open] areas away from its pins, first at [microns [lindex $open 0]]"
     }
 }
 
@@ -187,5 +218,5 @@ dict for {library_name ports} $views {
 }
 
 puts "handoff_check: [dict size $rtl] RTL ports, [dict size $pins] LEF signal pins,\
-    [llength $notch] notch cells on [llength $closed] layers, [dict size $views] views, $failures failures"
+    [llength $guarded] layers closed over the L, [dict size $views] views, $failures failures"
 exit [expr {$failures > 0}]
