@@ -11,7 +11,8 @@ FLOW_COMMON = flow/config.tcl flow/read.tcl flow/measure.tcl flow/scan.tcl $(FUN
 include tools/tools.mk
 
 .PHONY: all synth synth-lanes2 floorplan pdn place picture check-floorplan check-floorplan-negative \
-        ci-place early-def signoff-early equivalence-place xcheck ci clean FORCE
+        ci-place early-def signoff-early equivalence-place xcheck xcheck-data xcheck-data-negative ci \
+        clean FORCE
 .DELETE_ON_ERROR:
 
 all: place check-floorplan
@@ -161,6 +162,44 @@ xcheck:
 		echo "four-state xcheck: $$verdict (exit $$status)"; \
 		[ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ]
 
+# The xcheck_data run streams three workload frames from power-up and samples the ports for
+# unknowns at every clock edge from the reset release on. It passes on the same terms.
+XCHECK_DATA = $(BUILD)/xcheck_data
+XCHECK_DATA_FILES = +define+FUNCTIONAL $(XCHECK_MODELS) $(addprefix -v ,$(XCHECK_CELLS)) $(RTL) $(BENCH)
+
+$(XCHECK_DATA):
+	@mkdir -p $@
+
+xcheck-data: | $(XCHECK_DATA)
+	@printf '%s\n' $(XCHECK_DATA_FILES) > $(XCHECK_DATA)/files.f
+	@$(call four_state_run,$(XCHECK_DATA)/files.f,$(DESIGN)_tb,+test=xcheck_data +period_ns=8.474,$(XCHECK_DATA)/xcheck_data.log); \
+		status=$$?; verdict=$$(tail -1 $(XCHECK_DATA)/xcheck_data.log); \
+		grep -h "CHECK FAILED\|unknown" $(XCHECK_DATA)/xcheck_data.log | head -20; \
+		echo "four-state xcheck_data: $$verdict (exit $$status)"; \
+		[ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ]
+
+# The negative runs bind a module into the bench that forces an unknown into the design, so that the
+# bench itself still drives the design at its ports only. The unknown goes into the post unit's
+# product register in the third frame's steering, or into map word 137 after that frame. Each run must
+# end in BENCH FAIL with the unknown named at ahb_rdata in a map read and in the map comparison.
+
+# inject_expect TARGET, READ ADDRESS, MAP WORD
+inject_expect = grep -q "unknown forced into" $(XCHECK_DATA)/inject_$(1).log \
+	&& grep -m1 -h "ahb_rdata unknown (.*) in the data phase of a read of $(2)" $(XCHECK_DATA)/inject_$(1).log \
+	&& grep -h "third frame: map word $(3) expected 0x[0-9a-f]*, got 0x[0-9a-fA-F]*[xXzZ]" $(XCHECK_DATA)/inject_$(1).log
+
+xcheck-data-negative: | $(XCHECK_DATA)
+	@printf '%s\n' $(XCHECK_DATA_FILES) tb/$(DESIGN)_x_inject.sv > $(XCHECK_DATA)/inject.f
+	@for target in product map_word; do \
+		$(call four_state_run,$(XCHECK_DATA)/inject.f,$(DESIGN)_tb,+test=xcheck_data +period_ns=8.474 +inject_x=$$target,$(XCHECK_DATA)/inject_$$target.log); \
+		status=$$?; verdict=$$(tail -1 $(XCHECK_DATA)/inject_$$target.log); \
+		echo "four-state xcheck_data with an unknown in $$target: $$verdict (exit $$status)"; \
+		case "$$verdict" in "BENCH FAIL"*) ;; *) exit 1 ;; esac; \
+		[ $$status -eq 0 ] || exit 1; \
+	done
+	@$(call inject_expect,product,0x0[89ab][0-9a-f][0-9a-f],[0-9]*)
+	@$(call inject_expect,map_word,0x0a24,137)
+
 # CONTINUOUS INTEGRATION
 # Every step runs even after another fails, and each counts as one test
 CI_SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage
@@ -173,6 +212,7 @@ ci:
 		"signoff lock" "signoff lock" \
 		"signoff $(CI_SIGNOFF_ONLY)" "$(CI_SIGNOFF) --only $(CI_SIGNOFF_ONLY) --out $(BUILD)/signoff/ci_rtl" \
 		"four-state check" "$(MAKE) --no-print-directory xcheck" \
+		"four-state check with frames" "$(MAKE) --no-print-directory xcheck-data xcheck-data-negative" \
 		"flow through placement" "$(MAKE) --no-print-directory -k ci-place check-floorplan check-floorplan-negative" \
 		"equivalence after placement" "$(MAKE) --no-print-directory equivalence-place" \
 		"signoff early" "$(CI_SIGNOFF) --early $(BUILD)/place/placed.def --out $(BUILD)/signoff/ci_early"
@@ -204,6 +244,7 @@ signoff: backend power-sources
 		"scan shift" "$(MAKE) --no-print-directory scan-shift scan-shift-negative" \
 		"equivalence after placement" "$(MAKE) --no-print-directory equivalence-place" \
 		"four-state check" "$(MAKE) --no-print-directory xcheck" \
+		"four-state check with frames" "$(MAKE) --no-print-directory xcheck-data xcheck-data-negative" \
 		"bench at two lanes" "LANES=2 BENCH_BUILD=$(BUILD)/bench_lanes2 tests/run_bench.sh" \
 		"hand-off views" "$(MAKE) --no-print-directory handoff handoff-check handoff-check-negative"
 
