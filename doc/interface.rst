@@ -257,6 +257,11 @@ access holds ``ahb_readyout`` low while it crosses and completes with OKAY and
 its data, or with ERROR. Only one core access is in flight, so the slave does
 not take another address phase until the previous one has completed.
 
+``ahb_rdata`` changes only when a read completes with OKAY. A write or an ERROR
+response leaves it at the last read data, which is zero after a fabric reset,
+so it is never unknown once that reset has acted, although the core's SRAM
+read registers have no reset.
+
 A host access to the map, matrix or equalizer takes one stall cycle of the
 core. The four-phase handshake keeps host accesses at least 9 core cycles
 apart, and back-to-back transfers reach the core once every 18 core cycles at

@@ -177,7 +177,7 @@ module shb_ahb_slave (
       ahb_rdata <= '0;
     end else if (fabric_read) begin
       ahb_rdata <= {30'd0, access_address[2] ? irq_enable : irq_status};
-    end else if (state == STATE_CORE_BUSY && fabric_done) begin
+    end else if (state == STATE_CORE_BUSY && fabric_done && !fabric_error && !access_write) begin
       ahb_rdata <= fabric_read_data;
     end
   end
