@@ -115,7 +115,3 @@ reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 # the block's TopMetal1 straps, in the generated include above.
 [power]
 workload = "test=workload"
-
-# Over 10,000 cells, as at a release: the kit's extra rules are left out and the run says so
-[decks]
-extra_rules = false
