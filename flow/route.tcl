@@ -102,12 +102,16 @@ if {$step eq "global"} {
 
     # REPAIR ON EXTRACTED WIRES
     # Long wires at the SRAM pins still come out over the macros' slew and load limits, which are tight,
-    # so one round of repair runs on the extracted wires and the touched nets are routed again
+    # so one round of repair runs on the extracted wires and the touched nets are routed again. This is
+    # the flow's ECO on the routed database.
     extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
     write_spef $reports/route.spef
     read_spef $reports/route.spef
     global_route -start_incremental
     repair_design -slew_margin $routed_margin -cap_margin $routed_margin
+    # Repair may resize a hold delay cell on an SRAM input into a plain buffer to mend its slew, which
+    # undoes that cell's hold fix, so hold is repaired again on the same wires.
+    repair_timing -hold -hold_margin $hold_margin
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
