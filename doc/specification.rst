@@ -412,6 +412,48 @@ several cycles (an equalizer value serves four products) stays valid until the
 pipeline reads again. Host accesses are at least 9 cycles apart, so two stall
 edges never come within two cycles.
 
+Clock gating
+------------
+
+A clock gate is enabled only in a cycle at whose end its registers load new
+data, and in reset, which forces every gate open. The control gate of a unit,
+which clocks its valid flags, is therefore closed in exactly the stall cycles,
+and a pipeline stage loads exactly in the first non-stalled cycle after the
+stage that feeds it. This is counted from reset: a stage whose feeding stage
+has not loaded since the last reset does not load, not even in the first cycle
+after it. A load beyond these changes no port when the register is rewritten
+before it is used, so we check the rules at the gate cells and the map SRAM
+pins, for every lane.
+
+.. list-table:: Loads outside reset
+   :header-rows: 1
+
+   * - gate or pins
+     - loads exactly in
+   * - ``u_control_gate`` of the sequencer, the harmonic generator, the post
+       unit, the map port and every lane, ``u_state_gate`` of the stream input
+     - every cycle but the stall cycle, which follows a load of the map
+       port's ``u_request_gate``
+   * - lane ``u_product_gate``
+     - the first non-stalled cycle after the sequencer issued a step to the
+       lanes (``u_broadcast_gate``)
+   * - lane ``g_accumulator[0..3].u_slot_gate``, one of the four
+     - the first non-stalled cycle after the lane's ``u_product_gate``
+   * - ``u_harmonics.u_harmonic_gate``
+     - the first non-stalled cycle after ``u_harmonics.u_product_gate``
+   * - ``u_post.u_product_gate``
+     - the first non-stalled cycle after ``u_post.u_operand_gate``
+   * - ``u_post.u_sum_gate``
+     - the first non-stalled cycle after ``u_post.u_product_gate``
+   * - ``u_map_port.u_entry_gate``
+     - the first non-stalled cycle after ``u_post.u_power_gate``
+   * - ``u_map`` read outside a stall
+     - the first non-stalled cycle after ``u_map_port.u_entry_gate``
+   * - ``u_map_port.u_sum_gate``
+     - the second non-stalled cycle after a ``u_map`` read outside a stall
+   * - ``u_map`` write
+     - the first non-stalled cycle after ``u_map_port.u_sum_gate``
+
 Clocks and resets
 -----------------
 

@@ -48,7 +48,7 @@ fi
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   -Wno-TIMESCALEMOD -Wno-MODDUP -DFUNCTIONAL -j 4 --Mdir "$build/obj" \
   --top-module marsabit_shb_tb -o marsabit_shb_tb \
-  $models $rtl tb/marsabit_shb_tb.sv > "$build/build.log" 2>&1
+  $models $rtl tb/marsabit_shb_tb.sv tb/marsabit_shb_rules.sv > "$build/build.log" 2>&1
 if [ $? -ne 0 ]; then
   tail -20 "$build/build.log"
   echo "bench does not build"
