@@ -11,7 +11,7 @@ FLOW_COMMON = flow/config.tcl flow/read.tcl flow/measure.tcl flow/scan.tcl $(FUN
 include tools/tools.mk
 
 .PHONY: all synth synth-lanes2 floorplan pdn place picture check-floorplan check-floorplan-negative \
-        ci-place early-def signoff-early equivalence-place xcheck xcheck-data xcheck-data-negative ci \
+        ci-place early-def signoff-early equivalence-place xcheck xcheck-data xcheck-data-negative rules-negative ci \
         clean FORCE
 .DELETE_ON_ERROR:
 
@@ -200,6 +200,30 @@ xcheck-data-negative: | $(XCHECK_DATA)
 	@$(call inject_expect,product,0x0[89ab][0-9a-f][0-9a-f],[0-9]*)
 	@$(call inject_expect,map_word,0x0a24,137)
 
+# The clock-gating rules must fail on the two mutants that no port shows: lane 3's product_valid
+# reset to 1, and the map sum gate enabled in every cycle. Each is made on a copy of the RTL.
+RULES_NEGATIVE = $(BUILD)/rules_negative
+RULES_MUTANTS = lane map
+
+$(RULES_NEGATIVE)/lane/shb_lane.sv: rtl/shb_lane.sv
+	@mkdir -p $(@D)
+	sed '/if (rst) begin/,/product_valid/ s/product_valid <= 1.b0;/product_valid <= INDEX == 3;/' $< > $@
+	! cmp -s $< $@
+
+$(RULES_NEGATIVE)/map/shb_map_port.sv: rtl/shb_map_port.sv
+	@mkdir -p $(@D)
+	sed 's/\.enable    ((add \& ~stall_q) | rst)/.enable    (1'"'"'b1 | rst)/' $< > $@
+	! cmp -s $< $@
+
+rules-negative: $(RULES_NEGATIVE)/lane/shb_lane.sv $(RULES_NEGATIVE)/map/shb_map_port.sv
+	@for mutant in $(RULES_MUTANTS); do \
+		copy=$$(ls $(RULES_NEGATIVE)/$$mutant/*.sv); \
+		rtl="$$(for file in $(RTL); do [ $$(basename $$file) = $$(basename $$copy) ] && echo $$copy || echo $$file; done | tr '\n' ' ')"; \
+		! $(MAKE) --no-print-directory xcheck-data RTL="$$rtl" XCHECK_DATA=$(RULES_NEGATIVE)/$$mutant > $(RULES_NEGATIVE)/$$mutant.log 2>&1 \
+			|| { echo "rules-negative: $$mutant passed"; exit 1; }; \
+		grep -m1 -h "clock-gate rule" $(RULES_NEGATIVE)/$$mutant/xcheck_data.log || exit 1; \
+	done
+
 # CONTINUOUS INTEGRATION
 # Every step runs even after another fails, and each counts as one test
 CI_SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage
@@ -212,7 +236,8 @@ ci:
 		"signoff lock" "signoff lock" \
 		"signoff $(CI_SIGNOFF_ONLY)" "$(CI_SIGNOFF) --only $(CI_SIGNOFF_ONLY) --out $(BUILD)/signoff/ci_rtl" \
 		"four-state check" "$(MAKE) --no-print-directory xcheck" \
-		"four-state check with frames" "$(MAKE) --no-print-directory xcheck-data xcheck-data-negative" \
+		"four-state check with frames" "$(MAKE) --no-print-directory xcheck-data xcheck-data-negative rules-negative" \
+		"bench with the clock-gating rules" "BENCH_BUILD=$(BUILD)/bench tests/run_bench.sh" \
 		"flow through placement" "$(MAKE) --no-print-directory -k ci-place check-floorplan check-floorplan-negative" \
 		"equivalence after placement" "$(MAKE) --no-print-directory equivalence-place" \
 		"signoff early" "$(CI_SIGNOFF) --early $(BUILD)/place/placed.def --out $(BUILD)/signoff/ci_early"
@@ -244,7 +269,8 @@ signoff: backend power-sources
 		"scan shift" "$(MAKE) --no-print-directory scan-shift scan-shift-negative" \
 		"equivalence after placement" "$(MAKE) --no-print-directory equivalence-place" \
 		"four-state check" "$(MAKE) --no-print-directory xcheck" \
-		"four-state check with frames" "$(MAKE) --no-print-directory xcheck-data xcheck-data-negative" \
+		"four-state check with frames" "$(MAKE) --no-print-directory xcheck-data xcheck-data-negative rules-negative" \
+		"bench with the clock-gating rules" "BENCH_BUILD=$(BUILD)/bench tests/run_bench.sh" \
 		"bench at two lanes" "LANES=2 BENCH_BUILD=$(BUILD)/bench_lanes2 tests/run_bench.sh" \
 		"hand-off views" "$(MAKE) --no-print-directory handoff handoff-check handoff-check-negative"
 
