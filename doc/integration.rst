@@ -10,8 +10,9 @@ Outline and notch
 
 The block is L-shaped. The FFT block sits in the notch at the top right,
 which takes 40% of the width and 45% of the height of the bounding box. The
-outline is computed from 52% utilization of the synthesized netlist and is
-fixed at RTL freeze. The outline of run R5 is:
+outline was derived from 52% utilization of the netlist at the RTL freeze
+(run R6). The floorplan settings now carry it as fixed numbers, and the
+floorplan check holds every build to it:
 
 .. list-table::
    :header-rows: 1
@@ -118,7 +119,9 @@ vias. The static IR-drop analysis assumes horizontal TopMetal2 straps every
 every crossing with a TopMetal1 strap of the same net (370 points on VDD and
 388 on VSS). The requirement of 3% per rail is shared between the levels: we
 take 1% for the block and leave 2% to the chip's grid. The block's own drop at
-the sustained workload's 28.3 mW is 0.15% (run R5).
+the sustained workload's 27.9 mW is 0.12% on VDD and 0.10% on VSS (run R8).
+The feed points are generated from the routed grid into the sign-off
+configuration by ``make power-sources``.
 
 Clocks and resets
 -----------------
@@ -139,9 +142,44 @@ Clocks and resets
    * - ``scan_en``, ``test_mode``
      - tied low in functional operation. Scan shift runs both clocks at 25 MHz
 
-Timing budgets at the ports count from the mean clock arrival at the block's
-port registers. ``spec_`` ports have 3.4 ns outside the block, ``ahb_`` and
-``irq_`` ports 10 ns. The constraints by mode are delivered with the views.
+Constraints by mode
+-------------------
+
+Each mode has its own SDC, and both are timed at the slow and fast corners
+with 5% early and late derates on cells and nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - case analysis
+     - port budgets outside the block
+   * - ``func``
+     - ``core_clk`` 8.474 ns, ``fabric_clk`` 20 ns
+     - ``scan_en`` = 0, ``test_mode`` = 0
+     - ``spec_`` 3.4 ns, ``ahb_``, ``irq_`` and ``fabric_rst_n`` 10 ns,
+       scan ports with their chain's clock
+   * - ``shift``
+     - both 40 ns
+     - ``scan_en`` = 1, ``test_mode`` = 1
+     - scan ports 10 ns, functional ports as in ``func``
+
+The budgets count from the mean clock arrival at the block's port registers.
+Setup uncertainty is 250 ps on ``core_clk`` and 500 ps on ``fabric_clk``, and
+hold uncertainty 50 ps on both. The only exceptions are between the two
+asynchronous clocks, each direction bounded to one period of the capturing
+clock with no hold check, and on ``core_rst_n``, bounded to one ``core_clk``
+period into its synchronizer.
+
+Frame time
+----------
+
+The bench's sustained workload streams frames with 16 steered bins while the
+host polls the map without pause. At four lanes a frame takes 36,802 core
+cycles, of which 3,746 are host stalls, against the limit of 42,000 (sign-off's
+bench in run R8). The same run on a two-lane build takes 73,446 cycles, against
+84,000 (the project's bench at two lanes in the same run).
 
 Hand-off views
 --------------

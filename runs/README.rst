@@ -73,3 +73,57 @@ standard-cell area over the L-shaped core.
      - 2 tracks on 2 edges
      - 0
      - 553,303 um2, 54.02%
+   * - `R8 <r08-closure-at-frozen-outline.rst>`_, outline as numbers
+     - e84f581
+     - GDS, final DEF byte-identical to R6's
+     - +0.725 (flow)
+     - 0
+     - +0.077 (fast, flow)
+     - 1 track on 1 edge
+     - 0
+     - 553,303 um2, 54.02%
+   * - `R8 <r08-closure-at-frozen-outline.rst>`_, extra DRC rules
+     - e84f581
+     - drc alone on R6's GDS, 862 rules
+     -
+     -
+     -
+     -
+     - 0
+     -
+   * - `R8 <r08-closure-at-frozen-outline.rst>`_, four-state run with data
+     - f368a1e
+     - xcheck_data fails, ahb_rdata unknown in 35,824 samples
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `R8 <r08-closure-at-frozen-outline.rst>`_, first rebuild after the fix
+     - dad7207
+     - GDS, hold missed at one SRAM input
+     - +0.220 (flow)
+     - 0
+     - -0.083 (slow, flow)
+     - 1 track on 1 edge
+     - 0
+     -
+   * - `R8 <r08-closure-at-frozen-outline.rst>`_, clock-gating rules
+     - cb28cff
+     - both survivors fail the rules, sign-off 29 of 30 and 19 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `R8 <r08-closure-at-frozen-outline.rst>`_, sign-off
+     - 5260d9a
+     - SIGNOFF PASS at the outline goal, 10 own checks
+     - +0.143
+     - 0
+     - +0.130
+     - 1 track on 1 edge
+     - 0
+     - 555,794 um2, 54.14%

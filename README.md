@@ -10,54 +10,64 @@ a 118 MHz core clock and a 50 MHz AHB clock.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed block of run R6: the L-shaped outline with the FFT's
+The picture is the routed block of run R8: the L-shaped outline with the FFT's
 notch at the top right, the two spectra SRAMs at the top left, the equalizer
 below them, the matrix in the hub, the map to its right and the two
 coefficient banks along the bottom under the lanes.
 
-**Status: signed off.** `make signoff` in a fresh clone at commit 29581ca
-rebuilt the block from the sources to GDS and gave `SIGNOFF PASS
-marsabit_shb: 30 passed`, and every one of the project's own checks passed in
-the same run (run R6). A repeat at commit e4ae8f9, after the last bench
-change, gave SIGNOFF PASS again with the same recorded figures. The RTL is
-frozen at commit 6797829, with the outline below.
+**Status: signed off at the frozen outline.** `make signoff
+SIGNOFF_FLAGS=--record` in a fresh clone at commit 5260d9a rebuilt the block
+from the sources to GDS and gave `SIGNOFF PASS marsabit_shb: 29 passed`, with
+the locked outline goal, and every one of the project's own checks passed in
+the same run (run R8, 10 passed, 0 failed). The outline is fixed in the
+floorplan settings since commit e84f581.
 
 ## Targets and results
 
-All figures are from run R6 unless another run is named.
+All figures are from run R8 at commit 5260d9a unless another run is named.
 
 | target | specification | result |
 |---|---|---|
-| core clock, setup, every mode at the slow corner (1.08 V, 125 C), 5% OCV | 8.474 ns, slack >= 0 | +0.657 ns |
-| hold at the slow and fast corners | slack >= 0 | +0.107 ns (fast), +0.295 ns (slow) |
+| core clock, setup, every mode at the slow corner (1.08 V, 125 C), 5% OCV | 8.474 ns, slack >= 0 | +0.143 ns |
+| hold at the slow and fast corners | slack >= 0 | +0.130 ns (fast), +0.370 ns (slow) |
 | fabric clock, scan shift at 25 MHz | 20 ns, 40 ns | met in the same checks (func and shift modes) |
 | frame time, four lanes, 16 bins, host polling the map | under 42,000 cycles | 36,802 cycles, 3,746 of them host stalls |
 | frame time, two lanes | under 84,000 cycles | 73,446 cycles (bench at two lanes) |
-| standard cells | about 32,000 | 30,039 synthesized (20,880 at two lanes, R1), 34,825 placed |
-| starting utilization of the L-shaped core | 52% | 52.00% at the floorplan, 54.02% routed without fill |
-| outline (frozen) | L-shaped, notch 40% x 45% at the top right | 1948.80 x 1353.24 um, notch 779.52 x 608.58 um |
+| standard cells | about 32,000 | 29,893 synthesized (20,880 at two lanes, R1), 35,590 placed |
+| outline (frozen), die area goal | L-shaped, notch 40% x 45% at the top right, at most 2,637,195 um2 | 1948.80 x 1353.24 um (2,637,194 um2), notch 779.52 x 608.58 um |
+| utilization of the L-shaped core | 52% at the freeze | 51.96% at the floorplan, 54.14% routed without fill |
 | pin edges | spectra on the notch's inner edge, the rest at the bottom | as required, held by the floorplan check |
 | scan | full scan, eight chains, clock gating | chain 0: 116 `fabric_clk` flops, chains 1 to 7: 585 `core_clk` flops, every chain shifts |
-| clock skew and insertion (project's script, slow) | | core_clk 0.167 and 1.489 ns, fabric_clk 0.058 and 0.751 ns |
+| clock skew and insertion (project's script, slow) | | core_clk 0.157 and 1.463 ns, fabric_clk 0.014 and 0.872 ns |
 | signal layers, supply layers | Metal1 to Metal5, Metal5 and TopMetal1 | as required (sign-off routing check) |
-| static IR drop | 3% per rail, shared with the chip | 0.15% at 28.3 mW |
-| DRC, LVS, antennas, router | clean | clean |
+| static IR drop | 3% per rail, shared with the chip | 0.12% (VDD) and 0.10% (VSS) at 27.9 mW |
+| DRC with the kit's extra rules, LVS, antennas, router | clean | clean (862 rules) |
 | equivalence, placed netlist to RTL | proved | proved |
-| bench, gate simulation, mutants, coverage | every run, within the bars | 12 of 12 runs, 24 of 24 gate runs, 97% of mutants (95% in control logic), 99.7% of lines |
+| bench, gate simulation, mutants, coverage | every run, within the bars | 12 of 12 runs, 24 of 24 gate runs, 29 of 30 mutants (19 of 20 in control logic), 99.7% of lines |
+| four-state runs | no unknown at a control output | `xcheck` and `xcheck_data` (three frames, every port from reset release) pass |
+| SoC floorplan | FFT block in the notch | trial chip with the L-shaped abstract: no placement fault, no router violation |
 
 Runs are recorded in [runs/](runs/README.rst), and the sign-off figures in
 `runs/signoff.csv`.
 
 ## Open
 
-The hand-off views have limits that the chip team should know, listed in the
-integration notes (doc/integration.rst): the Liberty views carry no OCV derate
-in their arcs, their parasitics scale one nominal extraction, they leave out the
-block's set_max_delay exceptions, and the resolved SDCs take their reference
-pins at the slow corner alone. One or two global-route gcell edges
-beside the matrix end a track over the adjusted capacity, which detailed
-routing closes (R4). Two mutants survive, argued but not proved to change no
-output (R7).
+* Two mutants survive sign-off's bench (lane 3's `product_valid` reset value,
+  and the map sum register clocked every cycle). No port shows them. The
+  clock-gating rules catch both in the project's own runs, which sign-off's
+  bench can't carry because it may not reach inside the design (R8).
+* The hand-off views have limits that the chip team should know, listed in
+  the integration notes (doc/integration.rst): the Liberty views carry no OCV
+  derate in their arcs, their parasitics scale one nominal extraction, they
+  leave out the block's set_max_delay exceptions, and the resolved SDCs take
+  their reference pins at the slow corner alone.
+* The trial SoC floorplan uses a stand-in FFT abstract and the same router
+  that wrote our LEF, with no chip power grid and no timing.
+* One global-route gcell edge beside the matrix ends a track over the
+  adjusted capacity, which detailed routing closes (R4, R8).
+* Setup margin at the slow corner is 0.143 ns, on the sequencer's `steer`
+  flag to the lanes' operand selects, and hold margin at the fast corner is
+  0.130 ns, on SRAM data inputs (R8).
 
 ## Build and test
 
@@ -65,7 +75,8 @@ The test command is `make ci`, which CI runs through `.ci/run`. It runs the
 model's self-tests, the lock, design, bench, mutant and coverage checks of
 `signoff`, the flow through placement with its floorplan, grid and
 constraint checks, the equivalence of the placed netlist with the RTL, the
-four-state check and the early sign-off run on the placed DEF.
+four-state checks with their negative runs, the bench with the clock-gating
+rules and the early sign-off run on the placed DEF.
 
 `make signoff` rebuilds everything from the sources to GDS, runs the
 sign-off command and then the project's own checks. `make handoff` writes the
@@ -78,7 +89,9 @@ make check-floorplan   # outline, utilization, keep-outs, pins, chains
 make backend           # clock trees, routing, fill, GDS and their checks
 make synth-lanes2      # cell counts at four and two lanes
 tests/run_bench.sh     # every bench run on the RTL, LANES=2 for two lanes
-make xcheck            # the four-state check
+make xcheck            # the short four-state check
+make xcheck-data       # the four-state run with three frames
+make handoff-check     # hand-off views, L-shaped abstract and the trial chip
 ```
 
 `build/` holds every result. Make it a link to a folder with room, for example
