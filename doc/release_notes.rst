@@ -4,8 +4,10 @@ Release 1.0
 Release 1.0 of Marsabit-SHB is the block signed off at the frozen outline,
 with an L-shaped abstract that the SoC floorplan takes with the FFT block in
 the notch. It is tagged ``v1.0``. The release run R9 rebuilt it from a fresh
-clone and ran ``make signoff`` with the sign-off command's release bars, then
-``make handoff`` and ``make handoff-check``.
+clone at commit 925477a and ran ``make signoff`` with the sign-off command's
+release bars (``SIGNOFF PASS marsabit_shb: 30 passed``, its figures equal to
+the record of R8, and the project's own checks 10 passed, 0 failed), then
+``make handoff`` and ``make handoff-check``, which passed.
 
 Delivered views
 ---------------

@@ -127,3 +127,12 @@ standard-cell area over the L-shaped core.
      - 1 track on 1 edge
      - 0
      - 555,794 um2, 54.14%
+   * - `R9 <r09-release-1.0.rst>`_
+     - 925477a
+     - SIGNOFF PASS with the release bars, hand-off views checked
+     - +0.143
+     - 0
+     - +0.130
+     - 1 track on 1 edge
+     - 0 (extra rules left out by the release)
+     - 555,794 um2, 54.14%

@@ -121,6 +121,19 @@ in the four-state runs, in CI and in ``make signoff``. Sign-off counts 29 of
 30 and 19 of 20 with the same two survivors. No port shows either mutant
 (R7), so no test at the ports can catch them.
 
+A proof that each mutant equals the design was tried again and ended without
+an answer, so neither is proved. The equivalence checker on the whole block,
+from reset, with the reset named and with unreset registers coupled, gave
+``INCONCLUSIVE (exit 2): budget-exhausted ... no relation between the
+registers was found`` after 684 to 753 s for both mutants, while the same
+setup found a control mutant (an ``ID`` bit) in every form. For the map sum
+mutant an argument by parts was started with the model checker. The part
+that power results reach the map port at least 15 non-stalled cycles apart
+was proved on the sequencer and post unit (PASS in 39 to 68 s, and a FAIL
+with free commands). The map port's own miter under that assumption gave no
+answer within 1,500 s, and it may also need an unproved bound on host
+stalls. These scripts are not part of the repository.
+
 DRC with the kit's extra rules
 ------------------------------
 

@@ -1,5 +1,7 @@
 # Marsabit-SHB
 
+**Release 1.0**, tag `v1.0`, signed off in run R9 at commit 925477a.
+
 Marsabit-SHB is the spherical-harmonic beamformer of the acoustic-camera SoC.
 It takes the 32 microphone spectra of each frame from the FFT, projects up to
 16 selected bins onto the 16 real spherical-harmonic coefficients of orders 0
@@ -15,16 +17,19 @@ notch at the top right, the two spectra SRAMs at the top left, the equalizer
 below them, the matrix in the hub, the map to its right and the two
 coefficient banks along the bottom under the lanes.
 
-**Status: signed off at the frozen outline.** `make signoff
-SIGNOFF_FLAGS=--record` in a fresh clone at commit 5260d9a rebuilt the block
-from the sources to GDS and gave `SIGNOFF PASS marsabit_shb: 29 passed`, with
-the locked outline goal, and every one of the project's own checks passed in
-the same run (run R8, 10 passed, 0 failed). The outline is fixed in the
-floorplan settings since commit e84f581.
+**Status: release 1.0** (tag `v1.0`). `make signoff SIGNOFF_FLAGS=--release`
+in a fresh clone at commit 925477a rebuilt the block from the sources to GDS
+and gave `SIGNOFF PASS marsabit_shb: 30 passed` with the release bars and the
+figures of the record, every one of the project's own checks passed in the
+same run, and `make handoff` and `make handoff-check` passed after it (run
+R9). The closure run R8 at commit 5260d9a, with the same design and layout,
+signed off with the kit's extra DRC rules and wrote the record. The outline is
+frozen and fixed in the floorplan settings. What the release does not cover is
+listed under Open below and in the release notes (doc/release_notes.rst).
 
 ## Targets and results
 
-All figures are from run R8 at commit 5260d9a unless another run is named.
+All figures are from run R8 at commit 5260d9a, which run R9 repeated for the release, unless another run is named.
 
 | target | specification | result |
 |---|---|---|
@@ -55,7 +60,10 @@ Runs are recorded in [runs/](runs/README.rst), and the sign-off figures in
 * Two mutants survive sign-off's bench (lane 3's `product_valid` reset value,
   and the map sum register clocked every cycle). No port shows them. The
   clock-gating rules catch both in the project's own runs, which sign-off's
-  bench can't carry because it may not reach inside the design (R8).
+  bench can't carry because it may not reach inside the design. Proofs of
+  their equivalence ended without an answer, so neither is proved (R8).
+* The release run leaves out the kit's extra DRC rules, as the sign-off
+  command does above 10,000 cells. They ran clean on the same layout in R8.
 * The hand-off views have limits that the chip team should know, listed in
   the integration notes (doc/integration.rst): the Liberty views carry no OCV
   derate in their arcs, their parasitics scale one nominal extraction, they
