@@ -12,8 +12,8 @@ cores::
    10 passed, 0 failed
 
 The record check passed 17 of 17 items, so every recorded figure equals R8's,
-and the design and layout are R8's. Nothing is open in ``signoff/pending``.
-As the sign-off command does for a release of over 10,000 cells, this run
+and the design and layout are R8's. No item is open, and the project keeps no
+``signoff/pending`` list. As the sign-off command does for a release of over 10,000 cells, this run
 left out the kit's extra DRC rules::
 
    PASS  drc          3 of 3 items passed, 446 s
