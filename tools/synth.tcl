@@ -29,6 +29,10 @@ set_design_rules -same_polarity
 
 # DESIGN
 read_rtl -top marsabit_shb {*}$sources
+# An SDC line that fails is only a warning here, so the grade's period is checked first
+if {![info exists ::env(CORE_PERIOD_NS)]} {
+    error "CORE_PERIOD_NS is not set: the functional SDC takes the core clock period from it"
+}
 read_sdc -read_dir /opt/signoff $sdc
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
