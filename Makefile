@@ -8,6 +8,12 @@ FUNC_SDC = constraints/func.sdc
 SHIFT_SDC = constraints/shift.sdc
 FLOW_COMMON = flow/config.tcl flow/read.tcl flow/measure.tcl flow/scan.tcl $(FUNC_SDC)
 
+# SPEED GRADES
+# One layout serves both grades. It is synthesized, placed and routed at the faster grade's period,
+# and each grade's sign-off configuration sets its own period for the functional SDC.
+BUILD_PERIOD_NS = 7.692
+export CORE_PERIOD_NS = $(BUILD_PERIOD_NS)
+
 include tools/tools.mk
 
 .PHONY: all synth synth-lanes2 floorplan pdn place picture check-floorplan check-floorplan-negative \
@@ -21,7 +27,7 @@ all: place check-floorplan
 # is rewritten only when its hash differs, so make's timestamps follow content.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@{ sha256sum $(1); echo '$(2)'; echo 'CORE_PERIOD_NS=$(CORE_PERIOD_NS)'; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
@@ -148,6 +154,7 @@ equivalence-place: $(EQUIVALENCE)/in/reference.v $(EQUIVALENCE)/in/netlist.v $(E
 # The xcheck run of the bench in the four-state simulator, on the kit's SRAM and clock-gate models.
 # It passes only when the simulator exits 0 and the last line of its log is BENCH PASS.
 XCHECK = $(BUILD)/xcheck
+XCHECK_PERIOD_NS ?= 8.474
 XCHECK_MODELS = $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                 $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v)
 XCHECK_CELLS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
@@ -157,7 +164,7 @@ xcheck:
 	@mkdir -p $(XCHECK)
 	@printf '%s\n' +define+FUNCTIONAL $(XCHECK_MODELS) $(addprefix -v ,$(XCHECK_CELLS)) $(RTL) $(BENCH) \
 		> $(XCHECK)/files.f
-	@$(call four_state_run,$(XCHECK)/files.f,$(DESIGN)_tb,+test=xcheck +period_ns=8.474,$(XCHECK)/xcheck.log); \
+	@$(call four_state_run,$(XCHECK)/files.f,$(DESIGN)_tb,+test=xcheck +period_ns=$(XCHECK_PERIOD_NS),$(XCHECK)/xcheck.log); \
 		status=$$?; verdict=$$(tail -1 $(XCHECK)/xcheck.log); \
 		echo "four-state xcheck: $$verdict (exit $$status)"; \
 		[ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ]
@@ -172,7 +179,7 @@ $(XCHECK_DATA):
 
 xcheck-data: | $(XCHECK_DATA)
 	@printf '%s\n' $(XCHECK_DATA_FILES) > $(XCHECK_DATA)/files.f
-	@$(call four_state_run,$(XCHECK_DATA)/files.f,$(DESIGN)_tb,+test=xcheck_data +period_ns=8.474,$(XCHECK_DATA)/xcheck_data.log); \
+	@$(call four_state_run,$(XCHECK_DATA)/files.f,$(DESIGN)_tb,+test=xcheck_data +period_ns=$(XCHECK_PERIOD_NS),$(XCHECK_DATA)/xcheck_data.log); \
 		status=$$?; verdict=$$(tail -1 $(XCHECK_DATA)/xcheck_data.log); \
 		grep -h "CHECK FAILED\|unknown" $(XCHECK_DATA)/xcheck_data.log | head -20; \
 		echo "four-state xcheck_data: $$verdict (exit $$status)"; \
@@ -191,7 +198,7 @@ inject_expect = grep -q "unknown forced into" $(XCHECK_DATA)/inject_$(1).log \
 xcheck-data-negative: | $(XCHECK_DATA)
 	@printf '%s\n' $(XCHECK_DATA_FILES) tb/$(DESIGN)_x_inject.sv > $(XCHECK_DATA)/inject.f
 	@for target in product map_word; do \
-		$(call four_state_run,$(XCHECK_DATA)/inject.f,$(DESIGN)_tb,+test=xcheck_data +period_ns=8.474 +inject_x=$$target,$(XCHECK_DATA)/inject_$$target.log); \
+		$(call four_state_run,$(XCHECK_DATA)/inject.f,$(DESIGN)_tb,+test=xcheck_data +period_ns=$(XCHECK_PERIOD_NS) +inject_x=$$target,$(XCHECK_DATA)/inject_$$target.log); \
 		status=$$?; verdict=$$(tail -1 $(XCHECK_DATA)/inject_$$target.log); \
 		echo "four-state xcheck_data with an unknown in $$target: $$verdict (exit $$status)"; \
 		case "$$verdict" in "BENCH FAIL"*) ;; *) exit 1 ;; esac; \
@@ -233,8 +240,10 @@ ci:
 	@bash scripts/ci_steps.sh \
 		"model tests" "python3 model/test_model.py" \
 		"table check" "python3 model/gen_tables.py --check" \
+		"grade files" "python3 scripts/grade.py --check" \
 		"signoff lock" "signoff lock" \
 		"signoff $(CI_SIGNOFF_ONLY)" "$(CI_SIGNOFF) --only $(CI_SIGNOFF_ONLY) --out $(BUILD)/signoff/ci_rtl" \
+		"signoff design,bench at 130 MHz" "signoff run signoff/$(DESIGN)_130mhz.toml -j $(THREADS) --only design,bench --out $(BUILD)/signoff/ci_rtl_130mhz" \
 		"four-state check" "$(MAKE) --no-print-directory xcheck" \
 		"four-state check with frames" "$(MAKE) --no-print-directory xcheck-data xcheck-data-negative rules-negative" \
 		"bench with the clock-gating rules" "BENCH_BUILD=$(BUILD)/bench tests/run_bench.sh" \
@@ -256,14 +265,16 @@ power-sources: $(BUILD)/final/$(DESIGN).odb scripts/power_sources.tcl
 	git diff --quiet -- signoff/power_sources.toml || echo "signoff/power_sources.toml changed: commit it"
 
 # SIGN-OFF
-# Every result from the sources, then the sign-off command and the project's own checks. The own
-# checks run even when the command fails, and each failure is printed.
-SIGNOFF_OUT = $(BUILD)/signoff/$(DESIGN)
+# Every result from the sources, then the sign-off command for each grade on the one layout, and the
+# project's own checks. The own checks run even when the command fails, and each failure is printed.
+SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
 
 signoff: backend power-sources
 	@bash scripts/ci_steps.sh \
-		"signoff" "signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)" \
+		"signoff at 118 MHz" "signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT)/$(DESIGN) $(SIGNOFF_FLAGS)" \
+		"signoff at 130 MHz" "signoff run signoff/$(DESIGN)_130mhz.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$(DESIGN)_130mhz $(SIGNOFF_FLAGS)" \
+		"grade files" "python3 scripts/grade.py --check" \
 		"floorplan and scan targets" "$(MAKE) --no-print-directory check-floorplan check-floorplan-negative" \
 		"clock figures" "$(MAKE) --no-print-directory clock-report && cat $(BUILD)/final/clocks.rpt" \
 		"scan shift" "$(MAKE) --no-print-directory scan-shift scan-shift-negative" \
@@ -272,6 +283,8 @@ signoff: backend power-sources
 		"four-state check with frames" "$(MAKE) --no-print-directory xcheck-data xcheck-data-negative rules-negative" \
 		"bench with the clock-gating rules" "BENCH_BUILD=$(BUILD)/bench tests/run_bench.sh" \
 		"bench at two lanes" "LANES=2 BENCH_BUILD=$(BUILD)/bench_lanes2 tests/run_bench.sh" \
+		"bench at 130 MHz" "PERIOD_NS=7.692 BENCH_BUILD=$(BUILD)/bench_130mhz tests/run_bench.sh" \
+		"four-state check with frames at 130 MHz" "$(MAKE) --no-print-directory xcheck-data XCHECK_PERIOD_NS=7.692 XCHECK_DATA=$(BUILD)/xcheck_data_130mhz" \
 		"hand-off views" "$(MAKE) --no-print-directory handoff handoff-check handoff-check-negative"
 
 clean:

@@ -1,5 +1,14 @@
+# GRADE
+# The core clock's period is the speed grade's one parameter: 8.474 ns at 118 MHz, 7.692 ns at 130 MHz.
+# It comes from the environment, which the build and each sign-off configuration set; without it the
+# SDC stops.
+if {![info exists ::env(CORE_PERIOD_NS)]} {
+    error "func.sdc: CORE_PERIOD_NS is not set (8.474 for 118 MHz, 7.692 for 130 MHz)"
+}
+set core_period $::env(CORE_PERIOD_NS)
+
 # CLOCKS
-create_clock -name core_clk -period 8.474 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name fabric_clk -period 20.0 [get_ports fabric_clk]
 set_clock_uncertainty -setup 0.25 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
@@ -60,7 +69,7 @@ set_output_delay {*}$core_outside -min 0.0 $core_scan_out
 # core_rst_n is asynchronous and reaches only the first stage of the core reset synchronizer. It starts
 # at the core_clk edge, and the maximum delay below bounds its wire to one core_clk period.
 set_input_delay {*}$core_outside 0.0 [get_ports core_rst_n]
-set_max_delay -ignore_clock_latency 8.474 -from [get_ports core_rst_n] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n] -to [get_clocks core_clk]
 # The synchronizer absorbs any arrival of core_rst_n, so it has no hold check
 set_false_path -hold -from [get_ports core_rst_n]
 
@@ -69,7 +78,7 @@ set_false_path -hold -from [get_ports core_rst_n]
 # period of its capturing clock
 set_max_delay -ignore_clock_latency 20.0 -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # Crossings into the core side are bounded to one core_clk period
-set_max_delay -ignore_clock_latency 8.474 -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # Asynchronous clocks have no hold relation
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # Asynchronous clocks have no hold relation in this direction either

@@ -136,3 +136,12 @@ standard-cell area over the L-shaped core.
      - 1 track on 1 edge
      - 0 (extra rules left out by the release)
      - 555,794 um2, 54.14%
+   * - `R10 <r10-baseline-130mhz.rst>`_
+     - 925477a
+     - release 1.0 timed at 130 MHz, endpoints by class
+     - -0.639 (130 MHz)
+     - -4.326
+     - +0.130
+     - 1 track on 1 edge
+     - 0
+     - 555,794 um2, 54.14%

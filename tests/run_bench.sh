@@ -3,6 +3,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 lanes=${LANES:-4}
+period=${PERIOD_NS:-8.474}
 case $lanes in
   4) build=${BENCH_BUILD:-build/bench}
      cases=tests/cases ;;
@@ -60,7 +61,7 @@ failed=0
 for run in $runs; do
   log="$build/$run.log"
   start=$(date +%s.%N)
-  "$build/obj/marsabit_shb_tb" +test="$run" +seed=1 +period_ns=8.474 +cases=$cases +lanes=$lanes > "$log" 2>&1
+  "$build/obj/marsabit_shb_tb" +test="$run" +seed=1 +period_ns=$period +cases=$cases +lanes=$lanes > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
 
