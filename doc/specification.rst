@@ -269,6 +269,13 @@ accumulators, one per harmonic of the quad. They finish one a cycle, are
 rounded in the lane, and are written to both coefficient banks in four
 cycles. The post unit equalizes them in place during the next quad.
 
+A finished sum is written to its accumulator and, in the same edge, to the
+lane's round operand register, from which it is rounded in the next cycle.
+Each lane also keeps its own copies of the steering flag and the rounding
+shift, which the sequencer's next-state values load. Both keep the rounding
+path inside the lane and away from the hub (release 1.1, for the 130 MHz
+grade).
+
 Steering reads both coefficient banks every cycle (word ``g * 16 + n``, 128
 bits, the coefficients of the four lanes) and multiplies them by the
 broadcast harmonic. After 16 cycles each lane rounds its beam and passes it to
@@ -482,7 +489,9 @@ other side is sampling. Frame-done and error events cross as toggles.
 without a clear, and every core-domain register, ``spec_ready`` and the SRAM
 pin registers among them, is reset synchronously from it with the clock gates
 forced open. An asynchronous assertion can therefore never change an SRAM pin
-or ``spec_ready`` inside a setup window. ``test_mode`` bypasses the
+or ``spec_ready`` inside a setup window. The third stage is doubled: one
+register resets the core and the other only gates ``spec_ready``, which
+keeps that output off the core's reset tree. ``test_mode`` bypasses the
 synchronizer. ``fabric_rst_n`` is the AHB reset, released synchronously by the
 SoC, and clears the fabric domain directly. Its release is timed as recovery
 and removal against ``fabric_clk``, so a transfer in the first cycle after it
@@ -616,6 +625,12 @@ Coordinates below are core coordinates in um.
   Orientations are N and FS only, and every pin edge faces the logic that
   uses it.
 
+The 130 MHz grade of release 1.1 keeps release 1.0's die, core, notch, macro
+places and pins, which the chip floorplan took. No macro moved. The paths that
+failed at 130 MHz were fixed in the RTL (the lanes' mode copies and round
+operand register, and ``spec_ready``'s own reset stage) and by a second setup
+repair on the extracted wires, so the floorplan still follows the data flow.
+
 Pins: the spectra stream on the notch's inner vertical edge, facing the FFT,
 kept Metal3's spacing inside that edge, so that the FFT block's pins can abut
 it. AHB-Lite, interrupts, clocks, resets and test ports on the bottom
@@ -639,7 +654,11 @@ TopMetal1 pins.
 Timing budget
 -------------
 
-Slow corner, 8.474 ns, 250 ps setup uncertainty and 5% OCV.
+Slow corner, 250 ps setup uncertainty and 5% OCV. One layout is signed off at
+two speed grades, which differ only in the functional ``core_clk`` period:
+8.474 ns (118 MHz, the specification's target) and 7.692 ns (130 MHz). The
+budgets below are given at 8.474 ns, and each register path has 0.782 ns less
+at 130 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -659,7 +678,8 @@ Slow corner, 8.474 ns, 250 ps setup uncertainty and 5% OCV.
    * - ``stall_q`` to every clock-gate and SRAM enable
      - one cycle over up to 1.3 mm, less the gates' earlier clock
    * - ``stall_q`` to ``spec_ready``
-     - 8.474 - 3.4 - 0.25 = 4.8 ns less OCV, on its own branch
+     - 8.474 - 3.4 - 0.25 = 4.8 ns less OCV, on its own branch (4.0 ns at
+       130 MHz)
    * - lane multiply, operand to product register
      - about 5 ns of logic
    * - ``spec_`` ports

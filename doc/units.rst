@@ -134,3 +134,71 @@ Float conversion (``shb_to_float``)
 -----------------------------------
 
 Combinational: ``value[31:0]`` (unsigned) to ``result[31:0]`` (binary32).
+
+Lane (``shb_lane``)
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - dir
+     - meaning
+   * - ``steer_next``
+     - in
+     - the sequencer's next value of the steering flag, loaded into the
+       lane's own copy at every unstalled edge
+   * - ``round_shift_next[4:0]``
+     - in
+     - the next rounding shift (``PROJ_SHIFT`` from the frame start,
+       ``STEER_SHIFT`` from the start of steering), loaded the same way
+   * - ``step_valid``, ``step_accumulator[1:0]``, ``step_first``,
+       ``step_last``
+     - in
+     - a multiply-accumulate step, one cycle ahead of the product stage
+   * - ``broadcast[15:0]``, ``sample[31:0]``, ``staging_load``,
+       ``operand_load``
+     - in
+     - operands, as described in the specification's pipeline section
+   * - ``result[31:0]``
+     - out
+     - register: the rounded complex result, or the equalized word
+
+Between release 1.0 and release 1.1 two things moved between stages, both to
+shorten the rounding path for the 130 MHz grade. The steering flag and the
+rounding shift used to be single registers in the sequencer, selected there
+and sent to all four lanes in the cycle in which they chose the operand and
+the shift. Each lane now holds its own copy of both, loaded from the
+sequencer's next-state values, so the copies equal the sequencer's flag and
+shift in every cycle. The rounding stage used to read the finished
+accumulator through a four-way select. The finished sum is now also written to
+the lane's round operand register in the same edge as its accumulator, and
+rounding starts from that register. Latency and results are unchanged.
+
+Core reset synchronizer (``shb_reset_sync``)
+--------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - dir
+     - meaning
+   * - ``rst_n_in``
+     - in
+     - ``core_rst_n``, asynchronous
+   * - ``test_mode``
+     - in
+     - takes the reset straight from the pin in scan capture
+   * - ``rst``
+     - out
+     - the core's synchronous reset, from the third stage
+   * - ``rst_ready``
+     - out
+     - the same reset from a second third-stage register, for
+       ``spec_ready`` alone
+
+``rst_ready`` is new in release 1.1. It keeps ``spec_ready`` off the reset
+tree of the whole core, whose delay left 0.06 ns of the port budget at
+130 MHz. Both third stages load the synchronized second stage, so they never
+differ.

@@ -42,12 +42,14 @@ module marsabit_shb #(
 
   // CORE RESET
   logic rst;
+  logic rst_ready;
 
   shb_reset_sync u_core_reset (
     .clk       (core_clk),
     .rst_n_in  (core_rst_n),
     .test_mode (test_mode),
-    .rst       (rst)
+    .rst       (rst),
+    .rst_ready (rst_ready)
   );
 
   // HOST INTERFACE
@@ -208,6 +210,7 @@ module marsabit_shb #(
   shb_stream_in u_stream_in (
     .clk              (core_clk),
     .rst              (rst),
+    .rst_ready        (rst_ready),
     .stall            (stall),
     .scan_en          (scan_en),
     .spec_data        (spec_data),
@@ -271,12 +274,12 @@ module marsabit_shb #(
   logic signed [15:0] broadcast;
   logic [LANES-1:0]   staging_load;
   logic               operand_load;
-  logic               steer;
+  logic               steer_next;
   logic               step_valid;
   logic [1:0]         step_accumulator;
   logic               step_first;
   logic               step_last;
-  logic [4:0]         round_shift;
+  logic [4:0]         round_shift_next;
   logic               bank_read;
   logic               bank_half;
   logic [1:0]         coef_select;
@@ -332,12 +335,12 @@ module marsabit_shb #(
     .broadcast         (broadcast),
     .staging_load      (staging_load),
     .operand_load      (operand_load),
-    .steer             (steer),
+    .steer_next        (steer_next),
     .step_valid        (step_valid),
     .step_accumulator  (step_accumulator),
     .step_first        (step_first),
     .step_last         (step_last),
-    .round_shift       (round_shift),
+    .round_shift_next  (round_shift_next),
     .bank_read         (bank_read),
     .bank_half         (bank_half),
     .coef_select       (coef_select),
@@ -388,12 +391,12 @@ module marsabit_shb #(
       .sample           (sample),
       .staging_load     (staging_load[lane]),
       .operand_load     (operand_load),
-      .steer            (steer),
+      .steer_next       (steer_next),
       .step_valid       (step_valid),
       .step_accumulator (step_accumulator),
       .step_first       (step_first),
       .step_last        (step_last),
-      .round_shift      (round_shift),
+      .round_shift_next (round_shift_next),
       .bank_read_data   (bank_read_data[lane * 2 / LANES]),
       .bank_read        (bank_read),
       .bank_half        (bank_half),

@@ -13,12 +13,12 @@ module shb_lane #(
   input  logic [31:0]        sample,
   input  logic               staging_load,
   input  logic               operand_load,
-  input  logic               steer,          // operand from the coefficient bank
+  input  logic               steer_next,     // operand from the coefficient bank, one cycle ahead
   input  logic               step_valid,
   input  logic [1:0]         step_accumulator,
   input  logic               step_first,
   input  logic               step_last,
-  input  logic [4:0]         round_shift,
+  input  logic [4:0]         round_shift_next,
 
   // COEFFICIENT BANK
   input  logic [63:0]        bank_read_data,
@@ -44,8 +44,9 @@ module shb_lane #(
   logic       sum_first;
   logic       sum_last;
   logic       round_valid;
-  logic [1:0] round_accumulator;
   logic       result_valid;
+  logic       steer;
+  logic [4:0] round_shift;
 
   // CLOCK GATES
   logic control_clk;
@@ -56,6 +57,7 @@ module shb_lane #(
   logic select_clk;
   logic result_clk;
   logic bank_clk;
+  logic round_clk;
 
   shb_clock_gate u_control_gate (
     .clk       (clk),
@@ -106,6 +108,13 @@ module shb_lane #(
     .gated_clk (result_clk)
   );
 
+  shb_clock_gate u_round_gate (
+    .clk       (clk),
+    .enable    ((sum_valid & sum_last & ~stall) | rst),
+    .scan_en   (scan_en),
+    .gated_clk (round_clk)
+  );
+
   shb_clock_gate u_bank_gate (
     .clk       (clk),
     .enable    ((bank_read & ~stall) | rst),
@@ -124,8 +133,9 @@ module shb_lane #(
       sum_first <= 1'b0;
       sum_last <= 1'b0;
       round_valid <= 1'b0;
-      round_accumulator <= '0;
       result_valid <= 1'b0;
+      steer <= 1'b0;
+      round_shift <= 5'd15;
     end else begin
       product_valid <= step_valid;
       product_accumulator <= step_accumulator;
@@ -136,8 +146,9 @@ module shb_lane #(
       sum_first <= product_first;
       sum_last <= product_last;
       round_valid <= sum_valid & sum_last;
-      round_accumulator <= sum_accumulator;
       result_valid <= round_valid;
+      steer <= steer_next;
+      round_shift <= round_shift_next;
     end
   end
 
@@ -231,6 +242,17 @@ module shb_lane #(
     assign accumulator_imaginary[slot] = sum_imaginary;
   end
 
+  // ROUND OPERAND
+  // A finished sum is also written to a register of its own, so that rounding starts from a register
+  // and not through the accumulator select.
+  logic signed [ACC_BITS-1:0] round_real;
+  logic signed [ACC_BITS-1:0] round_imaginary;
+
+  always_ff @(posedge round_clk) begin
+    round_real <= total_real;
+    round_imaginary <= total_imaginary;
+  end
+
   // ROUNDING
   // The quotient is clamped here and its increment dropped at the limits, so the result
   // stage is a 16-bit add that can't overflow.
@@ -265,8 +287,8 @@ module shb_lane #(
   logic               select_up_real;
   logic               select_up_imaginary;
 
-  assign selected_real = round_select(accumulator_real[round_accumulator], round_shift);
-  assign selected_imaginary = round_select(accumulator_imaginary[round_accumulator], round_shift);
+  assign selected_real = round_select(round_real, round_shift);
+  assign selected_imaginary = round_select(round_imaginary, round_shift);
 
   always_ff @(posedge select_clk) begin
     select_real <= selected_real[15:0];

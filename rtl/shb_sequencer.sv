@@ -49,12 +49,12 @@ module shb_sequencer #(
   output logic signed [15:0] broadcast,
   output logic [LANES-1:0]   staging_load,
   output logic               operand_load,
-  output logic               steer,
+  output logic               steer_next,     // loaded by every lane's own copy
   output logic               step_valid,
   output logic [1:0]         step_accumulator,
   output logic               step_first,
   output logic               step_last,
-  output logic [4:0]         round_shift,
+  output logic [4:0]         round_shift_next,
   output logic               bank_read,
   output logic               bank_half,
 
@@ -130,7 +130,6 @@ module shb_sequencer #(
   logic       hold_en;
   logic [4:0] bin_count;
   logic [4:0] bin_list [16];
-  logic [4:0] proj_shift;
   logic [4:0] steer_shift;
   logic [8:0] period;
   logic [3:0] groups;
@@ -139,7 +138,6 @@ module shb_sequencer #(
     if (rst) begin
       hold_en <= 1'b0;
       bin_count <= 5'd16;
-      proj_shift <= 5'd15;
       eq_shift <= 5'd12;
       steer_shift <= 5'd15;
       power_shift <= 4'd8;
@@ -151,7 +149,6 @@ module shb_sequencer #(
     end else begin
       hold_en <= cfg_hold_en;
       bin_count <= cfg_bin_count;
-      proj_shift <= cfg_proj_shift;
       eq_shift <= cfg_eq_shift;
       steer_shift <= cfg_steer_shift;
       power_shift <= cfg_power_shift;
@@ -175,6 +172,8 @@ module shb_sequencer #(
   logic [16:0] count;
   logic [8:0]  frame_index;
   logic        first_frame;
+  logic        steer;
+  logic [4:0]  round_shift;
   logic        equalized;        // the last quad of the frame is equalized
   logic        steer_issue;
   logic        steer_final;
@@ -187,6 +186,23 @@ module shb_sequencer #(
   assign steer_final = count == steer_total - 17'd1;
   assign period_done = (phase == DRAIN) & map_done & (frame_index + 9'd1 >= period);
 
+  // MODE FLAGS
+  // The steering flag and the rounding shift change only at the start of projection and of steering.
+  // Every lane keeps its own copy of both, loaded from these next values, so that no mode flag crosses
+  // the die in the cycle in which it selects. The shift follows the phase: the projection shift
+  // taken at the frame start, then the steering shift.
+  always_comb begin
+    steer_next = steer;
+    round_shift_next = round_shift;
+    if (phase == IDLE && frame_available) begin
+      steer_next = 1'b0;
+      round_shift_next = cfg_proj_shift;
+    end else if (phase == WAIT && harmonics_ready && !status_held) begin
+      steer_next = 1'b1;
+      round_shift_next = steer_shift;
+    end
+  end
+
   always_ff @(posedge control_clk) begin
     if (rst) begin
       phase <= IDLE;
@@ -194,11 +210,14 @@ module shb_sequencer #(
       frame_index <= '0;
       first_frame <= 1'b1;
       steer <= 1'b0;
+      round_shift <= 5'd15;
       take <= 1'b0;
       release_half <= 1'b0;
       frame_start <= 1'b0;
       harmonics_start <= 1'b0;
     end else begin
+      steer <= steer_next;
+      round_shift <= round_shift_next;
       take <= 1'b0;
       release_half <= 1'b0;
       frame_start <= 1'b0;
@@ -213,7 +232,6 @@ module shb_sequencer #(
             frame_start <= 1'b1;
             harmonics_start <= 1'b1;
             first_frame <= frame_index == 9'd0;
-            steer <= 1'b0;
           end
         end
         PROJECT: begin
@@ -232,7 +250,6 @@ module shb_sequencer #(
           if (harmonics_ready && !status_held) begin
             phase <= STEER;
             count <= '0;
-            steer <= 1'b1;
           end
         end
         STEER: begin
@@ -414,7 +431,6 @@ module shb_sequencer #(
   end
 
   assign broadcast = steer ? harmonic : signed'(matrix_word);
-  assign round_shift = steer ? steer_shift : proj_shift;
 
   // COEFFICIENT WRITES OF A QUAD
   // Each lane's result register holds the rounded coefficient seven cycles after the pin

@@ -2,6 +2,7 @@
 module shb_stream_in (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_ready,      // rst from its own last stage
   input  logic        stall,
   input  logic        scan_en,
 
@@ -57,7 +58,7 @@ module shb_stream_in (
   logic even_accept;
 
   // The reset term keeps the first cycle of a reset from taking a word that the reset then drops
-  assign spec_ready = ready & ~stall & ~rst;
+  assign spec_ready = ready & ~stall & ~rst_ready;
   assign accept = spec_valid & spec_ready;
   assign last_word = word == 10'd1023;
   assign keep = accept & ~discarding & last_word & spec_last & enable;
