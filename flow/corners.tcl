@@ -17,3 +17,17 @@ foreach lib $slow_libs {
 foreach lib $fast_libs {
     read_liberty -corner fast $lib
 }
+
+# EXTRACTED WIRES BY CORNER
+# The kit's extraction rules hold one nominal model. As sign-off does, the slow corner takes its
+# capacitance times 1.12 and the fast corner times 0.88, so that repair sees the wires that sign-off
+# times.
+set corner_cap_factors {slow 1.12 fast 0.88}
+
+proc read_corner_spefs {spef} {
+    foreach {corner factor} $::corner_cap_factors {
+        set scaled [file rootname $spef]_$corner.spef
+        exec awk -v factor=$factor -f scripts/scale_spef.awk $spef > $scaled
+        read_spef -corner $corner $scaled
+    }
+}

@@ -32,10 +32,10 @@ write_verilog -remove_cells {sg13g2_fill_*} $final/$design.v
 write_sdc $final/$design.sdc
 
 # TIMING
-# One extraction serves both corners, as the kit's rules hold a single model
+# One extraction, scaled for each corner
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 write_spef $final/$design.spef
-read_spef $final/$design.spef
+read_corner_spefs $final/$design.spef
 set figures [dict create]
 foreach corner {slow fast} {
     report_checks -scenes $corner -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 \

@@ -19,6 +19,7 @@ set setup_margin 0.7
 set hold_margin 0.1
 set electrical_margin 25           ;# percent, on global routes
 set routed_margin 15               ;# percent, on extracted wires
+set routed_setup_margin 0.1        ;# ns, on extracted wires
 
 if {$step eq "global"} {
     # TRACKS
@@ -106,9 +107,13 @@ if {$step eq "global"} {
     # the flow's ECO on the routed database.
     extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
     write_spef $reports/route.spef
-    read_spef $reports/route.spef
+    read_corner_spefs $reports/route.spef
     global_route -start_incremental
     repair_design -slew_margin $routed_margin -cap_margin $routed_margin
+    # A few long nets between the hub and the lanes extract at up to twice the load that global routing
+    # estimated (the post unit's lane select missed by 0.2 ns at 130 MHz with 2.1 ns estimated), so setup
+    # is repaired once more on the extracted wires.
+    repair_timing -setup -setup_margin $routed_setup_margin
     # Repair may resize a hold delay cell on an SRAM input into a plain buffer to mend its slew, which
     # undoes that cell's hold fix, so hold is repaired again on the same wires.
     repair_timing -hold -hold_margin $hold_margin
