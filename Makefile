@@ -17,7 +17,7 @@ export CORE_PERIOD_NS = $(BUILD_PERIOD_NS)
 include tools/tools.mk
 
 .PHONY: all synth synth-lanes2 floorplan pdn place picture check-floorplan check-floorplan-negative \
-        ci-place early-def signoff-early equivalence-place xcheck xcheck-data xcheck-data-negative rules-negative ci \
+        ci-place early-def signoff-early release-boundary-check equivalence-place xcheck xcheck-data xcheck-data-negative rules-negative ci \
         clean FORCE
 .DELETE_ON_ERROR:
 
@@ -256,6 +256,22 @@ include flow/backend.mk
 
 # HAND-OFF VIEWS
 include flow/handoff.mk
+
+# RELEASE 1.0 BOUNDARY
+# The frozen start view of sign-off holds release 1.0's die, rows and pins. It is generated from that
+# release's final DEF, which this target rebuilds from its commit in a work tree of its own, and the
+# committed view must equal a fresh copy.
+RELEASE_1_0 = 925477a
+RELEASE_1_0_TREE = $(BUILD)/release_1.0
+BOUNDARY_DEF = signoff/release_1.0_boundary.def
+
+release-boundary-check:
+	rm -rf $(RELEASE_1_0_TREE)
+	git worktree prune
+	git worktree add --detach $(RELEASE_1_0_TREE) $(RELEASE_1_0)
+	$(MAKE) --no-print-directory -C $(RELEASE_1_0_TREE) build/final/$(DESIGN).odb > $(RELEASE_1_0_TREE).log 2>&1 \
+		|| { tail -20 $(RELEASE_1_0_TREE).log; exit 1; }
+	python3 scripts/boundary_def.py --check $(RELEASE_1_0_TREE)/build/final/$(DESIGN).def $(BOUNDARY_DEF)
 
 # POWER FEED POINTS
 # The feed points follow the routed grid; the generated include is committed with its generator
