@@ -132,7 +132,7 @@ Clocks and resets
    * - port
      - requirement
    * - ``core_clk``
-     - 118 MHz. Asynchronous to ``fabric_clk``
+     - 118 MHz or 130 MHz by speed grade. Asynchronous to ``fabric_clk``
    * - ``fabric_clk``
      - 50 MHz, the AHB clock
    * - ``core_rst_n``
@@ -141,6 +141,45 @@ Clocks and resets
      - the AHB reset, released synchronously to ``fabric_clk``, at least 80 ns
    * - ``scan_en``, ``test_mode``
      - tied low in functional operation. Scan shift runs both clocks at 25 MHz
+
+Speed grades
+------------
+
+The block is signed off at two speed grades, which differ only in the period
+of ``core_clk`` in functional mode. Both are the same layout, so the outline,
+the pins and the power feed points are those of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``core_clk`` in ``func``
+     - SDC of ``func``
+     - SDC of ``shift``
+     - timing views and SPEFs
+   * - 118 MHz
+     - 8.474 ns, 118 MHz
+     - ``marsabit_shb_func_118mhz.sdc``,
+       ``marsabit_shb_func_118mhz_resolved.sdc``
+     - ``marsabit_shb_shift.sdc``,
+       ``marsabit_shb_shift_resolved.sdc``
+     - ``marsabit_shb_slow_1p08V_125C.lib`` and ``.spef``,
+       ``marsabit_shb_fast_1p32V_m40C.lib`` and ``.spef``
+   * - 130 MHz
+     - 7.692 ns, 130 MHz
+     - ``marsabit_shb_func_130mhz.sdc``,
+       ``marsabit_shb_func_130mhz_resolved.sdc``
+     - as at 118 MHz
+     - as at 118 MHz
+
+Scan shift runs both clocks at 40 ns in either grade, so one shift SDC serves
+both. The functional SDC of the design takes the period from the environment
+variable ``CORE_PERIOD_NS`` and stops without it. The delivered SDC of each
+grade sets the period itself instead, so it reads the same in any session.
+The arcs of the timing views do not depend on the ``core_clk`` period, so
+one set of views serves both grades. ``make handoff-check`` writes the views
+again at 130 MHz and fails if any number differs from the delivered one by
+more than a unit in its last printed digit.
 
 Constraints by mode
 -------------------
@@ -156,7 +195,7 @@ with 5% early and late derates on cells and nets.
      - case analysis
      - port budgets outside the block
    * - ``func``
-     - ``core_clk`` 8.474 ns, ``fabric_clk`` 20 ns
+     - ``core_clk`` of the grade, ``fabric_clk`` 20 ns
      - ``scan_en`` = 0, ``test_mode`` = 0
      - ``spec_`` 3.4 ns, ``ahb_``, ``irq_`` and ``fabric_rst_n`` 10 ns,
        scan ports with their chain's clock
@@ -186,8 +225,10 @@ Hand-off views
 
 ``make handoff`` writes into ``build/handoff`` the GDS, the LEF, Liberty
 timing views at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners, the
-netlist, a SPEF for each corner and the SDC of each mode. ``make handoff-check`` reads them
-back and holds them to the RTL's ports. Points for the chip's timing:
+netlist, a SPEF for each corner and the SDC of each mode at each grade.
+``make handoff-check`` reads them back, holds them to the RTL's ports and
+holds the port arcs to the budgets at both grades. Points for the chip's
+timing:
 
 * The Liberty views carry no on-chip-variation derate in their delay arcs.
   The chip derates the block's arcs as it does its own cells.
@@ -198,6 +239,6 @@ back and holds them to the RTL's ports. Points for the chip's timing:
   and ``core_rst_n`` appear as ordinary paths.
 * The SDCs of the modes count port budgets from the mean clock arrival
   through a helper of the sign-off tool. Resolved copies
-  (``marsabit_shb_func_resolved.sdc`` and ``_shift_resolved.sdc``) name the
-  reference pin of every budget, taken at the slow corner, and need no
-  helper.
+  (``marsabit_shb_func_118mhz_resolved.sdc``, ``_func_130mhz_resolved.sdc``
+  and ``_shift_resolved.sdc``) name the reference pin of every budget, taken
+  at the slow corner, and need no helper.

@@ -1,6 +1,7 @@
 set design $::env(CHECK_DESIGN)
 set corners $::env(CHECK_CORNERS)
 set work $::env(CHECK_WORK)
+set core_period $::env(CHECK_CORE_PERIOD)
 
 set failures 0
 proc fail {text} {
@@ -70,8 +71,8 @@ link_design ${design}_wrapper
 
 # CLOCKS
 # With ideal clocks the timer takes the views' insertion delay off their arcs. Propagated clocks keep
-# the arcs whole, as at a top whose tree is built.
-create_clock -name core_clk -period 8.474 [get_ports core_clk]
+# the arcs whole, as at a top whose tree is built. The core_clk period is the grade's.
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name fabric_clk -period 20.0 [get_ports fabric_clk]
 set_propagated_clock [all_clocks]
 set_clock_uncertainty -setup 0.25 [get_clocks core_clk]
@@ -125,6 +126,7 @@ set unconnected [lmap port [get_ports *] {
 # PORT CHECKS
 set constraint [dict create]
 set output [dict create]
+set slacks [dict create]
 foreach corner $corners {
     foreach {clock budget inputs outputs} $budgets {
         set mean [set arrivals::${corner}::mean_arrival($clock)]
@@ -149,6 +151,7 @@ foreach corner $corners {
                 set slack [sta::time_sta_ui [$end slack]]
                 set margin [sta::time_sta_ui [$end margin]]
                 dict set constraint $corner $side $name $margin
+                dict lappend slacks $corner/$clock/$side $slack
                 if {$slack < 0} { fail [format "%s %s %s slack %.3f ns" $corner $name $side $slack] }
             }
         }
@@ -163,6 +166,7 @@ foreach corner $corners {
                 }
                 set slack [sta::time_sta_ui [$end slack]]
                 dict set output $corner $side $name [sta::time_sta_ui [$end data_arrival_time]]
+                dict lappend slacks $corner/$clock/$side $slack
                 if {$slack < 0} { fail [format "%s %s %s slack %.3f ns" $corner $name $side $slack] }
             }
         }
@@ -202,7 +206,17 @@ foreach corner $corners {
     puts "FIGURE $corner spec_data* setup $setup hold $hold ns"
     puts [format "FIGURE %s mean arrival core_clk %.3f fabric_clk %.3f ns" $corner \
         [set arrivals::${corner}::mean_arrival(core_clk)] [set arrivals::${corner}::mean_arrival(fabric_clk)]]
+    foreach clock {core_clk fabric_clk} {
+        set worst_slacks [lmap side {max min} {
+            if {[dict exists $slacks $corner/$clock/$side]} {
+                format %.3f [tcl::mathfunc::min {*}[dict get $slacks $corner/$clock/$side]]
+            } else {
+                string cat missing
+            }
+        }]
+        puts "FIGURE $corner worst port slack $clock setup [lindex $worst_slacks 0] hold [lindex $worst_slacks 1] ns"
+    }
 }
-puts "handoff_check timing: [dict size $bits] ports, unconnected in the netlist: [join $unconnected {, }];\
-    [llength $corners] corners, $failures failures"
+puts "handoff_check timing: core_clk at $core_period ns, [dict size $bits] ports, unconnected in the netlist:\
+    [join $unconnected {, }]; [llength $corners] corners, $failures failures"
 exit [expr {$failures > 0}]

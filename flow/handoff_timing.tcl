@@ -2,8 +2,6 @@ source flow/config.tcl
 set_thread_count $threads
 
 set corner $::env(HANDOFF_CORNER)
-set handoff $build/handoff
-file mkdir $handoff/work
 
 # LIBRARIES
 # One corner a session. With both loaded, the fast view takes the slow corner's clock-to-output.
@@ -24,11 +22,11 @@ read_spef $::env(HANDOFF_SPEF)
 
 # VIEW
 report_checks -path_delay min_max -format end -group_path_count 3
-write_timing_model -library_name ${design}_$corner -cell_name $design $handoff/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $::env(HANDOFF_LIB)
 
 # MEAN ARRIVALS
 # The port budgets count from the mean clock arrival at the port registers, which the check needs
-set channel [open $handoff/work/arrivals_$corner.tcl w]
+set channel [open $::env(HANDOFF_ARRIVALS) w]
 foreach clock {core_clk fabric_clk} {
     set mean [mean_clock_arrival $clock]
     puts $channel [format "set mean_arrival(%s) %.4f" $clock $mean]
