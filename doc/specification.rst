@@ -492,7 +492,7 @@ forced open. An asynchronous assertion can therefore never change an SRAM pin
 or ``spec_ready`` inside a setup window. The third stage is doubled: one
 register resets the core and the other only gates ``spec_ready``, which
 keeps that output off the core's reset tree. ``test_mode`` bypasses the
-synchronizer. ``fabric_rst_n`` is the AHB reset, released synchronously by the
+synchronizer for the core's reset, not for the copy. ``fabric_rst_n`` is the AHB reset, released synchronously by the
 SoC, and clears the fabric domain directly. Its release is timed as recovery
 and removal against ``fabric_clk``, so a transfer in the first cycle after it
 is taken.

@@ -189,7 +189,7 @@ Core reset synchronizer (``shb_reset_sync``)
      - ``core_rst_n``, asynchronous
    * - ``test_mode``
      - in
-     - takes the reset straight from the pin in scan capture
+     - takes ``rst`` straight from the pin in scan capture
    * - ``rst``
      - out
      - the core's synchronous reset, from the third stage
@@ -201,4 +201,6 @@ Core reset synchronizer (``shb_reset_sync``)
 ``rst_ready`` is new in release 1.1. It keeps ``spec_ready`` off the reset
 tree of the whole core, whose delay left 0.06 ns of the port budget at
 130 MHz. Both third stages load the synchronized second stage, so they never
-differ.
+differ. ``test_mode`` does not bypass ``rst_ready``, because the bypass would
+give ``core_rst_n`` a path through ``spec_ready`` into the stream input's
+registers.
