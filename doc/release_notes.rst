@@ -1,9 +1,147 @@
+=============
+Release notes
+=============
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - run
+     - grades signed off
+   * - 1.1
+     - the commit of its release run R12 (runs/), whose design and layout
+       are those of 9a2fb02
+     - R12 (record R11)
+     - 118 MHz and 130 MHz, one layout
+   * - 1.0
+     - 925477a
+     - R9 (record R8)
+     - 118 MHz
+
+Release 1.1
+===========
+
+Release 1.1 adds a 130 MHz speed grade to the block. The SoC's frame rate
+follows the core clock, so at 130 MHz the block gives about 10% more frames a
+second (281.7 us a frame against 311.9 us at 118 MHz) with no change to the
+chip floorplan: the die, the core, the notch, the macro places, every pin and
+the power feed points are those of release 1.0. One layout is signed off at
+both grades, and the 118 MHz targets of the specification are unchanged and
+stay signed off.
+
+What changed since release 1.0, and why
+---------------------------------------
+
+Run R10 timed release 1.0 at 130 MHz and grouped the failing endpoints by
+class: the sequencer's steering flag driving the operand selects of all four
+lanes across the lower half of the L (-0.639 ns), the lanes' rounding path
+from the accumulator to the selects, the core reset synchronizer's last
+stage to ``spec_ready``, and the sequencer's rounding shift to the lanes'
+selects. The same flag had set release 1.0's 118 MHz margin, which followed
+placement (+0.657 ns in R6, +0.143 ns in R8). Each class was fixed where it
+starts:
+
+* **Mode flags.** Each lane holds its own registered copy of the steering
+  flag and the rounding shift, loaded from the sequencer's next-state values,
+  so that each copy sits with its lane and equals the sequencer's flag in
+  every cycle. Synthesis keeps the copies (its register policy keeps equal
+  registers). The stall is still decided in one register, and the broadcast
+  operand keeps its one-cycle latency to all four lanes.
+* **Rounding.** The finished sum is also written to the lane's round operand
+  register in the same edge as its accumulator, and rounding starts from that
+  register instead of a four-way select of the accumulators. Latency and
+  results are unchanged.
+* **spec_ready.** The core reset synchronizer's third stage is doubled, and
+  ``spec_ready`` takes its own copy, with no test-mode bypass (a bypass put
+  959 unlisted crossings from ``core_rst_n`` into the stream input).
+* **Layout.** After extraction the flow repairs setup once more with a 0.1 ns
+  margin on wires scaled per corner as sign-off scales them, before hold
+  repair. Macro places did not change.
+* **Constraints.** The functional SDC takes the ``core_clk`` period as a
+  parameter, and the crossing and reset maximum delays follow it. Each grade
+  has its own sign-off configuration; the implementation sections are one
+  shared file, and the 130 MHz limits are written by a script from the locked
+  118 MHz limits, differing only in the functional period.
+* **Frozen boundary.** Sign-off compares the layout with release 1.0's die,
+  rows and pins, a view generated from release 1.0's final DEF by a committed
+  script. Moving one pin by one track fails that check.
+* **Hand-off.** The functional SDC is delivered for each grade. One set of
+  Liberty views and SPEFs serves both grades, since their arcs do not depend
+  on the period; ``make handoff-check`` writes the views again at 130 MHz and
+  holds the port budgets at both grades.
+
+The specification's pipeline, reset, floorplan and timing budget sections and
+the units document say what moved between stages and why.
+
+Figures
+-------
+
+From run R11 (``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone at
+commit 9a2fb02):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 118 MHz
+     - 130 MHz
+   * - sign-off
+     - ``SIGNOFF PASS marsabit_shb: 31 passed``
+     - ``SIGNOFF PASS marsabit_shb_130mhz: 31 passed``
+   * - setup slack, every mode, slow corner with 5% OCV
+     - +1.124 ns
+     - +0.342 ns
+   * - hold slack, slow and fast corners
+     - +0.398 ns and +0.142 ns
+     - the same
+   * - frame time, sustained workload, four lanes (limit 42,000 cycles)
+     - 36,802 cycles, 311.9 us
+     - 36,620 cycles, 281.7 us
+   * - power at the workload, static IR drop
+     - 27.3 mW, 0.13% (VDD) and 0.10% (VSS)
+     - 29.6 mW, 0.14% (VDD) and 0.11% (VSS)
+   * - cells, utilization of the L-shaped core
+     - 29,746 synthesized, 35,555 routed, 54.86% routed without fill
+     - the same layout
+   * - outline, pins
+     - release 1.0's, frozen check 0 changes
+     - the same
+   * - DRC, LVS, antennas
+     - clean, the kit's extra rules included (862 rules)
+     - the same
+   * - mutants, coverage
+     - 29 of 30 (19 of 20 in control logic), 99.7% of lines, 99.5% of
+       branches
+     - the same
+
+Open items
+----------
+
+* The two mutant survivors of release 1.0 remain: lane 3's
+  ``product_valid`` reset value and the map sum register's clock-gate
+  enable. No port shows them; the clock-gating rules catch both in the
+  project's own benches only.
+* Sign-off's RTL check leaves 287 of 15,259 compare points, in the lanes'
+  product registers, to random simulation rather than proof.
+* The frozen check holds the die and core boxes and the pins, not the L
+  polygon's corners nor the supply pins; the project's floorplan check holds
+  the L.
+* The view limits of release 1.0 stand (no OCV in the arcs, SPEFs scaled from
+  one extraction, no set_max_delay exceptions in the views). The two-lane
+  bench was run at 118 MHz only.
+* The release run leaves out the kit's extra DRC rules, as the sign-off
+  command does above 10,000 cells; they ran clean in R11.
+* Gate-level simulation runs without delays, and capture mode of scan is not
+  simulated.
+
 Release 1.0
 ===========
 
 Release 1.0 of Marsabit-SHB is the block signed off at the frozen outline,
 with an L-shaped abstract that the SoC floorplan takes with the FFT block in
-the notch. It is tagged ``v1.0``. The release run R9 rebuilt it from a fresh
+the notch. It is commit 925477a; the repository carries no tags, so each
+release is named by its commit. The release run R9 rebuilt it from a fresh
 clone at commit 925477a and ran ``make signoff`` with the sign-off command's
 release bars (``SIGNOFF PASS marsabit_shb: 30 passed``, its figures equal to
 the record of R8, and the project's own checks 10 passed, 0 failed), then

@@ -145,3 +145,12 @@ standard-cell area over the L-shaped core.
      - 1 track on 1 edge
      - 0
      - 555,794 um2, 54.14%
+   * - `R11 <r11-signoff-both-grades.rst>`_, sign-off
+     - 9a2fb02
+     - SIGNOFF PASS at 118 and 130 MHz on one layout, 14 own checks
+     - +0.342 (130 MHz), +1.124 (118 MHz)
+     - 0
+     - +0.142
+     - 0
+     - 0
+     - 570,928 um2, 54.86%

@@ -1,6 +1,8 @@
 # Marsabit-SHB
 
-**Release 1.0**, tag `v1.0`, signed off in run R9 at commit 925477a.
+**Release 1.1**, signed off at 118 MHz and 130 MHz in run R11 at commit
+9a2fb02. Release 1.0 is commit 925477a (run R9). The repository carries no
+tags: each release is named by its commit.
 
 Marsabit-SHB is the spherical-harmonic beamformer of the acoustic-camera SoC.
 It takes the 32 microphone spectra of each frame from the FFT, projects up to
@@ -8,87 +10,108 @@ It takes the 32 microphone spectra of each frame from the FFT, projects up to
 to 3, equalizes them, steers them to 512 directions and integrates beam power
 into a map that the host reads over AHB-Lite as binary32. It is one flat hard
 block on IHP SG13G2 with seven single-port SRAMs, about 30,000 standard cells,
-a 118 MHz core clock and a 50 MHz AHB clock.
+a core clock of 118 MHz or, in the faster speed grade, 130 MHz, and a 50 MHz
+AHB clock.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed block of run R8: the L-shaped outline with the FFT's
-notch at the top right, the two spectra SRAMs at the top left, the equalizer
-below them, the matrix in the hub, the map to its right and the two
+The picture is the routed block of the release 1.1 layout (built at commit
+821210f, the design that run R11 signed off): the L-shaped outline with the
+FFT's notch at the top right, the two spectra SRAMs at the top left, the
+equalizer below them, the matrix in the hub, the map to its right and the two
 coefficient banks along the bottom under the lanes.
 
-**Status: release 1.0** (tag `v1.0`). `make signoff SIGNOFF_FLAGS=--release`
-in a fresh clone at commit 925477a rebuilt the block from the sources to GDS
-and gave `SIGNOFF PASS marsabit_shb: 30 passed` with the release bars and the
-figures of the record, every one of the project's own checks passed in the
-same run, and `make handoff` and `make handoff-check` passed after it (run
-R9). The closure run R8 at commit 5260d9a, with the same design and layout,
-signed off with the kit's extra DRC rules and wrote the record. The outline is
-frozen and fixed in the floorplan settings. What the release does not cover is
-listed under Open below and in the release notes (doc/release_notes.rst).
+**Status: release 1.1.** One layout, in release 1.0's outline and with its
+pins, is signed off at both speed grades. `make signoff SIGNOFF_FLAGS=--record`
+in a fresh clone at commit 9a2fb02 rebuilt the block from the sources to GDS
+and gave `SIGNOFF PASS marsabit_shb: 31 passed` (118 MHz, the locked limits
+with the outline goal) and `SIGNOFF PASS marsabit_shb_130mhz: 31 passed`
+(130 MHz), and the project's own checks passed, 14 of 14, in the same run
+(run R11). The release run with the sign-off command's release bars and the
+hand-off checks follows in the record of the release (runs/). What the release
+does not cover is listed under Open below and in the release notes
+(doc/release_notes.rst).
 
 ## Targets and results
 
-All figures are from run R8 at commit 5260d9a, which run R9 repeated for the release, unless another run is named.
+All figures are from run R11 at commit 9a2fb02 unless another run is named.
+The two grades are one layout; they differ only in the functional `core_clk`
+period. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and the
+locked uncertainties.
 
-| target | specification | result |
-|---|---|---|
-| core clock, setup, every mode at the slow corner (1.08 V, 125 C), 5% OCV | 8.474 ns, slack >= 0 | +0.143 ns |
-| hold at the slow and fast corners | slack >= 0 | +0.130 ns (fast), +0.370 ns (slow) |
-| fabric clock, scan shift at 25 MHz | 20 ns, 40 ns | met in the same checks (func and shift modes) |
-| frame time, four lanes, 16 bins, host polling the map | under 42,000 cycles | 36,802 cycles, 3,746 of them host stalls |
-| frame time, two lanes | under 84,000 cycles | 73,446 cycles (bench at two lanes) |
-| standard cells | about 32,000 | 29,893 synthesized (20,880 at two lanes, R1), 35,590 placed |
-| outline (frozen), die area goal | L-shaped, notch 40% x 45% at the top right, at most 2,637,195 um2 | 1948.80 x 1353.24 um (2,637,194 um2), notch 779.52 x 608.58 um |
-| utilization of the L-shaped core | 52% at the freeze | 51.96% at the floorplan, 54.14% routed without fill |
-| pin edges | spectra on the notch's inner edge, the rest at the bottom | as required, held by the floorplan check |
-| scan | full scan, eight chains, clock gating | chain 0: 116 `fabric_clk` flops, chains 1 to 7: 585 `core_clk` flops, every chain shifts |
-| clock skew and insertion (project's script, slow) | | core_clk 0.157 and 1.463 ns, fabric_clk 0.014 and 0.872 ns |
-| signal layers, supply layers | Metal1 to Metal5, Metal5 and TopMetal1 | as required (sign-off routing check) |
-| static IR drop | 3% per rail, shared with the chip | 0.12% (VDD) and 0.10% (VSS) at 27.9 mW |
-| DRC with the kit's extra rules, LVS, antennas, router | clean | clean (862 rules) |
-| equivalence, placed netlist to RTL | proved | proved |
-| bench, gate simulation, mutants, coverage | every run, within the bars | 12 of 12 runs, 24 of 24 gate runs, 29 of 30 mutants (19 of 20 in control logic), 99.7% of lines |
-| four-state runs | no unknown at a control output | `xcheck` and `xcheck_data` (three frames, every port from reset release) pass |
-| SoC floorplan | FFT block in the notch | trial chip with the L-shaped abstract: no placement fault, no router violation |
+| target | specification | 118 MHz (8.474 ns) | 130 MHz (7.692 ns) |
+|---|---|---|---|
+| core clock, setup, every mode at the slow corner | slack >= 0 | +1.124 ns | +0.342 ns |
+| hold at the slow and fast corners | slack >= 0 | +0.398 ns (slow), +0.142 ns (fast) | the same |
+| fabric clock, scan shift at 25 MHz | 20 ns, 40 ns | met (func and shift modes) | met |
+| frame time, four lanes, 16 bins, host polling the map | under 42,000 cycles | 36,802 cycles, 311.9 us | 36,620 cycles, 281.7 us |
+| frame time, two lanes | under 84,000 cycles | 73,446 cycles (project's bench) | not run at 130 MHz |
+| power at the sustained workload, typical corner | | 27.3 mW | 29.6 mW |
+| static IR drop | 3% per rail, shared with the chip | 0.13% (VDD), 0.10% (VSS) | 0.14% (VDD), 0.11% (VSS) |
+| standard cells | about 32,000 | 29,746 synthesized, 35,555 routed (fill left out) | the same |
+| outline (frozen), die area goal | L-shaped, notch 40% x 45% at the top right, at most 2,637,195 um2 | release 1.0's: 1948.80 x 1353.24 um (2,637,194 um2), notch 779.52 x 608.58 um | the same |
+| pins | release 1.0's layer, edge and position | frozen check: 0 changes to pins, pin order and outline | the same |
+| utilization of the L-shaped core (project's script) | 52% at the freeze | 52.66% at the floorplan, 54.86% routed without fill | the same |
+| scan | full scan, eight chains, clock gating | chain 0: 116 `fabric_clk` flops, chains 1 to 7: 629 to 630 `core_clk` flops, every chain shifts | the same |
+| clock skew and insertion (project's script, slow) | | core_clk 0.173 and 1.599 ns, fabric_clk 0.026 and 0.719 ns | the same |
+| signal layers, supply layers | Metal1 to Metal5, Metal5 and TopMetal1 | as required (sign-off routing check) | the same |
+| DRC with the kit's extra rules, LVS, antennas, router | clean | clean (862 rules) | clean (862 rules) |
+| equivalence, placed netlist to RTL | proved | proved | the same |
+| bench, gate simulation, mutants, coverage | every run, within the bars | 12 of 12 runs, 24 of 24 gate runs, 29 of 30 mutants (19 of 20 in control logic), 99.7% of lines | the same at 7.692 ns |
+| four-state runs | no unknown at a control output | `xcheck` and `xcheck_data` pass | `xcheck_data` passes |
+| SoC floorplan | FFT block in the notch | trial chip with the L-shaped abstract: no placement fault, no router violation | the same abstract |
 
-Runs are recorded in [runs/](runs/README.rst), and the sign-off figures in
-`runs/signoff.csv`.
+Runs are recorded in [runs/](runs/README.rst), and the sign-off figures of
+both grades in `runs/signoff.csv`.
 
 ## Open
 
 * Two mutants survive sign-off's bench (lane 3's `product_valid` reset value,
-  and the map sum register clocked every cycle). No port shows them. The
-  clock-gating rules catch both in the project's own runs, which sign-off's
-  bench can't carry because it may not reach inside the design. Proofs of
-  their equivalence ended without an answer, so neither is proved (R8).
-* The release run leaves out the kit's extra DRC rules, as the sign-off
-  command does above 10,000 cells. They ran clean on the same layout in R8.
+  and the map sum register's clock-gate enable stuck at 1). No port shows
+  them. The clock-gating rules catch both in the project's own runs, which
+  sign-off's bench can't carry because it may not reach inside the design.
+  Proofs of their equivalence ended without an answer in release 1.0, so
+  neither is proved (R8, again in R11).
+* Sign-off's RTL check proves 4,237 of 4,524 registers' next states; 287
+  compare points in the lanes' product registers rest on 64 random runs of
+  20,000 cycles (R11).
+* A release run leaves out the kit's extra DRC rules, as the sign-off command
+  does above 10,000 cells. They ran clean on the same layout in R11.
 * The hand-off views have limits that the chip team should know, listed in
   the integration notes (doc/integration.rst): the Liberty views carry no OCV
   derate in their arcs, their parasitics scale one nominal extraction, they
   leave out the block's set_max_delay exceptions, and the resolved SDCs take
-  their reference pins at the slow corner alone.
+  their reference pins at the slow corner alone. One set of views serves both
+  grades.
+* The frozen check holds the die and core boxes and every pin, not the L
+  polygon's corners nor the supply pins. The project's floorplan check holds
+  the L polygon, and the power feed points were regenerated unchanged.
 * The trial SoC floorplan uses a stand-in FFT abstract and the same router
   that wrote our LEF, with no chip power grid and no timing.
-* One global-route gcell edge beside the matrix ends a track over the
-  adjusted capacity, which detailed routing closes (R4, R8).
-* Setup margin at the slow corner is 0.143 ns, on the sequencer's `steer`
-  flag to the lanes' operand selects, and hold margin at the fast corner is
-  0.130 ns, on SRAM data inputs (R8).
+* Gate-level simulation runs without cell delays, and scan capture mode is
+  not simulated.
+* Setup margin at 130 MHz is 0.342 ns, on the sequencer's command step to the
+  post-processor's operands; hold margin at the fast corner is 0.142 ns, on
+  AHB address inputs (R11).
 
 ## Build and test
 
 The test command is `make ci`, which CI runs through `.ci/run`. It runs the
-model's self-tests, the lock, design, bench, mutant and coverage checks of
-`signoff`, the flow through placement with its floorplan, grid and
+model's self-tests, the check of the 130 MHz grade's generated files, the
+lock, design, bench, mutant and coverage checks of `signoff` at 118 MHz and
+its design and bench checks at 130 MHz, the flow through placement with its floorplan, grid and
 constraint checks, the equivalence of the placed netlist with the RTL, the
 four-state checks with their negative runs, the bench with the clock-gating
 rules and the early sign-off run on the placed DEF.
 
-`make signoff` rebuilds everything from the sources to GDS, runs the
-sign-off command and then the project's own checks. `make handoff` writes the
-views for chip integration into `build/handoff`.
+`make signoff` rebuilds everything from the sources to GDS with the 130 MHz
+constraints, runs the sign-off command once for each grade on that one
+layout (`signoff/marsabit_shb.toml` at 118 MHz and
+`signoff/marsabit_shb_130mhz.toml` at 130 MHz, each with its own output
+folder) and then the project's own checks. `make release-boundary-check`
+rebuilds release 1.0 from its commit and holds the committed boundary view to
+it. `make handoff` writes the views for chip integration into
+`build/handoff`, with the functional SDC of each grade.
 
 ```
 make synth             # synthesis at the slow corner
@@ -96,7 +119,7 @@ make place             # floorplan, power grid, scan, placement
 make check-floorplan   # outline, utilization, keep-outs, pins, chains
 make backend           # clock trees, routing, fill, GDS and their checks
 make synth-lanes2      # cell counts at four and two lanes
-tests/run_bench.sh     # every bench run on the RTL, LANES=2 for two lanes
+tests/run_bench.sh     # every bench run on the RTL, LANES=2 for two lanes, PERIOD_NS=7.692 at 130 MHz
 make xcheck            # the short four-state check
 make xcheck-data       # the four-state run with three frames
 make handoff-check     # hand-off views, L-shaped abstract and the trial chip
