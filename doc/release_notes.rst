@@ -10,8 +10,7 @@ Release notes
      - run
      - grades signed off
    * - 1.1
-     - the commit of its release run R12 (runs/), whose design and layout
-       are those of 9a2fb02
+     - 56784eb
      - R12 (record R11)
      - 118 MHz and 130 MHz, one layout
    * - 1.0
@@ -78,7 +77,10 @@ Figures
 -------
 
 From run R11 (``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone at
-commit 9a2fb02):
+commit 9a2fb02). The release run R12, a fresh clone at commit 56784eb with
+the release bars, gave ``SIGNOFF PASS`` with 32 checks for each grade, every
+recorded figure equal to these, and ``make handoff`` and ``make
+handoff-check`` passed after it.
 
 .. list-table::
    :header-rows: 1

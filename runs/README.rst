@@ -154,3 +154,12 @@ standard-cell area over the L-shaped core.
      - 0
      - 0
      - 570,928 um2, 54.86%
+   * - `R12 <r12-release-1.1.rst>`_
+     - 56784eb
+     - release 1.1: SIGNOFF PASS at both grades with the release bars, hand-off views checked
+     - +0.342 (130 MHz), +1.124 (118 MHz)
+     - 0
+     - +0.142
+     - 0
+     - 0 (extra rules left out by the release)
+     - 570,928 um2, 54.86%

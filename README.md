@@ -1,8 +1,8 @@
 # Marsabit-SHB
 
-**Release 1.1**, signed off at 118 MHz and 130 MHz in run R11 at commit
-9a2fb02. Release 1.0 is commit 925477a (run R9). The repository carries no
-tags: each release is named by its commit.
+**Release 1.1**, commit 56784eb, signed off at 118 MHz and 130 MHz in the
+release run R12. Release 1.0 is commit 925477a (run R9). The repository
+carries no tags: each release is named by its commit.
 
 Marsabit-SHB is the spherical-harmonic beamformer of the acoustic-camera SoC.
 It takes the 32 microphone spectra of each frame from the FFT, projects up to
@@ -15,26 +15,28 @@ AHB clock.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed block of the release 1.1 layout (built at commit
-821210f, the design that run R11 signed off): the L-shaped outline with the
+The picture is the routed block of release 1.1 (run R12, whose final DEF is
+byte for byte R11's; `make picture` draws it): the L-shaped outline with the
 FFT's notch at the top right, the two spectra SRAMs at the top left, the
 equalizer below them, the matrix in the hub, the map to its right and the two
 coefficient banks along the bottom under the lanes.
 
-**Status: release 1.1.** One layout, in release 1.0's outline and with its
-pins, is signed off at both speed grades. `make signoff SIGNOFF_FLAGS=--record`
-in a fresh clone at commit 9a2fb02 rebuilt the block from the sources to GDS
-and gave `SIGNOFF PASS marsabit_shb: 31 passed` (118 MHz, the locked limits
-with the outline goal) and `SIGNOFF PASS marsabit_shb_130mhz: 31 passed`
-(130 MHz), and the project's own checks passed, 14 of 14, in the same run
-(run R11). The release run with the sign-off command's release bars and the
-hand-off checks follows in the record of the release (runs/). What the release
-does not cover is listed under Open below and in the release notes
+**Status: release 1.1** (commit 56784eb, run R12). One layout, in release
+1.0's outline and with its pins, is signed off at both speed grades. `make
+signoff SIGNOFF_FLAGS=--release` in a fresh clone at commit 56784eb rebuilt
+the block from the sources to GDS and gave `SIGNOFF PASS marsabit_shb: 32
+passed` (118 MHz, the locked limits with the outline goal) and `SIGNOFF PASS
+marsabit_shb_130mhz: 32 passed` (130 MHz) with the release bars, both equal
+to the record of run R11, the project's own checks passed, 14 of 14, and
+`make handoff` and `make handoff-check` passed after it (run R12). The record
+run R11 at commit 9a2fb02, with the same design and layout, signed off with
+the kit's extra DRC rules and wrote `runs/signoff.csv`. What the release does
+not cover is listed under Open below and in the release notes
 (doc/release_notes.rst).
 
 ## Targets and results
 
-All figures are from run R11 at commit 9a2fb02 unless another run is named.
+All figures are from run R11 at commit 9a2fb02, which the release run R12 repeated, unless another run is named.
 The two grades are one layout; they differ only in the functional `core_clk`
 period. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and the
 locked uncertainties.
