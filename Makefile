@@ -18,7 +18,7 @@ include tools/tools.mk
 
 .PHONY: all synth synth-lanes2 floorplan pdn place picture check-floorplan check-floorplan-negative \
         ci-place early-def signoff-early release-boundary-check equivalence-place xcheck xcheck-data xcheck-data-negative rules-negative ci \
-        clean FORCE
+        framing-seeds clean FORCE
 .DELETE_ON_ERROR:
 
 all: place check-floorplan
@@ -300,8 +300,23 @@ signoff: backend power-sources
 		"bench with the clock-gating rules" "BENCH_BUILD=$(BUILD)/bench tests/run_bench.sh" \
 		"bench at two lanes" "LANES=2 BENCH_BUILD=$(BUILD)/bench_lanes2 tests/run_bench.sh" \
 		"bench at 130 MHz" "PERIOD_NS=7.692 BENCH_BUILD=$(BUILD)/bench_130mhz tests/run_bench.sh" \
+		"bench at two lanes at 130 MHz" "LANES=2 PERIOD_NS=7.692 BENCH_BUILD=$(BUILD)/bench_lanes2_130mhz tests/run_bench.sh" \
 		"four-state check with frames at 130 MHz" "$(MAKE) --no-print-directory xcheck-data XCHECK_PERIOD_NS=7.692 XCHECK_DATA=$(BUILD)/xcheck_data_130mhz" \
 		"hand-off views" "$(MAKE) --no-print-directory handoff handoff-check handoff-check-negative"
+
+# FRAMING RUN ACROSS SEEDS
+# The framing run aims framing errors at the cycles around a stall that a host matrix read causes,
+# from the stall latency it measured last, and fails unless two errors land in each of the two
+# cycles that matter. This probe runs it at twelve seeds, at both lane counts and both grades, and
+# fails if any seed falls short.
+FRAMING_SEEDS = 1 2 3 4 5 6 7 8 9 10 11 12
+
+framing-seeds:
+	@status=0; for lanes in 4 2; do for period in 8.474 7.692; do \
+		echo "framing at LANES=$$lanes, PERIOD_NS=$$period, seeds $(FRAMING_SEEDS)"; \
+		LANES=$$lanes PERIOD_NS=$$period BENCH_RUNS=framing BENCH_SEEDS="$(FRAMING_SEEDS)" \
+			BENCH_BUILD=$(BUILD)/bench_seeds_lanes$$lanes tests/run_bench.sh || status=1; \
+	done; done; exit $$status
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/synth_lanes2 $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(EQUIVALENCE)

@@ -4,6 +4,8 @@ cd "$(dirname "$0")/.."
 
 lanes=${LANES:-4}
 period=${PERIOD_NS:-8.474}
+# Seeds of each run; the first seed's log keeps the run's own name
+seeds=${BENCH_SEEDS:-1}
 case $lanes in
   4) build=${BENCH_BUILD:-build/bench}
      cases=tests/cases ;;
@@ -57,26 +59,37 @@ if [ $? -ne 0 ]; then
 fi
 
 runs=${BENCH_RUNS:-"workload bins planewave saturation framing collide hold reset_core reset_fabric reset_sweep irq xcheck"}
+first_seed=${seeds%% *}
 failed=0
+count=0
 for run in $runs; do
-  log="$build/$run.log"
-  start=$(date +%s.%N)
-  "$build/obj/marsabit_shb_tb" +test="$run" +seed=1 +period_ns=$period +cases=$cases +lanes=$lanes > "$log" 2>&1
-  status=$?
-  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  for seed in $seeds; do
+    log="$build/$run.log"
+    name=$run
+    if [ "$seed" != "$first_seed" ]; then
+      log="$build/$run.seed$seed.log"
+      name="$run/$seed"
+    fi
+    count=$((count + 1))
+    start=$(date +%s.%N)
+    "$build/obj/marsabit_shb_tb" +test="$run" +seed="$seed" +period_ns=$period +cases=$cases +lanes=$lanes > "$log" 2>&1
+    status=$?
+    seconds=$(echo "$(date +%s.%N) - $start" | bc)
 
-  # the simulator's own closing lines follow $finish
-  verdict=$(sed '/^- .*Verilog \$finish/,$d' "$log" | tail -1)
-  if [ $status -ne 0 ] || [ "$verdict" != "BENCH PASS" ] || grep -q "BENCH FAIL" "$log"; then
-    verdict="FAIL (exit $status, last line: $verdict)"
-    failed=$((failed + 1))
-  fi
-  printf '%-14s %6.1f s  %s\n' "$run" "$seconds" "$verdict"
-  grep -h "^FIGURE" "$log"
+    # the simulator's own closing lines follow $finish
+    verdict=$(sed '/^- .*Verilog \$finish/,$d' "$log" | tail -1)
+    if [ $status -ne 0 ] || [ "$verdict" != "BENCH PASS" ] || grep -q "BENCH FAIL" "$log"; then
+      verdict="FAIL (exit $status, last line: $verdict)"
+      failed=$((failed + 1))
+    fi
+    printf '%-14s %6.1f s  %s\n' "$name" "$seconds" "$verdict"
+    grep -h "CHECK FAILED" "$log" | head -3
+    grep -h "^FIGURE" "$log"
+  done
 done
 
 if [ $failed -ne 0 ]; then
-  echo "$failed of $(echo $runs | wc -w) runs failed"
+  echo "$failed of $count runs failed"
   exit 1
 fi
 echo "all runs passed"
