@@ -130,8 +130,14 @@ Open items
   polygon's corners nor the supply pins; the project's floorplan check holds
   the L.
 * The view limits of release 1.0 stand (no OCV in the arcs, SPEFs scaled from
-  one extraction, no set_max_delay exceptions in the views). The two-lane
-  bench was run at 118 MHz only.
+  one extraction, no set_max_delay exceptions in the views).
+* Found after the release run (R13): the project's bench at two lanes at
+  130 MHz fails its framing run at seed 1, whose aim put one error into a
+  stall cycle where it asks for two; every error was answered correctly. The
+  same shortfall shows at some seeds at both grades and lane counts, on
+  release 1.0's RTL too, since the aim uses a stall latency that the clock
+  crossing varies by a cycle. The bench is locked; ``make signoff`` lists this
+  check as failed.
 * The release run leaves out the kit's extra DRC rules, as the sign-off
   command does above 10,000 cells; they ran clean in R11.
 * Gate-level simulation runs without delays, and capture mode of scan is not

@@ -163,3 +163,12 @@ standard-cell area over the L-shaped core.
      - 0
      - 0 (extra rules left out by the release)
      - 570,928 um2, 54.86%
+   * - `R13 <r13-framing-seeds.rst>`_
+     - 4ffe614
+     - bench at two lanes at 130 MHz (framing fails its landing goal), framing across seeds
+     -
+     -
+     -
+     -
+     -
+     - 73,082 cycles a frame at two lanes, 130 MHz

@@ -30,8 +30,10 @@ marsabit_shb_130mhz: 32 passed` (130 MHz) with the release bars, both equal
 to the record of run R11, the project's own checks passed, 14 of 14, and
 `make handoff` and `make handoff-check` passed after it (run R12). The record
 run R11 at commit 9a2fb02, with the same design and layout, signed off with
-the kit's extra DRC rules and wrote `runs/signoff.csv`. What the release does
-not cover is listed under Open below and in the release notes
+the kit's extra DRC rules and wrote `runs/signoff.csv`. Since the release
+run, `make signoff` also runs the project's bench at two lanes at 130 MHz,
+whose framing run fails (run R13, a listed miss under Open). What the release
+does not cover is listed under Open below and in the release notes
 (doc/release_notes.rst).
 
 ## Targets and results
@@ -47,7 +49,7 @@ locked uncertainties.
 | hold at the slow and fast corners | slack >= 0 | +0.398 ns (slow), +0.142 ns (fast) | the same |
 | fabric clock, scan shift at 25 MHz | 20 ns, 40 ns | met (func and shift modes) | met |
 | frame time, four lanes, 16 bins, host polling the map | under 42,000 cycles | 36,802 cycles, 311.9 us | 36,620 cycles, 281.7 us |
-| frame time, two lanes | under 84,000 cycles | 73,446 cycles (project's bench) | not run at 130 MHz |
+| frame time, two lanes | under 84,000 cycles | 73,446 cycles (project's bench) | 73,082 cycles (project's bench, R13); its framing run misses, see Open |
 | power at the sustained workload, typical corner | | 27.3 mW | 29.6 mW |
 | static IR drop | 3% per rail, shared with the chip | 0.13% (VDD), 0.10% (VSS) | 0.14% (VDD), 0.11% (VSS) |
 | standard cells | about 32,000 | 29,746 synthesized, 35,555 routed (fill left out) | the same |
@@ -68,6 +70,17 @@ both grades in `runs/signoff.csv`.
 
 ## Open
 
+* **Listed miss:** the project's bench at two lanes at 130 MHz fails its
+  framing run at seed 1: the run's aim put one early `spec_last` into a stall
+  cycle where it asks for two (R13). Every error was answered correctly; only
+  the bench's count of landings fell short. `make framing-seeds` shows the
+  same shortfall at some seeds at both grades and both lane counts (1 of 12
+  seeds at four lanes and 118 MHz, 3 of 12 at four lanes and 130 MHz, 2 of 12
+  at two lanes and 130 MHz), on release 1.0's RTL at the same seeds too: the
+  aim uses the last measured stall latency, which the clock crossing varies
+  by a cycle. The bench is locked, so `make signoff` reports this check as
+  failed; the release run R12 had not yet run it. Sign-off's bench and the
+  project's four-lane runs pass at both grades.
 * Two mutants survive sign-off's bench (lane 3's `product_valid` reset value,
   and the map sum register's clock-gate enable stuck at 1). No port shows
   them. The clock-gating rules catch both in the project's own runs, which
@@ -124,6 +137,7 @@ make synth-lanes2      # cell counts at four and two lanes
 tests/run_bench.sh     # every bench run on the RTL, LANES=2 for two lanes, PERIOD_NS=7.692 at 130 MHz
 make xcheck            # the short four-state check
 make xcheck-data       # the four-state run with three frames
+make framing-seeds     # the framing run at seeds 1 to 12, both lane counts and grades (fails, see Open)
 make handoff-check     # hand-off views, L-shaped abstract and the trial chip
 ```
 
