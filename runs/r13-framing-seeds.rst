@@ -73,6 +73,11 @@ ratio of the two clocks differs.
 The bench is locked, so its aim can't be changed in this project. Sign-off's
 bench and the project's runs at four lanes (seed 1) pass at both grades.
 
+The change that the bench needs was tried on a scratch copy outside the
+repository, not committed: with ``localparam int AIMED_TRIALS = 40;`` in place
+of 12 in the bench's framing-error section, ``make framing-seeds`` passed all
+48 runs (seeds 1 to 12 at both lane counts and both periods).
+
 What the project keeps
 ----------------------
 

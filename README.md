@@ -79,8 +79,10 @@ both grades in `runs/signoff.csv`.
   at two lanes and 130 MHz), on release 1.0's RTL at the same seeds too: the
   aim uses the last measured stall latency, which the clock crossing varies
   by a cycle. The bench is locked, so `make signoff` reports this check as
-  failed; the release run R12 had not yet run it. Sign-off's bench and the
-  project's four-lane runs pass at both grades.
+  failed. The release run R12 had not yet run this check. Raising the
+  bench's `AIMED_TRIALS` from 12 to 40, tried on a scratch copy only, passed
+  all 48 seed runs. Sign-off's bench and the project's four-lane runs pass at
+  both grades.
 * Two mutants survive sign-off's bench (lane 3's `product_valid` reset value,
   and the map sum register's clock-gate enable stuck at 1). No port shows
   them. The clock-gating rules catch both in the project's own runs, which
