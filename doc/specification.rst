@@ -556,6 +556,50 @@ no chain changes clock. No chain ends on a synchronizer's first stage. In the
 high. In ``func`` both are low. The scan ports stand in the RTL, with the
 outputs tied low, so that the RTL, the LEF and the netlist agree.
 
+Revision field
+--------------
+
+``ID`` bits 7:0 carry the revision, 0x01 in release 1.2, and bits 31:8 are
+fixed in the logic. Each revision bit comes from a driver cell of
+``shb_revision``, whose input is wired to one of two tie cells that stand
+beside it. A change of metal and via layers alone can set the bit to either
+value, so a metal-only revision of the chip reads back its own number. The
+read value, the testbench and equivalence see 0x53484201 as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - instance, for bit n
+   * - driver, ``sg13g2_buf_1``
+     - ``u_regs.u_revision.g_bit[n].u_driver``
+   * - tie-high, ``sg13g2_tiehi``
+     - ``u_regs.u_revision.g_bit[n].u_high``
+   * - tie-low, ``sg13g2_tielo``
+     - ``u_regs.u_revision.g_bit[n].u_low``
+
+Bit 0 is 1 and bits 1 to 7 are 0. To flip bit n, the wire on the driver's
+``A`` pin is cut from the tie cell that drives it and joined to the output of
+the other tie cell (``L_HI`` or ``L_LO``). All three pins are on Metal1, so
+the change needs Metal1, Metal2 and Via1 at most. The unused tie cell's
+output stays open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - value in release 1.2
+     - ``A`` now joined to
+     - to flip, join ``A`` to
+   * - 0
+     - 1
+     - ``g_bit[0].u_high`` ``L_HI``
+     - ``g_bit[0].u_low`` ``L_LO``
+   * - 1 to 7
+     - 0
+     - ``g_bit[n].u_low`` ``L_LO``
+     - ``g_bit[n].u_high`` ``L_HI``
+
 Floorplan
 ---------
 
@@ -636,6 +680,121 @@ kept Metal3's spacing inside that edge, so that the FFT block's pins can abut
 it. AHB-Lite, interrupts, clocks, resets and test ports on the bottom
 edge below the hub. The integration notes give the frozen outline and pin
 positions.
+
+Spare cells
+~~~~~~~~~~~
+
+A logic fix found after the base layers are made must be possible in metal
+and via layers alone. The base layout therefore carries groups of spare
+cells, which serve only such a change. No spare drives a load in this
+layout.
+
+One group holds the gates that a small control fix needs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count
+     - use in a fix
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - a state bit or a pipeline stage, on the scan chains like every other
+       register
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 4 each
+     - any small function
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - 1 each
+     - an enable or a qualifier without an extra inverter
+   * - ``sg13g2_inv_2``
+     - 2
+     - an inversion that drives a longer wire or several loads
+   * - ``sg13g2_mux2_1``
+     - 2
+     - a select or a hold
+   * - ``sg13g2_xor2_1``
+     - 2
+     - a compare, a parity or a toggle
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - an AND-OR or OR-AND term in one stage
+   * - ``sg13g2_buf_2``
+     - 1
+     - a repeater or a new branch of a net
+
+The inverters and the buffer have double drive, since a fix most often uses
+them on a longer wire. The two-input gates keep the smallest drive, since
+they replace or extend local control logic. Tie cells hold every input: the
+flops' ``RESET_B`` and every input of the NAND2 and AND2 cells high, all
+other inputs low, with at most eight inputs on one tie cell (the library's
+fanout limit). That takes two ``sg13g2_tiehi`` and four ``sg13g2_tielo``, so
+a group has 27 cells and 354 um2 and is placed as one block of three rows,
+35.5 um wide. ``SCE`` of a spare flop joins ``scan_en`` and ``SCD`` its chain.
+
+Every register must lie within 150 um, Manhattan between cell origins, of a
+cell of a group of its own clock. The count and places of the groups follow
+from the register density. In the routed layout of release 1.1 the 4,408
+``core_clk`` registers spread over 76 of the 150 um tiles of the L (58 a
+tile on average, 149 at most), and the 116 ``fabric_clk`` registers over
+five tiles at the bottom of the hub (x 740 to 954 um, y 57 to 284 um). A
+greedy cover of those register places at 150 um needs 50 ``core_clk``
+groups and two ``fabric_clk`` groups. The groups are therefore spread over
+the whole core, where registers stand, and the fabric groups sit beside the
+AHB slave.
+
+The placement step inserts the groups after the timing-driven global
+placement and a first legalization, when registers stand near their final
+places. It takes the registers of each clock by query, grows candidate
+blocks on a 20 um grid where registers stand, and chooses blocks greedily by
+the registers that each adds within 145 um of its centre. It then drops
+every block whose registers all lie within reach of the others. Each block
+sits on legal sites, clear of the macro halos and of every other block, and
+is fixed, so the later legalizations move other cells around it. The 5 um of
+planning margin and the nearer edge cells of a block cover the later moves:
+from placement to the routed layout of release 1.1 no register moved more
+than 12.5 um. On the release 1.2 netlist this gives three ``fabric_clk``
+groups and 50 ``core_clk`` groups, 1,431 cells.
+
+The share of cells is near 4%, not 2%. At 2% the block would hold about 26
+groups, and release 1.1's registers need at least 52 at 150 um, so the reach
+rule sets the count.
+
+Spares are found by name. Group ``spare_<clock>_<number>`` (for example
+``spare_core_07``, numbered from the bottom left) holds cells named by kind
+and index (``spare_core_07_nand2_3``) and ties named by level
+(``spare_core_07_tie_low_2``), and each tie's net has its tie's name. The
+hand-off's spare table lists every cell with its group, clock and
+coordinates.
+
+The combinational spares and their ties are held against repair
+(``dont_touch``), so no repair removes, resizes or buffers them. The spare
+flops are not held, because a held flop stops the tree builder. Their
+outputs drive the next flop of their chain, so no step sweeps them. The
+spare check reads the final DEF and fails on a group that has lost or
+changed a cell, an input that is not tied within its group, a spare that
+drives a load, a flop off its clock, and a register beyond reach.
+
+A spare flop's clock pin joins its clock's port net before the tree is
+built, so the tree builder balances it as a sink of the ungated tree. The
+chains are stitched after the groups are placed, so each spare flop lies on
+a chain of its own clock in the chains' location order (fabric groups on
+chain 0). A flop that a metal change puts to use keeps its clock and scan
+wiring, and only ``D`` (and ``RESET_B`` where the fix needs a reset) moves
+from its tie to the new logic.
+
+At 53 groups the spares take 18,770 um2, 0.9 points of the frozen core's
+utilization, and add 106 flops to the clock trees and the chains. The
+library gives a group 17.6 nW of leakage at the slow corner, 0.93 uW for
+all groups.
+
+Revision cells
+~~~~~~~~~~~~~~
+
+The 24 revision cells (see the revision field below) stand as one fixed
+block of two rows beside the register read mux that the drivers feed, each
+driver between its tie-low cell on its left and its tie-high cell on its
+right. They are held from synthesis to the final layout.
 
 Power grid
 ----------
