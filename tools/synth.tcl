@@ -35,6 +35,12 @@ if {![info exists ::env(CORE_PERIOD_NS)]} {
 }
 read_sdc -read_dir /opt/signoff $sdc
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
+# The revision cells stay as drawn, the unused tie cell of each bit too, so that metal alone can rewire them
+set revision_cells [get_cells -hierarchical -filter "ref_name =~ sg13g2_tie* || ref_name == sg13g2_buf_1"]
+if {[llength $revision_cells] != 24} {
+    error "expected the 24 revision cells before mapping, found [llength $revision_cells]"
+}
+set_dont_touch $revision_cells
 
 synthesize -stages $out/stages
 write_netlist $out/marsabit_shb.v
