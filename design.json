@@ -4,6 +4,7 @@
     "rtl/shb_tables_pkg.sv",
     "rtl/shb_clock_gate.sv",
     "rtl/shb_sync.sv",
+    "rtl/shb_revision.sv",
     "rtl/shb_reset_sync.sv",
     "rtl/shb_sram_512x64.sv",
     "rtl/shb_sram_512x16.sv",

@@ -184,7 +184,8 @@ in the core domain.
      - ``ID``
      - RO
      - 0x53484201
-     -
+     - ``BLOCK`` 31:8 (0x534842), ``REVISION`` 7:0 (0x01, set by metal
+       wiring)
    * - 0x004
      - ``CTRL``
      - RW

@@ -204,3 +204,26 @@ tree of the whole core, whose delay left 0.06 ns of the port budget at
 differ. ``test_mode`` does not bypass ``rst_ready``, because the bypass would
 give ``core_rst_n`` a path through ``spec_ready`` into the stream input's
 registers.
+
+Revision field (``shb_revision``)
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - dir
+     - meaning
+   * - ``VALUE``
+     - parameter
+     - the revision that the base layout reads, ``ID`` bits 7:0
+   * - ``revision``
+     - out
+     - ``ID`` bits 7:0, from the eight driver cells
+
+New in release 1.2. Each bit instantiates a ``sg13g2_buf_1`` driver, a
+``sg13g2_tiehi`` and a ``sg13g2_tielo``, and ``VALUE`` chooses which tie
+cell the driver's input is wired to. ``shb_regs`` returns
+``{ID_VALUE[31:8], revision}`` for ``ID``, with ``VALUE`` taken from
+``ID_VALUE``, so the read value is unchanged. Synthesis and layout hold all
+24 cells, so that a metal change can move a driver's input to the other tie.

@@ -57,7 +57,7 @@ module shb_regs (
   localparam logic [5:0] OFFSET_MAP_RELEASE = 6'h06;
   localparam logic [5:0] OFFSET_FRAME_COUNT = 6'h07;
 
-  localparam logic [31:0] ID_VALUE = 32'h53484201;
+  localparam logic [31:0] ID_VALUE = 32'h53484201;  // bits 7:0 come from the revision cells
 
   // DECODE
   logic [5:0] offset;
@@ -197,12 +197,21 @@ module shb_regs (
     end
   end
 
+  // REVISION
+  logic [7:0] revision;
+
+  shb_revision #(
+    .VALUE (ID_VALUE[7:0])
+  ) u_revision (
+    .revision (revision)
+  );
+
   // REGISTER READ
   logic [31:0] register_value;
 
   always_comb begin
     case (offset)
-      OFFSET_ID:          register_value = ID_VALUE;
+      OFFSET_ID:          register_value = {ID_VALUE[31:8], revision};
       OFFSET_CTRL:        register_value = {30'd0, cfg_hold_en, cfg_enable};
       OFFSET_STATUS:      register_value = {29'd0, status_full, status_held, status_busy};
       OFFSET_BIN_COUNT:   register_value = {27'd0, cfg_bin_count};

@@ -28,13 +28,27 @@ module sg13g2_slgcp_1 (output logic GCLK, input logic GATE, input logic CLK, inp
 endmodule
 EOF
 
+# The revision cells' functions
+cat > "$build/sg13g2_revision_cells.sv" <<'EOF'
+module sg13g2_tiehi (output logic L_HI);
+  assign L_HI = 1'b1;
+endmodule
+module sg13g2_tielo (output logic L_LO);
+  assign L_LO = 1'b0;
+endmodule
+module sg13g2_buf_1 (output logic X, input logic A);
+  assign X = A;
+endmodule
+EOF
+
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 models="$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v
   $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v
   $sram/RM_IHPSG13_1P_512x16_c2_bm_bist.v
   $sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v
   $sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v
-  $build/sg13g2_slgcp_1.sv"
+  $build/sg13g2_slgcp_1.sv
+  $build/sg13g2_revision_cells.sv"
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 # the two-lane build runs on a copy of the top with the other default
