@@ -169,3 +169,101 @@ Noted without counting as faults:
 * Chain 0 (fabric flops) is much shorter than chains 1 to 7. Only chains 1 to
   7 are balanced.
 * The broadcast reaches the far lanes over 850 to 950 um, not 700.
+
+Spare cells and revision field
+------------------------------
+
+The spare-cell plan and the revision field of release 1.2 were reviewed the
+same way before the flow change landed, by a reviewer with no part in them,
+who had the requirements, the specification with the plan, the flow scripts
+and a first full run of the flow. The findings below were fixed as the last
+column says. The runs named there are in the release 1.2 run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S-1
+     - Stitching moved after the timing-driven placement, which had resized
+       53 scan flops to ``sg13g2_sdfrbpq_2``. The stitch took the exact
+       master only, so 4,577 of 4,630 scan flops were on a chain, and the
+       run went on to GDS.
+     - major
+     - The stitch takes any drive of the scan flop and stops when the flops
+       it stitches differ in number from the cells with a scan input.
+     - the stitch's own count, ``check-floorplan`` (122 + 7 x 644 flops),
+       equivalence after placement, ``scan-shift``
+   * - S-2
+     - The plan said a revision bit flips in Metal1, Metal2 and Via1. Bit 0's
+       ``A`` net is routed on Metal2 and Metal3, and other nets cross the
+       block on Metal2 and Metal3, so a flip also changes Metal3 and Via2.
+     - minor
+     - The specification gives the layers that a flip touches as the trial
+       change found them. A scripted trial flips bit 1 on a copy of the final
+       database.
+     - ``make revision-eco-check``: routes clean, changes Metal1 to Metal3
+       and Via1 to Via2 only, every lower layer unchanged, revision 0x03;
+       its negative run moves a spare cell and must fail
+   * - S-3
+     - The spare check passed with a whole group removed (``spare_core_33``
+       of the first run), since 14 groups had no register that relied on
+       them alone.
+     - minor
+     - Placement writes the list of groups it inserted. The check fails on a
+       listed group that is missing or has another cell count.
+     - ``make spare-check-negative`` removes the group that most registers
+       rely on and one that none relies on alone, and both must fail
+   * - S-4
+     - A revision driver whose output was cut from the read mux still gave
+       ``revision 0x01`` and no failure.
+     - minor
+     - The check requires a load on each driver's output.
+     - the spare check on every final DEF
+   * - S-5
+     - Tie nets had their tie cell's name, so the SPEF name map held 318
+       names twice and an open timer took net nodes as instance pins
+       (STA-1652), dropping their coupling.
+     - minor
+     - Tie nets end in ``_net``.
+     - the hand-off SPEF, read by sign-off and the view check
+   * - S-6
+     - Groups were planned within 145 um of the block's centre, but the check
+       measures to the nearest cell origin, and registers moved by up to
+       17.8 um after placement. Straight above a block the margin was 5.9 um.
+     - minor
+     - Groups are planned with the check's own measure at 130 um, and each
+       round of insertion ends with a legalization, after which registers
+       beyond reach get new groups.
+     - ``spare-check-placed`` in CI and ``spare-check`` on the final DEF,
+       with the worst distance in the run record
+   * - S-7
+     - Two spare flops arrived 35 ps before every functional register, which
+       widened the reported ``core_clk`` skew from 0.179 to 0.215 ns.
+     - minor
+     - The clock report gives the spare flops' arrivals apart from the
+       registers' and the skew with them included.
+     - ``make clock-report``
+   * - S-8
+     - The plan gave 18,770 um2 for 53 groups (the LEF gives 18,752), and
+       called a greedy cover a lower bound on the group count.
+     - minor
+     - Figures corrected. The count is stated as that of the greedy cover.
+     - the spare check's figures
+   * - S-9
+     - The revision look-up by name found no cell when the scripts ran in
+       OpenROAD, whose DEF reader keeps the escaped brackets.
+     - minor
+     - Look-ups try the escaped name too. Other helpers of the floorplan
+       measure still need the flow's own tool (listed as open).
+     - not run in OpenROAD in CI
+
+Checked without a fault: the spare cells keep their masters and places from
+placement to the final DEF, the spare flops lie on chains of their own clock
+and none ends a chain, the tie nets carry at most eight inputs, no spare lies
+in the notch or a macro halo, and the revision drivers each stand between
+their own two tie cells.

@@ -580,9 +580,12 @@ read value, the testbench and equivalence see 0x53484201 as before.
 
 Bit 0 is 1 and bits 1 to 7 are 0. To flip bit n, the wire on the driver's
 ``A`` pin is cut from the tie cell that drives it and joined to the output of
-the other tie cell (``L_HI`` or ``L_LO``). All three pins are on Metal1, so
-the change needs Metal1, Metal2 and Via1 at most. The unused tie cell's
-output stays open.
+the other tie cell (``L_HI`` or ``L_LO``). All three pins are on Metal1, but
+the driver's own output pin lies between ``A`` and the tie-high cell, and
+other nets cross the block on Metal2 and Metal3. The trial change of bit 1
+on the final database was routed on Metal1 to Metal3 with Via1 and Via2, and
+every layer below Metal1 stayed unchanged. The unused tie cell's output
+stays open.
 
 .. list-table::
    :header-rows: 1
@@ -738,34 +741,38 @@ from the register density. In the routed layout of release 1.1 the 4,408
 ``core_clk`` registers spread over 76 of the 150 um tiles of the L (58 a
 tile on average, 149 at most), and the 116 ``fabric_clk`` registers over
 five tiles at the bottom of the hub (x 740 to 954 um, y 57 to 284 um). A
-greedy cover of those register places at 150 um needs 50 ``core_clk``
+greedy cover of those register places at 150 um takes 50 ``core_clk``
 groups and two ``fabric_clk`` groups. The groups are therefore spread over
 the whole core, where registers stand, and the fabric groups sit beside the
-AHB slave.
+AHB slave and the crossing.
 
 The placement step inserts the groups after the timing-driven global
 placement and a first legalization, when registers stand near their final
 places. It takes the registers of each clock by query, grows candidate
 blocks on a 20 um grid where registers stand, and chooses blocks greedily by
-the registers that each adds within 145 um of its centre. It then drops
-every block whose registers all lie within reach of the others. Each block
-sits on legal sites, clear of the macro halos and of every other block, and
-is fixed, so the later legalizations move other cells around it. The 5 um of
-planning margin and the nearer edge cells of a block cover the later moves:
-from placement to the routed layout of release 1.1 no register moved more
-than 12.5 um. On the release 1.2 netlist this gives three ``fabric_clk``
-groups and 50 ``core_clk`` groups, 1,431 cells.
+the registers that each adds within 130 um of its nearest cell origin, the
+check's own measure. It then drops every block whose registers all lie
+within reach of the others. Each block sits on legal sites, clear of the
+macro halos and of every other block, and is fixed, so the later
+legalizations move other cells around it. The cells under a new block move
+aside, so each round of insertion ends with a legalization, and the next
+round covers any register that then lies beyond 130 um. The 20 um of margin
+covers the later moves, which reached 17.8 um from placement to the routed
+layout in the first trial. On the release 1.2 netlist one round gives three
+``fabric_clk`` groups and 50 ``core_clk`` groups, 1,431 cells, and the second
+round finds nothing to add.
 
 The share of cells is near 4%, not 2%. At 2% the block would hold about 26
-groups, and release 1.1's registers need at least 52 at 150 um, so the reach
-rule sets the count.
+groups, and the greedy cover of release 1.1's registers takes 52 at 150 um,
+so the reach rule sets the count.
 
 Spares are found by name. Group ``spare_<clock>_<number>`` (for example
 ``spare_core_07``, numbered from the bottom left) holds cells named by kind
 and index (``spare_core_07_nand2_3``) and ties named by level
-(``spare_core_07_tie_low_2``), and each tie's net has its tie's name. The
-hand-off's spare table lists every cell with its group, clock and
-coordinates.
+(``spare_core_07_tie_low_2``), whose nets add ``_net``. Groups are numbered
+from the bottom left within each round of insertion. The placement step
+lists the groups it inserted, and the hand-off's spare table lists every
+cell with its group, clock and coordinates.
 
 The combinational spares and their ties are held against repair
 (``dont_touch``), so no repair removes, resizes or buffers them. The spare
@@ -773,17 +780,20 @@ flops are not held, because a held flop stops the tree builder. Their
 outputs drive the next flop of their chain, so no step sweeps them. The
 spare check reads the final DEF and fails on a group that has lost or
 changed a cell, an input that is not tied within its group, a spare that
-drives a load, a flop off its clock, and a register beyond reach.
+drives a load, a flop off its clock, a listed group that is missing, and a
+register beyond reach.
 
 A spare flop's clock pin joins its clock's port net before the tree is
 built, so the tree builder balances it as a sink of the ungated tree. The
+clock report gives the spare flops' arrivals apart from the registers', and
+the skew with them included. The
 chains are stitched after the groups are placed, so each spare flop lies on
 a chain of its own clock in the chains' location order (fabric groups on
 chain 0). A flop that a metal change puts to use keeps its clock and scan
 wiring, and only ``D`` (and ``RESET_B`` where the fix needs a reset) moves
 from its tie to the new logic.
 
-At 53 groups the spares take 18,770 um2, 0.9 points of the frozen core's
+At 53 groups the spares take 18,752 um2, 0.9 points of the frozen core's
 utilization, and add 106 flops to the clock trees and the chains. The
 library gives a group 17.6 nW of leakage at the slow corner, 0.93 uW for
 all groups.
