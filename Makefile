@@ -76,7 +76,7 @@ endef
 
 $(eval $(call stage_rule,floorplan,$(BUILD)/synth/$(DESIGN).v))
 $(eval $(call stage_rule,pdn,$(BUILD)/floorplan/$(DESIGN).odb))
-$(eval $(call stage_rule,place,$(BUILD)/pdn/$(DESIGN).odb))
+$(eval $(call stage_rule,place,$(BUILD)/pdn/$(DESIGN).odb flow/spares.tcl))
 
 # PICTURE
 doc/layout.png: $(BUILD)/final/$(DESIGN).odb flow/image.tcl
@@ -247,7 +247,7 @@ ci:
 		"four-state check" "$(MAKE) --no-print-directory xcheck" \
 		"four-state check with frames" "$(MAKE) --no-print-directory xcheck-data xcheck-data-negative rules-negative" \
 		"bench with the clock-gating rules" "BENCH_BUILD=$(BUILD)/bench tests/run_bench.sh" \
-		"flow through placement" "$(MAKE) --no-print-directory -k ci-place check-floorplan check-floorplan-negative" \
+		"flow through placement" "$(MAKE) --no-print-directory -k ci-place check-floorplan check-floorplan-negative spare-check-placed" \
 		"equivalence after placement" "$(MAKE) --no-print-directory equivalence-place" \
 		"signoff early" "$(CI_SIGNOFF) --early $(BUILD)/place/placed.def --out $(BUILD)/signoff/ci_early"
 
@@ -293,6 +293,9 @@ signoff: backend power-sources
 		"grade files" "python3 scripts/grade.py --check" \
 		"floorplan and scan targets" "$(MAKE) --no-print-directory check-floorplan check-floorplan-negative" \
 		"clock figures" "$(MAKE) --no-print-directory clock-report && cat $(BUILD)/final/clocks.rpt" \
+		"spare cells" "$(MAKE) --no-print-directory spare-check spare-check-negative" \
+		"metal-only revision change" "$(MAKE) --no-print-directory revision-eco-check revision-eco-check-negative" \
+		"spare power at 130 MHz" "$(MAKE) --no-print-directory spare-power" \
 		"scan shift" "$(MAKE) --no-print-directory scan-shift scan-shift-negative" \
 		"equivalence after placement" "$(MAKE) --no-print-directory equivalence-place" \
 		"four-state check" "$(MAKE) --no-print-directory xcheck" \

@@ -108,3 +108,78 @@ scan-shift-negative: $(BUILD)/final/$(DESIGN).odb scripts/scan_shift
 	grep -q "^chain $(CUT_CHAIN): .* [1-9][0-9]* of [0-9]* bits wrong" $(BUILD)/scan_cut/shift.log
 	! grep "^chain [^$(CUT_CHAIN)]: .* [1-9][0-9]* of [0-9]* bits wrong" $(BUILD)/scan_cut/shift.log
 	@grep -h "^cut\|^chain $(CUT_CHAIN):\|^scan_shift" $(BUILD)/scan_cut/shift.log
+
+# SPARE CELLS
+# The spare check reads a DEF and writes the spare table. Its negative run removes the group that most
+# registers rely on alone, and must fail on reach.
+SPARES = $(BUILD)/spares
+
+# spare_run DEF, LOG, SETTINGS
+spare_run = SPARE_DEF=$(1) SPARE_GROUPS=$(BUILD)/place/spare_groups.txt $(3) $(call pnr_run,scripts/spare_report.tcl,$(2))
+
+$(SPARES)/spares.csv: $(BUILD)/final/$(DESIGN).odb scripts/spare_report.tcl flow/config.tcl
+	@mkdir -p $(@D)
+	$(call spare_run,$(BUILD)/final/$(DESIGN).def,$(SPARES)/report.log,SPARE_TABLE=$@ SPARE_SOLE=$(SPARES)/sole.txt) \
+		|| { grep -h "^FAIL\|^Error" $(SPARES)/report.log | head -20; rm -f $@; exit 1; }
+
+.PHONY: spare-check spare-check-negative spare-check-placed spare-power
+
+spare-check: $(SPARES)/spares.csv
+	@grep -h "^FIGURE\|^spare_report" $(SPARES)/report.log
+
+# The first run removes the group that most registers rely on alone and must fail on reach too. The
+# second removes the group that the fewest rely on, and must fail on the missing group alone.
+spare-check-negative: $(SPARES)/spares.csv
+	@most=$$(head -1 $(SPARES)/sole.txt | cut -d' ' -f1); \
+	least=$$(awk 'NR == FNR { relied[$$1] = 1; next } !($$1 in relied) { print $$1; exit }' $(SPARES)/sole.txt $(BUILD)/place/spare_groups.txt); \
+	[ -n "$$least" ] || least=$$(tail -1 $(SPARES)/sole.txt | cut -d' ' -f1); \
+	for group in $$most $$least; do \
+		if $(call spare_run,$(BUILD)/final/$(DESIGN).def,$(SPARES)/negative_$$group.log,SPARE_REMOVE_GROUP=$$group); then \
+			echo "FAIL the spare check passed with $$group removed"; exit 1; fi; \
+		grep -h "^removed\|registers lie beyond\|missing from the layout\|^spare_report" $(SPARES)/negative_$$group.log; \
+		grep -q "$$group, placed with .* is missing from the layout" $(SPARES)/negative_$$group.log || exit 1; \
+	done; \
+	grep -q "registers lie beyond" $(SPARES)/negative_$$most.log
+
+spare-check-placed: $(BUILD)/place/$(DESIGN).odb
+	@mkdir -p $(SPARES)
+	$(call spare_run,$(BUILD)/place/placed.def,$(SPARES)/placed.log,) \
+		|| { grep -h "^FAIL\|^Error" $(SPARES)/placed.log | head -20; exit 1; }
+	@grep -h "^spare_report\|reach_worst" $(SPARES)/placed.log
+
+# The spares' share of the power that sign-off reports for each instance at the sustained workload
+SPARE_POWER_RUN ?= $(SIGNOFF_OUT)/$(DESIGN)_130mhz
+
+spare-power:
+	awk -F'\t' -f scripts/spare_power.awk $(SPARE_POWER_RUN)/power/instances.tsv
+
+# METAL-ONLY CHANGE
+# A trial change on a copy of the final database flips revision bit 1 by rewiring its driver to the
+# other tie cell. It must route clean, leave every layer below Metal1 unchanged and read revision 0x03.
+# The negative run moves one spare cell by a site in the changed DEF, which the layer comparison must
+# find.
+REVISION_ECO = $(BUILD)/revision_eco
+REVISION_ECO_BIT = 1
+
+$(REVISION_ECO)/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).gds flow/revision_eco.tcl flow/gds.py
+	@mkdir -p $(@D)
+	REVISION_BIT=$(REVISION_ECO_BIT) REVISION_ECO=$(REVISION_ECO) $(call pnr_run,flow/revision_eco.tcl,$(REVISION_ECO)/eco.log) \
+		|| { tail -5 $(REVISION_ECO)/eco.log; exit 1; }
+	@grep -h "^revision" $(REVISION_ECO)/eco.log
+	$(PYTHON_EXE) flow/gds.py $(REVISION_ECO)/$(DESIGN).def $@ > $(REVISION_ECO)/gds.log 2>&1 \
+		|| { grep -h "FAIL\|Error" $(REVISION_ECO)/gds.log; rm -f $@; exit 1; }
+
+.PHONY: revision-eco-check revision-eco-check-negative
+
+revision-eco-check: $(REVISION_ECO)/$(DESIGN).gds scripts/base_layers.py
+	$(PYTHON_EXE) scripts/base_layers.py $(BUILD)/final/$(DESIGN).gds $<
+	$(call spare_run,$(REVISION_ECO)/$(DESIGN).def,$(REVISION_ECO)/spares.log,) \
+		|| { grep -h "^FAIL" $(REVISION_ECO)/spares.log; exit 1; }
+	grep -h "^FIGURE revision 0x03$$" $(REVISION_ECO)/spares.log
+
+revision-eco-check-negative: $(REVISION_ECO)/$(DESIGN).gds scripts/base_layers.py
+	awk '!moved && $$1 == "-" && $$2 == "spare_core_00_nand2_0" { $$7 = $$7 + 480; moved = 1 } { print } \
+		END { if (!moved) exit 1 }' $(REVISION_ECO)/$(DESIGN).def > $(REVISION_ECO)/moved.def
+	$(PYTHON_EXE) flow/gds.py $(REVISION_ECO)/moved.def $(REVISION_ECO)/moved.gds > $(REVISION_ECO)/moved_gds.log 2>&1
+	! $(PYTHON_EXE) scripts/base_layers.py $(BUILD)/final/$(DESIGN).gds $(REVISION_ECO)/moved.gds > $(REVISION_ECO)/moved.log 2>&1
+	grep -h "^FAIL layers below the metal stack differ" $(REVISION_ECO)/moved.log

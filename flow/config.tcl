@@ -46,10 +46,39 @@ set signal_layers Metal1-Metal5
 
 # SCAN
 set scan_master sg13g2_sdfrbpq_1
+set scan_master_family sg13g2_sdfrbpq   ;# any drive that repair may give a scan flop
 set plain_flop_masters {sg13g2_dfrbpq_1}
 set tie_high_master sg13g2_tiehi
+set tie_low_master sg13g2_tielo
 set scan_chains 8
 set fabric_chain 0
+
+# SPARE CELLS
+# One group holds the gates of a small control fix: kind, cell, count. The inverters and the buffer are
+# of double drive, since a fix most often uses them to drive a longer wire or several loads.
+set spare_group {
+    flop  sg13g2_sdfrbpq_1 2
+    nand2 sg13g2_nand2_1   4
+    nor2  sg13g2_nor2_1    4
+    and2  sg13g2_and2_1    1
+    or2   sg13g2_or2_1     1
+    inv   sg13g2_inv_2     2
+    mux2  sg13g2_mux2_1    2
+    xor2  sg13g2_xor2_1    2
+    aoi21 sg13g2_a21oi_1   1
+    oai21 sg13g2_o21ai_1   1
+    buf   sg13g2_buf_2     1
+}
+set spare_high_kinds {nand2 and2}   ;# inputs held high, every other input low
+set spare_tie_loads 8               ;# the kit's fanout limit
+set spare_row_width 36              ;# um, each row of a group's block
+set spare_reach 150                 ;# um, Manhattan, from a register's origin to a cell of its clock's group
+set spare_plan_reach 130            ;# um, at placement, which leaves room for the later moves
+set spare_rounds 4                  ;# of cover and legalization
+set spare_candidate_grid 20         ;# um
+set revision_cell_format {u_regs.u_revision.g_bit[%d].u_%s}
+set revision_driver_master sg13g2_buf_1
+set revision_row_width 24           ;# um, four bits a row
 
 # POWER GRID
 set rail_width 0.44

@@ -98,6 +98,16 @@ set_routing_layers -signal $signal_layers
 # SCAN FLOPS
 swap_scan_flops
 
+# REVISION CELLS
+# Held from here on, since timing-driven placement and repair would sweep a buffer of a constant
+for {set index 0} {$index < 8} {incr index} {
+    foreach part {low driver high} {
+        set inst [find_instance [format $revision_cell_format $index $part]]
+        if {$inst eq "NULL"} { error "no revision cell [format $revision_cell_format $index $part]" }
+        $inst setDoNotTouch 1
+    }
+}
+
 file mkdir $build/floorplan
 report_l_utilization $build/floorplan/utilization.rpt
 write_db $build/floorplan/$design.odb

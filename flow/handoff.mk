@@ -5,7 +5,7 @@ HANDOFF_CHECK = $(HANDOFF)/check
 HANDOFF_CORNERS = slow_1p08V_125C fast_1p32V_m40C
 HANDOFF_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
 HANDOFF_COPIES = $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).v \
-	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef)
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef) $(HANDOFF)/$(DESIGN)_spares.csv
 
 # SPEED GRADES
 # One layout is signed off at both grades, which differ only in the functional core_clk period. Each
@@ -46,6 +46,11 @@ $(HANDOFF)/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).gds
 $(HANDOFF)/$(DESIGN).v: $(BUILD)/final/$(DESIGN).odb
 	@mkdir -p $(@D)
 	cp $(BUILD)/final/$(DESIGN).v $@
+
+# The spare table, from the spare check of the final layout, for later metal-only changes
+$(HANDOFF)/$(DESIGN)_spares.csv: $(SPARES)/spares.csv
+	@mkdir -p $(@D)
+	cp $< $@
 
 $(HANDOFF)/$(DESIGN)_%.spef: $(HANDOFF_SPEF) scripts/scale_spef.awk
 	@mkdir -p $(@D)

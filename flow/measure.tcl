@@ -62,3 +62,13 @@ proc report_l_utilization {file} {
         [expr {100 * [dict get $figures utilization]}] [dict get $figures cells] \
         [dict get $figures macros] [dict get $figures core]]
 }
+
+# An instance by its name as written, or with its brackets escaped as a DEF reader may keep them
+proc find_instance {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    return $inst
+}

@@ -8,14 +8,18 @@ set_wire_rc -clock -layer Metal4
 set reports $build/place
 file mkdir $reports
 
-# FIRST GLOBAL PLACEMENT
+# GLOBAL PLACEMENT
 global_placement -density $place_density
+global_placement -incremental -timing_driven -routability_driven -density $place_density
+
+# SPARE CELLS AND REVISION CELLS
+# Placed from the registers' legal places after the timing-driven placement, which later steps change
+# little. Global placement leaves some registers in the channels between macros, which have no rows.
+detailed_placement -max_displacement $max_displacement
+source flow/spares.tcl
 
 # SCAN CHAINS
 stitch_scan_chains $reports/scan_chains.rpt
-
-# SECOND GLOBAL PLACEMENT
-global_placement -incremental -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 
 # PORT BUFFERS

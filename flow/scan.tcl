@@ -168,17 +168,25 @@ proc q_net {block inst} {
 
 # STITCH
 proc stitch_scan_chains {report} {
-    global scan_master scan_chains fabric_chain
+    global scan_master_family scan_chains fabric_chain
     set block [ord::get_db_block]
 
+    # Timing-driven placement may have resized a scan flop already
     set clock_of [dict create]
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $scan_master} continue
+        if {![string match ${scan_master_family}* [[$inst getMaster] getName]]} continue
         set clock [clock_port $inst]
         if {$clock ni {core_clk fabric_clk}} {
             error "[$inst getName] is clocked by '$clock', not by a clock port"
         }
         dict set clock_of $inst $clock
+    }
+    set with_scan_pin 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] findMTerm SCD] ne "NULL"} { incr with_scan_pin }
+    }
+    if {$with_scan_pin != [dict size $clock_of]} {
+        error "[dict size $clock_of] scan flops to stitch, but $with_scan_pin cells have a scan input"
     }
     set stages [synchronizer_stages $clock_of]
 

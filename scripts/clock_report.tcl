@@ -23,31 +23,41 @@ proc figure {name value} {
 }
 
 # REGISTERS
-# Flop clock pins only: macros and clock gates are no sinks of the register tree
+# Flop clock pins only: macros and clock gates are no sinks of the register tree. The spare flops are
+# reported on their own, so that the register figures compare with earlier layouts.
 set mean_of [dict create]
 foreach clock {core_clk fabric_clk} {
     if {[llength [get_clocks -quiet $clock]] == 0} { error "no clock $clock" }
-    set pins {}
+    set pins [dict create registers {} spares {}]
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-        set master [get_property [get_cells -of_objects $pin] ref_name]
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
         if {$master in $macro_masters || [string match sg13g2_slgcp* $master]} continue
-        lappend pins $pin
+        dict lappend pins [expr {[string match spare_* [get_full_name $cell]] ? "spares" : "registers"}] $pin
     }
-    if {![llength $pins]} { error "no register clock pin of $clock" }
+    if {![llength [dict get $pins registers]]} { error "no register clock pin of $clock" }
+    if {![llength [dict get $pins spares]]} { error "no spare flop on $clock" }
 
     foreach corner $corners {
-        set times {}
-        foreach pin $pins {
-            set time [rise_arrival $pin $clock $corner]
-            if {$time eq ""} { error "[get_full_name $pin] has no rising arrival of $clock at $corner" }
-            lappend times $time
+        set all {}
+        foreach kind {registers spares} {
+            set times {}
+            foreach pin [dict get $pins $kind] {
+                set time [rise_arrival $pin $clock $corner]
+                if {$time eq ""} { error "[get_full_name $pin] has no rising arrival of $clock at $corner" }
+                lappend times $time
+            }
+            lappend all {*}$times
+            set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+            set name [expr {$kind eq "registers" ? "${clock}_${corner}" : "${clock}_${corner}_spare"}]
+            if {$kind eq "registers"} { dict set mean_of $clock $corner $mean }
+            figure ${name}_sinks [llength $times]
+            figure ${name}_insertion_mean_ns $mean
+            figure ${name}_insertion_min_ns [tcl::mathfunc::min {*}$times]
+            figure ${name}_insertion_max_ns [tcl::mathfunc::max {*}$times]
+            figure ${name}_skew_ns [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
         }
-        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-        dict set mean_of $clock $corner $mean
-        figure ${clock}_${corner}_sinks [llength $times]
-        figure ${clock}_${corner}_insertion_mean_ns $mean
-        figure ${clock}_${corner}_insertion_max_ns [tcl::mathfunc::max {*}$times]
-        figure ${clock}_${corner}_skew_ns [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+        figure ${clock}_${corner}_with_spares_skew_ns [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
     }
 }
 
