@@ -225,7 +225,8 @@ Hand-off views
 
 ``make handoff`` writes into ``build/handoff`` the GDS, the LEF, Liberty
 timing views at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners, the
-netlist, a SPEF for each corner and the SDC of each mode at each grade.
+netlist, a SPEF for each corner, the SDC of each mode at each grade and the
+spare table (``marsabit_shb_spares.csv``).
 ``make handoff-check`` reads them back, holds them to the RTL's ports and
 holds the port arcs to the budgets at both grades. Points for the chip's
 timing:
@@ -242,3 +243,38 @@ timing:
   (``marsabit_shb_func_118mhz_resolved.sdc``, ``_func_130mhz_resolved.sdc``
   and ``_shift_resolved.sdc``) name the reference pin of every budget, taken
   at the slow corner, and need no helper.
+
+Metal-only changes
+------------------
+
+From release 1.2 the base layout carries spare cells and a revision field,
+so that a logic fix found after the base layers are made needs new masks for
+the metal and via layers only. The base fixes every layer below Metal1: wells,
+active, poly, implants, contacts and every cell's place. A change may touch
+Metal1 to Metal5 and Via1 to Via4. TopVia1 and TopMetal1 carry the block's
+power grid and supply pins, and TopMetal2 belongs to the chip, so a change
+keeps clear of them. The pins and the LEF stay as they are.
+
+The spare table gives each spare cell with its group, its clock for the flops,
+and its origin in um. There are 53 groups of 27 cells (50 on ``core_clk``,
+three on ``fabric_clk``), and every register lies within 150 um of a group of
+its own clock. A group holds two scan flops, four NAND2, four NOR2, an AND2,
+an OR2, two inverters, two MUX2, two XOR2, an AOI21, an OAI21 and a buffer,
+with their inputs on six tie cells. The spare flops are clocked and on the
+scan chains already, so a fix that uses one rewires only its ``D`` (and
+``RESET_B`` where it needs a reset).
+
+``ID`` reads 0x53484201. Bits 7:0 are the revision, 0x01 in release 1.2, and
+each bit is set by the wiring of one driver to one of two tie cells beside
+it. A metal-only revision of the chip sets the next number there, so software
+reads which metal revision it runs on. The specification gives the cells of
+each bit and the wiring that flips it. ``make revision-eco-check`` flips bit 1
+on a copy of the final database as a trial: the change routed on Metal1 to
+Metal3 with Via1 and Via2, and every layer below Metal1 compared equal.
+
+To ask for a change, the chip team sends the RTL change as a patch with the
+failing case that it fixes and the revision it should read. The block team
+writes it as a script on the released database that reconnects spares and
+the revision bits, signs it off in its own configuration against the
+release's limits with the base layers held, and returns the changed GDS,
+LEF (unchanged), netlist, SPEF and timing views.
