@@ -172,3 +172,12 @@ standard-cell area over the L-shaped core.
      -
      -
      - 73,082 cycles a frame at two lanes, 130 MHz
+   * - `R14 <r14-framing-aim.rst>`_
+     - 6ee9730 and the bench change
+     - the framing run aimed by clock phase passes 48 of 48 seed runs, and the whole bench passes at both lane counts and grades
+     -
+     -
+     -
+     -
+     -
+     -
