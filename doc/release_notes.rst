@@ -9,6 +9,10 @@ Release notes
      - commit
      - run
      - grades signed off
+   * - 1.2
+     - the commit that README names
+     - R16 (record R15)
+     - 118 MHz and 130 MHz, one layout with spare cells
    * - 1.1
      - 56784eb
      - R12 (record R11)
@@ -17,6 +21,113 @@ Release notes
      - 925477a
      - R9 (record R8)
      - 118 MHz
+
+Release 1.2
+===========
+
+Release 1.2 is the base layout on which a later logic fix can be made in
+metal and via layers alone. It adds 53 groups of spare cells and a revision
+field that metal wiring sets, and keeps release 1.0's outline, pins, macro
+places and power grid. Both speed grades are signed off on the one layout.
+What the ports show is unchanged: ``ID`` reads 0x53484201, and the frame
+times are those of release 1.1.
+
+What changed since release 1.1, and why
+---------------------------------------
+
+* **Spare cells.** A fix found after the base layers are made would
+  otherwise need every mask again. Each group holds two scan flops, four
+  NAND2, four NOR2, an AND2, an OR2, two inverters, two MUX2, two XOR2, an
+  AOI21, an OAI21 and a buffer, with their inputs on six tie cells (27 cells,
+  354 um2). The placement step inserts the groups by query after the
+  timing-driven placement, so that every register lies within 150 um of a
+  group of its own clock. The flops are on their clock's tree and on the scan
+  chains from the start, and the combinational spares are held through
+  repair and routing. The specification's floorplan section gives the plan.
+* **Count.** The 150 um rule sets the count at 53 groups, 3.8% of the cells,
+  not the 2% first estimated: at 2% the block would hold about 26 groups,
+  and the greedy cover of release 1.1's registers took 52.
+* **Revision field.** ``ID`` bits 7:0 come from eight driver cells behind
+  ``shb_revision``, each beside a tie-high and a tie-low cell. A trial change
+  on a copy of the final database flipped bit 1 in Metal1 to Metal3 with
+  every lower layer unchanged, and read 0x03.
+* **Checks.** The spare check reads the final DEF, lists every spare cell for
+  the hand-off, and fails on a missing group or cell, an untied input, a
+  spare that drives a load, a flop off its clock or a register beyond reach.
+  The clock report gives the spare flops apart from the registers.
+* **Framing run.** The bench's framing run aims each error from the stall
+  latency of the earlier read nearest in clock phase, since the crossing
+  varies the latency by a cycle with the phase. ``make framing-seeds`` now
+  passes all 48 runs (R14), which closes R13's listed miss.
+* **Review.** The plan was reviewed before the flow change landed. The nine
+  findings (S-1 to S-9) and their fixes are in the design review.
+
+Figures
+-------
+
+From the record run R15 (``make signoff SIGNOFF_FLAGS=--record`` in a fresh
+clone at commit d83950f, whose design and layout the release commit keeps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 118 MHz
+     - 130 MHz
+   * - sign-off
+     - ``SIGNOFF PASS marsabit_shb: 31 passed``
+     - ``SIGNOFF PASS marsabit_shb_130mhz: 31 passed``
+   * - setup slack, every mode, slow corner with 5% OCV
+     - +1.233 ns
+     - +0.451 ns
+   * - hold slack, fast and slow corners
+     - +0.141 ns and +0.372 ns
+     - the same
+   * - frame time, sustained workload, four lanes (limit 42,000 cycles)
+     - 36,802 cycles, 311.9 us
+     - 36,620 cycles, 281.7 us
+   * - power at the workload, static IR drop
+     - 28.4 mW, 0.14%
+     - 30.8 mW (spares 0.58 mW), 0.15%
+   * - spare groups, cells, farthest register
+     - 53 (50 ``core_clk``, 3 ``fabric_clk``), 1,431 cells, 132.0 um
+     - the same layout
+   * - cells, utilization of the L-shaped core
+     - 29,811 synthesized, 37,441 routed (36,010 without spares), 56.02%
+       routed (55.13% without spares)
+     - the same layout
+   * - outline, pins
+     - release 1.0's, frozen check 0 changes
+     - the same
+   * - DRC, LVS, antennas
+     - clean, the kit's extra rules included
+     - the same
+   * - mutants, coverage
+     - 29 of 30 (19 of 20 in control logic), 99.7% of lines, 99.5% of
+       branches
+     - the same
+
+Open items
+----------
+
+* The two mutant survivors of release 1.0 remain (lane 3's
+  ``product_valid`` reset value and the map sum register's clock-gate
+  enable). The clock-gating rules catch both in the project's benches only.
+* Sign-off's RTL check leaves 287 compare points in the lanes' product
+  registers to random simulation.
+* The trial metal-only change was checked by the router, the base-layer
+  comparison and the spare check, not by DRC and LVS.
+* The spare scripts ran only in the flow's own tool. Under OpenROAD a
+  utilization helper that they share with the floorplan check stops.
+* The spare flops add 0.58 mW at 130 MHz, mostly clock power.
+* The frozen check holds the die and core boxes and the pins, not the L
+  polygon's corners nor the supply pins.
+* The view limits of release 1.0 stand (no OCV in the arcs, SPEFs scaled
+  from one extraction, no set_max_delay exceptions in the views).
+* The release run leaves out the kit's extra DRC rules, as the sign-off
+  command does above 10,000 cells; they ran clean in R15.
+* Gate-level simulation runs without delays, and capture mode of scan is
+  not simulated.
 
 Release 1.1
 ===========

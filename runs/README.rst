@@ -181,3 +181,12 @@ standard-cell area over the L-shaped core.
      -
      -
      -
+   * - `R15 <r15-spare-cells.rst>`_
+     - d83950f
+     - sign-off with ``--record`` at both grades, fresh clone: 53 spare groups, revision field
+     - +1.233 (118 MHz), +0.451 (130 MHz)
+     - 0
+     - +0.141
+     - 0
+     - 0
+     - 37,441 cells, 56.02% of the L core (55.13% without spares)

@@ -1,67 +1,70 @@
 # Marsabit-SHB
 
-**Release 1.1**, commit 56784eb, signed off at 118 MHz and 130 MHz in the
-release run R12. Release 1.0 is commit 925477a (run R9). The repository
-carries no tags: each release is named by its commit.
+**Release 1.2**, the base layout with spare cells and a metal-programmable
+revision field, signed off at 118 MHz and 130 MHz in the record run R15 at
+commit d83950f; the release run R16 repeats it at the release commit.
+Release 1.1 is commit 56784eb (run R12) and release 1.0 is commit 925477a
+(run R9). The repository carries no tags: each release is named by its
+commit.
 
 Marsabit-SHB is the spherical-harmonic beamformer of the acoustic-camera SoC.
 It takes the 32 microphone spectra of each frame from the FFT, projects up to
 16 selected bins onto the 16 real spherical-harmonic coefficients of orders 0
 to 3, equalizes them, steers them to 512 directions and integrates beam power
 into a map that the host reads over AHB-Lite as binary32. It is one flat hard
-block on IHP SG13G2 with seven single-port SRAMs, about 30,000 standard cells,
-a core clock of 118 MHz or, in the faster speed grade, 130 MHz, and a 50 MHz
-AHB clock.
+block on IHP SG13G2 with seven single-port SRAMs, about 30,000 standard cells
+of logic, a core clock of 118 MHz or, in the faster speed grade, 130 MHz, and
+a 50 MHz AHB clock. From release 1.2 the layout carries 53 groups of spare
+cells and a revision field in `ID` bits 7:0, so that a later logic fix needs
+new metal and via masks only.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed block of release 1.1 (run R12, whose final DEF is
-byte for byte R11's; `make picture` draws it): the L-shaped outline with the
-FFT's notch at the top right, the two spectra SRAMs at the top left, the
-equalizer below them, the matrix in the hub, the map to its right and the two
-coefficient banks along the bottom under the lanes.
+The picture is the routed block of release 1.2 (run R15; `make picture` draws
+it): the L-shaped outline with the FFT's notch at the top right, the two
+spectra SRAMs at the top left, the equalizer below them, the matrix in the
+hub, the map to its right and the two coefficient banks along the bottom
+under the lanes. The spare groups are small blocks spread over the logic.
 
-**Status: release 1.1** (commit 56784eb, run R12). One layout, in release
-1.0's outline and with its pins, is signed off at both speed grades. `make
-signoff SIGNOFF_FLAGS=--release` in a fresh clone at commit 56784eb rebuilt
-the block from the sources to GDS and gave `SIGNOFF PASS marsabit_shb: 32
-passed` (118 MHz, the locked limits with the outline goal) and `SIGNOFF PASS
-marsabit_shb_130mhz: 32 passed` (130 MHz) with the release bars, both equal
-to the record of run R11, the project's own checks passed, 14 of 14, and
-`make handoff` and `make handoff-check` passed after it (run R12). The record
-run R11 at commit 9a2fb02, with the same design and layout, signed off with
-the kit's extra DRC rules and wrote `runs/signoff.csv`. Since the release
-run, `make signoff` also runs the project's bench at two lanes at 130 MHz,
-whose framing run fails (run R13, a listed miss under Open). What the release
-does not cover is listed under Open below and in the release notes
-(doc/release_notes.rst).
+**Status: release 1.2.** One layout, in release 1.0's outline and with its
+pins, is signed off at both speed grades. `make signoff
+SIGNOFF_FLAGS=--record` in a fresh clone at commit d83950f rebuilt the block
+from the sources to GDS and gave `SIGNOFF PASS marsabit_shb: 31 passed` (118
+MHz, the locked limits with the outline goal) and `SIGNOFF PASS
+marsabit_shb_130mhz: 31 passed` (130 MHz), with the kit's extra DRC rules,
+and every one of the project's own checks passed (run R15). The framing miss
+of R13 is closed in the bench (R14). What the release does not cover is
+listed under Open below and in the release notes (doc/release_notes.rst).
 
 ## Targets and results
 
-All figures are from run R11 at commit 9a2fb02, which the release run R12 repeated, unless another run is named.
+All figures are from run R15 at commit d83950f unless another run is named.
 The two grades are one layout; they differ only in the functional `core_clk`
 period. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and the
 locked uncertainties.
 
 | target | specification | 118 MHz (8.474 ns) | 130 MHz (7.692 ns) |
 |---|---|---|---|
-| core clock, setup, every mode at the slow corner | slack >= 0 | +1.124 ns | +0.342 ns |
-| hold at the slow and fast corners | slack >= 0 | +0.398 ns (slow), +0.142 ns (fast) | the same |
+| core clock, setup, every mode at the slow corner | slack >= 0 | +1.233 ns | +0.451 ns |
+| hold at the slow and fast corners | slack >= 0 | +0.372 ns (slow), +0.141 ns (fast) | the same |
 | fabric clock, scan shift at 25 MHz | 20 ns, 40 ns | met (func and shift modes) | met |
 | frame time, four lanes, 16 bins, host polling the map | under 42,000 cycles | 36,802 cycles, 311.9 us | 36,620 cycles, 281.7 us |
-| frame time, two lanes | under 84,000 cycles | 73,446 cycles (project's bench) | 73,082 cycles (project's bench, R13); its framing run misses, see Open |
-| power at the sustained workload, typical corner | | 27.3 mW | 29.6 mW |
-| static IR drop | 3% per rail, shared with the chip | 0.13% (VDD), 0.10% (VSS) | 0.14% (VDD), 0.11% (VSS) |
-| standard cells | about 32,000 | 29,746 synthesized, 35,555 routed (fill left out) | the same |
+| frame time, two lanes | under 84,000 cycles | 73,446 cycles (project's bench) | 73,082 cycles (project's bench) |
+| power at the sustained workload, typical corner | | 28.4 mW | 30.8 mW, of which spares 0.58 mW |
+| static IR drop | 3% per rail, shared with the chip | 0.14% | 0.15% |
+| standard cells | about 32,000 | 29,811 synthesized, 37,441 routed (fill left out), 36,010 without spares | the same |
+| spare cells (project's spare check) | groups of about 20 cells, every register within 150 um of a group of its clock | 53 groups of 27 cells (50 `core_clk`, 3 `fabric_clk`), 1,431 cells (3.8%), farthest register 132.0 um | the same |
+| revision field | `ID` bits 7:0 set by metal, `ID` reads 0x53484201 | revision 0x01; trial flip of bit 1 reads 0x03 with every layer below Metal1 unchanged | the same |
 | outline (frozen), die area goal | L-shaped, notch 40% x 45% at the top right, at most 2,637,195 um2 | release 1.0's: 1948.80 x 1353.24 um (2,637,194 um2), notch 779.52 x 608.58 um | the same |
 | pins | release 1.0's layer, edge and position | frozen check: 0 changes to pins, pin order and outline | the same |
-| utilization of the L-shaped core (project's script) | 52% at the freeze | 52.66% at the floorplan, 54.86% routed without fill | the same |
-| scan | full scan, eight chains, clock gating | chain 0: 116 `fabric_clk` flops, chains 1 to 7: 629 to 630 `core_clk` flops, every chain shifts | the same |
-| clock skew and insertion (project's script, slow) | | core_clk 0.173 and 1.599 ns, fabric_clk 0.026 and 0.719 ns | the same |
+| utilization of the L-shaped core (project's script) | 52% at the freeze | 52.67% at the floorplan, 56.02% routed without fill (55.13% without spares) | the same |
+| scan | full scan, eight chains, clock gating | chain 0: 122 `fabric_clk` flops, chains 1 to 7: 644 `core_clk` flops each, spare flops included, every chain shifts | the same |
+| clock skew and insertion (project's script, slow) | | core_clk 0.180 and 1.625 ns, fabric_clk 0.034 and 0.863 ns; spare flops inside that range | the same |
 | signal layers, supply layers | Metal1 to Metal5, Metal5 and TopMetal1 | as required (sign-off routing check) | the same |
 | DRC with the kit's extra rules, LVS, antennas, router | clean | clean (862 rules) | clean (862 rules) |
-| equivalence, placed netlist to RTL | proved | proved | the same |
+| equivalence, placed netlist to RTL | proved | proved, spare flops free | the same |
 | bench, gate simulation, mutants, coverage | every run, within the bars | 12 of 12 runs, 24 of 24 gate runs, 29 of 30 mutants (19 of 20 in control logic), 99.7% of lines | the same at 7.692 ns |
+| framing run across seeds | | 48 of 48 (seeds 1 to 12, both lane counts and grades, R14) | |
 | four-state runs | no unknown at a control output | `xcheck` and `xcheck_data` pass | `xcheck_data` passes |
 | SoC floorplan | FFT block in the notch | trial chip with the L-shaped abstract: no placement fault, no router violation | the same abstract |
 
@@ -70,30 +73,23 @@ both grades in `runs/signoff.csv`.
 
 ## Open
 
-* **Listed miss:** the project's bench at two lanes at 130 MHz fails its
-  framing run at seed 1: the run's aim put one early `spec_last` into a stall
-  cycle where it asks for two (R13). Every error was answered correctly; only
-  the bench's count of landings fell short. `make framing-seeds` shows the
-  same shortfall at some seeds at both grades and both lane counts (1 of 12
-  seeds at four lanes and 118 MHz, 3 of 12 at four lanes and 130 MHz, 2 of 12
-  at two lanes and 130 MHz), on release 1.0's RTL at the same seeds too: the
-  aim uses the last measured stall latency, which the clock crossing varies
-  by a cycle. The bench is locked, so `make signoff` reports this check as
-  failed. The release run R12 had not yet run this check. Raising the
-  bench's `AIMED_TRIALS` from 12 to 40, tried on a scratch copy only, passed
-  all 48 seed runs. Sign-off's bench and the project's four-lane runs pass at
-  both grades.
 * Two mutants survive sign-off's bench (lane 3's `product_valid` reset value,
   and the map sum register's clock-gate enable stuck at 1). No port shows
   them. The clock-gating rules catch both in the project's own runs, which
   sign-off's bench can't carry because it may not reach inside the design.
-  Proofs of their equivalence ended without an answer in release 1.0, so
-  neither is proved (R8, again in R11).
-* Sign-off's RTL check proves 4,237 of 4,524 registers' next states; 287
-  compare points in the lanes' product registers rest on 64 random runs of
-  20,000 cycles (R11).
+  Neither is proved equivalent (R8, again in R15).
+* Sign-off's RTL check leaves 287 compare points in the lanes' product
+  registers to random simulation.
+* The spare cells are 3.8% of the cells, not about 2%: the 150 um rule sets
+  the count (53 groups; at 2% there would be about 26). They add 0.58 mW at
+  130 MHz, mostly the spare flops' clock power.
+* The trial metal-only change of the revision field was checked by the
+  router, a comparison of every layer below Metal1 and the spare check, not
+  by DRC and LVS.
+* The spare and floorplan scripts run in the flow's own tool; under OpenROAD
+  a shared utilization helper stops (design review S-9).
 * A release run leaves out the kit's extra DRC rules, as the sign-off command
-  does above 10,000 cells. They ran clean on the same layout in R11.
+  does above 10,000 cells. They ran clean on the same layout in R15.
 * The hand-off views have limits that the chip team should know, listed in
   the integration notes (doc/integration.rst): the Liberty views carry no OCV
   derate in their arcs, their parasitics scale one nominal extraction, they
@@ -102,14 +98,13 @@ both grades in `runs/signoff.csv`.
   grades.
 * The frozen check holds the die and core boxes and every pin, not the L
   polygon's corners nor the supply pins. The project's floorplan check holds
-  the L polygon, and the power feed points were regenerated unchanged.
+  the L polygon.
 * The trial SoC floorplan uses a stand-in FFT abstract and the same router
   that wrote our LEF, with no chip power grid and no timing.
 * Gate-level simulation runs without cell delays, and scan capture mode is
   not simulated.
-* Setup margin at 130 MHz is 0.342 ns, on the sequencer's command step to the
-  post-processor's operands; hold margin at the fast corner is 0.142 ns, on
-  AHB address inputs (R11).
+* Hold margin at the fast corner is 0.141 ns, on the map port's write data
+  into the matrix SRAM; setup margin at 130 MHz is 0.451 ns (R15).
 
 ## Build and test
 
@@ -128,7 +123,7 @@ layout (`signoff/marsabit_shb.toml` at 118 MHz and
 folder) and then the project's own checks. `make release-boundary-check`
 rebuilds release 1.0 from its commit and holds the committed boundary view to
 it. `make handoff` writes the views for chip integration into
-`build/handoff`, with the functional SDC of each grade.
+`build/handoff`, with the functional SDC of each grade and the spare table.
 
 ```
 make synth             # synthesis at the slow corner
@@ -139,7 +134,9 @@ make synth-lanes2      # cell counts at four and two lanes
 tests/run_bench.sh     # every bench run on the RTL, LANES=2 for two lanes, PERIOD_NS=7.692 at 130 MHz
 make xcheck            # the short four-state check
 make xcheck-data       # the four-state run with three frames
-make framing-seeds     # the framing run at seeds 1 to 12, both lane counts and grades (fails, see Open)
+make framing-seeds     # the framing run at seeds 1 to 12, both lane counts and grades
+make spare-check       # spare groups, reach and the spare table on the final DEF
+make revision-eco-check  # trial metal-only flip of revision bit 1, lower layers compared
 make handoff-check     # hand-off views, L-shaped abstract and the trial chip
 ```
 
