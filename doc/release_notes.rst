@@ -10,7 +10,7 @@ Release notes
      - run
      - grades signed off
    * - 1.2
-     - the commit that README names
+     - 373f67b
      - R16 (record R15)
      - 118 MHz and 130 MHz, one layout with spare cells
    * - 1.1
@@ -66,7 +66,11 @@ Figures
 -------
 
 From the record run R15 (``make signoff SIGNOFF_FLAGS=--record`` in a fresh
-clone at commit d83950f, whose design and layout the release commit keeps).
+clone at commit d83950f, whose design and layout the release commit 373f67b
+keeps). The release run R16, a fresh clone at 373f67b with the release bars,
+gave ``SIGNOFF PASS`` with 32 checks for each grade, every recorded figure
+equal to these and 16 of 16 own checks, and ``make handoff`` and ``make
+handoff-check`` passed after it.
 
 .. list-table::
    :header-rows: 1

@@ -801,7 +801,7 @@ all groups.
 Revision cells
 ~~~~~~~~~~~~~~
 
-The 24 revision cells (see the revision field below) stand as one fixed
+The 24 revision cells (see the revision field section) stand as one fixed
 block of two rows beside the register read mux that the drivers feed, each
 driver between its tie-low cell on its left and its tie-high cell on its
 right. They are held from synthesis to the final layout.

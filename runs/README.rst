@@ -190,3 +190,12 @@ standard-cell area over the L-shaped core.
      - 0
      - 0
      - 37,441 cells, 56.02% of the L core (55.13% without spares)
+   * - `R16 <r16-release-1.2.rst>`_
+     - 373f67b
+     - release 1.2: sign-off with ``--release`` at both grades, fresh clone, hand-off views checked
+     - +1.233 (118 MHz), +0.451 (130 MHz)
+     - 0
+     - +0.141
+     - 0
+     - 0
+     - as R15

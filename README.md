@@ -1,11 +1,10 @@
 # Marsabit-SHB
 
-**Release 1.2**, the base layout with spare cells and a metal-programmable
-revision field, signed off at 118 MHz and 130 MHz in the record run R15 at
-commit d83950f; the release run R16 repeats it at the release commit.
-Release 1.1 is commit 56784eb (run R12) and release 1.0 is commit 925477a
-(run R9). The repository carries no tags: each release is named by its
-commit.
+**Release 1.2**, commit 373f67b, the base layout with spare cells and a
+metal-programmable revision field, signed off at 118 MHz and 130 MHz in the
+release run R16 (record run R15). Release 1.1 is commit 56784eb (run R12)
+and release 1.0 is commit 925477a (run R9). The repository carries no tags:
+each release is named by its commit.
 
 Marsabit-SHB is the spherical-harmonic beamformer of the acoustic-camera SoC.
 It takes the 32 microphone spectra of each frame from the FFT, projects up to
@@ -26,15 +25,18 @@ spectra SRAMs at the top left, the equalizer below them, the matrix in the
 hub, the map to its right and the two coefficient banks along the bottom
 under the lanes. The spare groups are small blocks spread over the logic.
 
-**Status: release 1.2.** One layout, in release 1.0's outline and with its
-pins, is signed off at both speed grades. `make signoff
-SIGNOFF_FLAGS=--record` in a fresh clone at commit d83950f rebuilt the block
-from the sources to GDS and gave `SIGNOFF PASS marsabit_shb: 31 passed` (118
-MHz, the locked limits with the outline goal) and `SIGNOFF PASS
-marsabit_shb_130mhz: 31 passed` (130 MHz), with the kit's extra DRC rules,
-and every one of the project's own checks passed (run R15). The framing miss
-of R13 is closed in the bench (R14). What the release does not cover is
-listed under Open below and in the release notes (doc/release_notes.rst).
+**Status: release 1.2** (commit 373f67b, run R16). One layout, in release
+1.0's outline and with its pins, is signed off at both speed grades. `make
+signoff SIGNOFF_FLAGS=--release` in a fresh clone at commit 373f67b rebuilt
+the block from the sources to GDS and gave `SIGNOFF PASS marsabit_shb: 32
+passed` (118 MHz, the locked limits with the outline goal) and `SIGNOFF PASS
+marsabit_shb_130mhz: 32 passed` (130 MHz) with the release bars, both equal
+to the record of run R15, the project's own checks passed, 16 of 16, and
+`make handoff` and `make handoff-check` passed after it. The record run R15
+at commit d83950f, with the same design and layout, signed off with the
+kit's extra DRC rules and wrote `runs/signoff.csv`. The framing miss of R13
+is closed in the bench (R14). What the release does not cover is listed
+under Open below and in the release notes (doc/release_notes.rst).
 
 ## Targets and results
 
