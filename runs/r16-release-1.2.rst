@@ -28,7 +28,7 @@ Results
 
 The figures equal R15's: setup +1.233 ns at 118 MHz and +0.451 ns at
 130 MHz, hold +0.141 ns, 28.35 and 30.78 mW, IR drop 0.138% and 0.151%, and
-36,802 and 36,620 cycles a frame. The whole run took about 69 minutes.
+36,802 and 36,620 cycles a frame. The whole run, hand-off included, took 48 minutes.
 
 Not run
 -------
