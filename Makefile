@@ -251,8 +251,15 @@ ci:
 		"equivalence after placement" "$(MAKE) --no-print-directory equivalence-place" \
 		"signoff early" "$(CI_SIGNOFF) --early $(BUILD)/place/placed.def --out $(BUILD)/signoff/ci_early"
 
+# RELEASE 1.2 BASE
+# The final layout is release 1.2's with new metal, and eco/eco.mk rebuilds that release in this tree
+RELEASE_1_2 = 373f67b
+RELEASE_1_2_TREE = $(BUILD)/release_1.2
+BASE = $(RELEASE_1_2_TREE)/build
+
 # CLOCK TREE, ROUTING, FINISHING AND GDS
 include flow/backend.mk
+include eco/eco.mk
 
 # HAND-OFF VIEWS
 include flow/handoff.mk
@@ -291,10 +298,10 @@ signoff: backend power-sources
 		"signoff at 118 MHz" "signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT)/$(DESIGN) $(SIGNOFF_FLAGS)" \
 		"signoff at 130 MHz" "signoff run signoff/$(DESIGN)_130mhz.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$(DESIGN)_130mhz $(SIGNOFF_FLAGS)" \
 		"grade files" "python3 scripts/grade.py --check" \
-		"floorplan and scan targets" "$(MAKE) --no-print-directory check-floorplan check-floorplan-negative" \
+		"floorplan and scan targets of the full flow" "$(MAKE) --no-print-directory check-floorplan check-floorplan-negative" \
 		"clock figures" "$(MAKE) --no-print-directory clock-report && cat $(BUILD)/final/clocks.rpt" \
 		"spare cells" "$(MAKE) --no-print-directory spare-check spare-check-negative" \
-		"metal-only revision change" "$(MAKE) --no-print-directory revision-eco-check revision-eco-check-negative" \
+		"base layers of release 1.2" "$(MAKE) --no-print-directory base-layers-check base-layers-check-negative" \
 		"spare power at 130 MHz" "$(MAKE) --no-print-directory spare-power" \
 		"scan shift" "$(MAKE) --no-print-directory scan-shift scan-shift-negative" \
 		"equivalence after placement" "$(MAKE) --no-print-directory equivalence-place" \

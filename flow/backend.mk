@@ -1,6 +1,7 @@
 
 BACKEND_COMMON = flow/config.tcl flow/corners.tcl flow/measure.tcl $(FUNC_SDC) $(PNR_SETTINGS)
-SCAN_CHAIN_REPORT = $(BUILD)/place/scan_chains.rpt
+# The final layout's chains are those that release 1.2's placement stitched
+SCAN_CHAIN_REPORT = $(BASE)/place/scan_chains.rpt
 CUT_CHAIN = 3
 
 .PHONY: cts global-route route finish final-check gds clock-report scan-shift scan-shift-negative backend
@@ -55,15 +56,17 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
 route: $(BUILD)/route/$(DESIGN).odb
 
 # FILL, CHECKS, NETLIST AND TIMING
-$(eval $(call backend_stamp,$(BUILD)/final/inputs.sha,$(BUILD)/route/$(DESIGN).odb flow/finish.tcl $(BACKEND_COMMON),$(call backend_run,flow/finish.tcl,LOG)))
+# The full flow from this RTL ends in its own folder. The final layout is the metal-only change of
+# release 1.2, which eco/eco.mk builds.
+$(eval $(call backend_stamp,$(BUILD)/finish/inputs.sha,$(BUILD)/route/$(DESIGN).odb flow/finish.tcl flow/final_report.tcl $(BACKEND_COMMON),$(call backend_run,flow/finish.tcl,LOG)))
 
-$(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
+$(BUILD)/finish/$(DESIGN).odb: $(BUILD)/finish/inputs.sha
 	@mkdir -p $(@D)
 	$(call backend_run,flow/finish.tcl,$(@D)/finish.log) || { tail -20 $(@D)/finish.log; exit 1; }
 	@cat $(@D)/summary.rpt
 	@touch $@
 
-finish: $(BUILD)/final/$(DESIGN).odb
+finish: $(BUILD)/finish/$(DESIGN).odb
 
 # Every count must be 0 and every worst slack at least 0; a figure missing from the summary fails too
 FINAL_COUNTS = placement_failed antenna_violations router_violations electrical_violations_slow \
@@ -110,31 +113,36 @@ scan-shift-negative: $(BUILD)/final/$(DESIGN).odb scripts/scan_shift
 	@grep -h "^cut\|^chain $(CUT_CHAIN):\|^scan_shift" $(BUILD)/scan_cut/shift.log
 
 # SPARE CELLS
-# The spare check reads a DEF and writes the spare table. Its negative run removes the group that most
-# registers rely on alone, and must fail on reach.
+# The spare check reads a DEF and writes the spare table. On the final layout it takes release 1.2's
+# groups and the cells that the metal-only change used, and requires the revision of the RTL. Its
+# negative run removes the group that most registers rely on alone, and must fail on reach.
 SPARES = $(BUILD)/spares
+SPARE_FINAL = SPARE_GROUPS=$(BASE)/place/spare_groups.txt SPARE_USED=$(BUILD)/final/changes.txt
 
 # spare_run DEF, LOG, SETTINGS
 spare_run = SPARE_DEF=$(1) SPARE_GROUPS=$(BUILD)/place/spare_groups.txt $(3) $(call pnr_run,scripts/spare_report.tcl,$(2))
 
 $(SPARES)/spares.csv: $(BUILD)/final/$(DESIGN).odb scripts/spare_report.tcl flow/config.tcl
 	@mkdir -p $(@D)
-	$(call spare_run,$(BUILD)/final/$(DESIGN).def,$(SPARES)/report.log,SPARE_TABLE=$@ SPARE_SOLE=$(SPARES)/sole.txt) \
+	$(call spare_run,$(BUILD)/final/$(DESIGN).def,$(SPARES)/report.log,$(SPARE_FINAL) SPARE_TABLE=$@ SPARE_SOLE=$(SPARES)/sole.txt) \
 		|| { grep -h "^FAIL\|^Error" $(SPARES)/report.log | head -20; rm -f $@; exit 1; }
+	@grep -q "^FIGURE revision $(REVISION)$$" $(SPARES)/report.log \
+		|| { grep -h "^FIGURE revision" $(SPARES)/report.log; echo "FAIL the layout does not read revision $(REVISION)"; rm -f $@; exit 1; }
 
 .PHONY: spare-check spare-check-negative spare-check-placed spare-power
 
 spare-check: $(SPARES)/spares.csv
 	@grep -h "^FIGURE\|^spare_report" $(SPARES)/report.log
+	@grep -h ",used$$" $<
 
 # The first run removes the group that most registers rely on alone and must fail on reach too. The
 # second removes the group that the fewest rely on, and must fail on the missing group alone.
 spare-check-negative: $(SPARES)/spares.csv
 	@most=$$(head -1 $(SPARES)/sole.txt | cut -d' ' -f1); \
-	least=$$(awk 'NR == FNR { relied[$$1] = 1; next } !($$1 in relied) { print $$1; exit }' $(SPARES)/sole.txt $(BUILD)/place/spare_groups.txt); \
+	least=$$(awk 'NR == FNR { relied[$$1] = 1; next } !($$1 in relied) { print $$1; exit }' $(SPARES)/sole.txt $(BASE)/place/spare_groups.txt); \
 	[ -n "$$least" ] || least=$$(tail -1 $(SPARES)/sole.txt | cut -d' ' -f1); \
 	for group in $$most $$least; do \
-		if $(call spare_run,$(BUILD)/final/$(DESIGN).def,$(SPARES)/negative_$$group.log,SPARE_REMOVE_GROUP=$$group); then \
+		if $(call spare_run,$(BUILD)/final/$(DESIGN).def,$(SPARES)/negative_$$group.log,$(SPARE_FINAL) SPARE_REMOVE_GROUP=$$group); then \
 			echo "FAIL the spare check passed with $$group removed"; exit 1; fi; \
 		grep -h "^removed\|registers lie beyond\|missing from the layout\|^spare_report" $(SPARES)/negative_$$group.log; \
 		grep -q "$$group, placed with .* is missing from the layout" $(SPARES)/negative_$$group.log || exit 1; \
@@ -153,33 +161,24 @@ SPARE_POWER_RUN ?= $(SIGNOFF_OUT)/$(DESIGN)_130mhz
 spare-power:
 	awk -F'\t' -f scripts/spare_power.awk $(SPARE_POWER_RUN)/power/instances.tsv
 
-# METAL-ONLY CHANGE
-# A trial change on a copy of the final database flips revision bit 1 by rewiring its driver to the
-# other tie cell. It must route clean, leave every layer below Metal1 unchanged and read revision 0x03.
-# The negative run moves one spare cell by a site in the changed DEF, which the layer comparison must
-# find.
-REVISION_ECO = $(BUILD)/revision_eco
-REVISION_ECO_BIT = 1
+# BASE LAYERS
+# Every GDS layer below Metal1 of the final layout must equal release 1.2's, and the table of layers
+# goes into the change list of the hand-off. The negative run moves one unused spare cell by a site
+# in a copy of the final DEF, which the comparison must find.
+BASE_LAYERS = $(BUILD)/base_layers
 
-$(REVISION_ECO)/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).gds flow/revision_eco.tcl flow/gds.py
+.PHONY: base-layers-check base-layers-check-negative
+
+$(BASE_LAYERS)/layers.csv: $(BUILD)/final/$(DESIGN).gds $(BASE)/final/$(DESIGN).gds scripts/base_layers.py
 	@mkdir -p $(@D)
-	REVISION_BIT=$(REVISION_ECO_BIT) REVISION_ECO=$(REVISION_ECO) $(call pnr_run,flow/revision_eco.tcl,$(REVISION_ECO)/eco.log) \
-		|| { tail -5 $(REVISION_ECO)/eco.log; exit 1; }
-	@grep -h "^revision" $(REVISION_ECO)/eco.log
-	$(PYTHON_EXE) flow/gds.py $(REVISION_ECO)/$(DESIGN).def $@ > $(REVISION_ECO)/gds.log 2>&1 \
-		|| { grep -h "FAIL\|Error" $(REVISION_ECO)/gds.log; rm -f $@; exit 1; }
+	$(PYTHON_EXE) scripts/base_layers.py $(BASE)/final/$(DESIGN).gds $< $@ > $(@D)/compare.log 2>&1; status=$$?; \
+		cat $(@D)/compare.log; [ $$status -eq 0 ] || { rm -f $@; exit 1; }
 
-.PHONY: revision-eco-check revision-eco-check-negative
+base-layers-check: $(BASE_LAYERS)/layers.csv
 
-revision-eco-check: $(REVISION_ECO)/$(DESIGN).gds scripts/base_layers.py
-	$(PYTHON_EXE) scripts/base_layers.py $(BUILD)/final/$(DESIGN).gds $<
-	$(call spare_run,$(REVISION_ECO)/$(DESIGN).def,$(REVISION_ECO)/spares.log,) \
-		|| { grep -h "^FAIL" $(REVISION_ECO)/spares.log; exit 1; }
-	grep -h "^FIGURE revision 0x03$$" $(REVISION_ECO)/spares.log
-
-revision-eco-check-negative: $(REVISION_ECO)/$(DESIGN).gds scripts/base_layers.py
-	awk '!moved && $$1 == "-" && $$2 == "spare_core_00_nand2_0" { $$7 = $$7 + 480; moved = 1 } { print } \
-		END { if (!moved) exit 1 }' $(REVISION_ECO)/$(DESIGN).def > $(REVISION_ECO)/moved.def
-	$(PYTHON_EXE) flow/gds.py $(REVISION_ECO)/moved.def $(REVISION_ECO)/moved.gds > $(REVISION_ECO)/moved_gds.log 2>&1
-	! $(PYTHON_EXE) scripts/base_layers.py $(BUILD)/final/$(DESIGN).gds $(REVISION_ECO)/moved.gds > $(REVISION_ECO)/moved.log 2>&1
-	grep -h "^FAIL layers below the metal stack differ" $(REVISION_ECO)/moved.log
+base-layers-check-negative: $(BUILD)/final/$(DESIGN).gds $(BASE)/final/$(DESIGN).gds scripts/base_layers.py scripts/move_cell.awk
+	@mkdir -p $(BASE_LAYERS)
+	awk -v cell=spare_core_00_nand2_0 -v dx=480 -f scripts/move_cell.awk $(BUILD)/final/$(DESIGN).def > $(BASE_LAYERS)/moved.def
+	$(PYTHON_EXE) flow/gds.py $(BASE_LAYERS)/moved.def $(BASE_LAYERS)/moved.gds > $(BASE_LAYERS)/moved_gds.log 2>&1
+	! $(PYTHON_EXE) scripts/base_layers.py $(BASE)/final/$(DESIGN).gds $(BASE_LAYERS)/moved.gds > $(BASE_LAYERS)/moved.log 2>&1
+	grep -h "^FAIL layers below the metal stack differ" $(BASE_LAYERS)/moved.log

@@ -61,6 +61,17 @@ foreach line [split [string trim [read $channel]] \n] {
 close $channel
 if {[dict size $planned] == 0} { fail "no groups in $::env(SPARE_GROUPS)" }
 
+# Cells that a metal-only change has put to use, as its change list gives them
+set used [dict create]
+if {[info exists ::env(SPARE_USED)]} {
+    set channel [open $::env(SPARE_USED)]
+    foreach line [split [string trim [read $channel]] \n] {
+        if {[lindex $line 0] eq "used"} { dict set used [lindex $line 1] 1 }
+    }
+    close $channel
+    if {[dict size $used] == 0} { fail "no used cells in $::env(SPARE_USED)" }
+}
+
 set groups [dict create]
 set spare_area 0.0
 set spare_count 0
@@ -107,9 +118,26 @@ dict for {group cells} $groups {
     dict for {cell inst} $cells {
         set master [[$inst getMaster] getName]
         lassign [$inst getLocation] x y
-        dict lappend group_origins $group [list $x $y]
+        set state spare
+        if {[dict exists $used [$inst getName]]} {
+            set state used
+            dict unset used [$inst getName]
+        } else {
+            dict lappend group_origins $group [list $x $y]
+        }
         set flop_clock ""
-        if {[string match tie_* $cell]} {
+        if {$state eq "used"} {
+            if {[string match ${scan_master_family}* $master]} { set flop_clock [clock_port $inst] }
+            set tied 0
+            set inputs 0
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SCD SCE}} continue
+                incr inputs
+                set driver [driver_of [$iterm getNet]]
+                if {$driver ne "NULL" && [string match ${group}_tie_* [$driver getName]]} { incr tied }
+            }
+            if {$tied == $inputs} { fail "$group $cell is listed as used, but every input is still tied" }
+        } elseif {[string match tie_* $cell]} {
             foreach iterm [$inst getITerms] {
                 if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
                 foreach load [[$iterm getNet] getITerms] {
@@ -144,8 +172,11 @@ dict for {group cells} $groups {
                 }
             }
         }
-        lappend table [list [$inst getName] $master $group $flop_clock [microns $x] [microns $y]]
+        lappend table [list [$inst getName] $master $group $flop_clock [microns $x] [microns $y] $state]
     }
+}
+dict for {name flag} $used {
+    fail "$name is listed as used, but is no spare cell of the layout"
 }
 
 # REACH
@@ -207,7 +238,7 @@ for {set index 0} {$index < 8} {incr index} {
         }
         dict set parts $part $inst
         lassign [$inst getLocation] x y
-        lappend table [list [$inst getName] [[$inst getMaster] getName] revision "" [microns $x] [microns $y]]
+        lappend table [list [$inst getName] [[$inst getMaster] getName] revision "" [microns $x] [microns $y] revision]
     }
     if {[dict size $parts] != 3} continue
     set driver [dict get $parts driver]
@@ -237,7 +268,7 @@ for {set index 0} {$index < 8} {incr index} {
 # TABLE
 if {[info exists ::env(SPARE_TABLE)]} {
     set channel [open $::env(SPARE_TABLE) w]
-    puts $channel "instance,cell,group,clock,x_um,y_um"
+    puts $channel "instance,cell,group,clock,x_um,y_um,state"
     foreach row [lsort -index 0 $table] {
         puts $channel [join $row ,]
     }
@@ -263,6 +294,7 @@ foreach domain {fabric core} {
     puts "FIGURE spare_groups_$domain $count"
 }
 puts "FIGURE spare_cells $spare_count"
+puts "FIGURE spare_cells_used [llength [lsearch -all -index 6 $table used]]"
 dict for {master count} [lsort -stride 2 -index 0 $by_master] {
     puts "FIGURE spare_cells_$master $count"
 }
