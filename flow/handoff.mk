@@ -56,7 +56,8 @@ $(HANDOFF)/$(DESIGN)_spares.csv: $(SPARES)/spares.csv
 # The change list for the mask order of a metal-only release
 $(HANDOFF)/$(DESIGN)_mask_changes.txt: $(BASE_LAYERS)/layers.csv $(BUILD)/final/$(DESIGN).odb scripts/mask_changes.py
 	@mkdir -p $(@D)
-	python3 scripts/mask_changes.py $< $(BUILD)/final/changes.txt --release 1.3 --base "1.2 ($(RELEASE_1_2))" > $@
+	python3 scripts/mask_changes.py $< $(BUILD)/final/changes.txt $(BASE)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).def \
+		--release 1.3 --base "1.2 ($(RELEASE_1_2))" > $@
 
 $(HANDOFF)/$(DESIGN)_%.spef: $(HANDOFF_SPEF) scripts/scale_spef.awk
 	@mkdir -p $(@D)
