@@ -18,8 +18,12 @@ ACCUMULATOR_BITS = 37
 GROUP_POWER_BITS = 34
 U32_MAX = 0xFFFFFFFF
 
-ID_VALUE = 0x53484201
+ID_VALUE = 0x53484202
 SHIFTS_RESET = 0x080F0C0F
+
+IRQ_FRAME = 1
+IRQ_ERROR = 2
+IRQ_MISSED = 4
 
 
 # ROUNDING AND SATURATION
@@ -356,6 +360,19 @@ class Beamformer:
         self.irq_status = 0
         self.irq_enable = 0
 
+    # One fabric_clk cycle of IRQ_STATUS. MISSED takes FRAME as it was at the start of the cycle,
+    # and an event in the cycle of a clearing write keeps its bit set.
+    def fabric_cycle(self, frame_event=False, error_event=False, clear=0):
+        missed = frame_event and self.irq_status & IRQ_FRAME
+        status = self.irq_status & ~clear & (IRQ_FRAME | IRQ_ERROR | IRQ_MISSED)
+        if frame_event:
+            status |= IRQ_FRAME
+        if error_event:
+            status |= IRQ_ERROR
+        if missed:
+            status |= IRQ_MISSED
+        self.irq_status = status
+
     @property
     def shifts(self):
         return (self.proj_shift | (self.eq_shift << 8) | (self.steer_shift << 16)
@@ -385,7 +402,7 @@ class Beamformer:
         period_ended = self.frame_index >= self.period
         if period_ended:
             self.frame_index = 0
-            self.irq_status |= 1
+            self.fabric_cycle(frame_event=True)
         self.frames = (self.frames + 1) & 0xFFFF
         return list(self.map), period_ended
 
@@ -395,7 +412,7 @@ class Beamformer:
             frame, error = self.framer.push(data, last, self.enable)
             if error:
                 self.errors = (self.errors + 1) & 0xFFFF
-                self.irq_status |= 2
+                self.fabric_cycle(error_event=True)
             if frame is not None:
                 results.append(self.run_frame(frame))
         return results
@@ -459,7 +476,7 @@ class Beamformer:
             self.period = data & 0x1FF
             return True
         if address == 0x080:
-            self.irq_status &= ~data & 3
+            self.fabric_cycle(clear=data)
             return True
         if address == 0x084:
             self.irq_enable = data & 3

@@ -273,7 +273,7 @@ def test_framing_after_reset():
 
 def test_registers():
     block = Beamformer()
-    assert block.host_read(0x000) == (True, 0x53484201)
+    assert block.host_read(0x000) == (True, 0x53484202)
     assert block.host_read(0x010) == (True, 0x080F0C0F)
     assert block.host_read(0x044) == (True, 1)
     assert not block.host_write(0x00C, 0)
@@ -291,6 +291,70 @@ def test_registers():
     assert block.host_write(0x1800 + 4 * 9, 0xF0001000) and block.equalizer[9] == (4096, -4096)
     assert block.host_read(0x0800) == (True, 0)
     assert block.host_read(0x2000) == (False, 0)
+
+
+# INTERRUPT STATUS
+
+# status before, write to IRQ_STATUS, frame event in the write's cycle, status after
+IRQ_COLLISIONS = [
+    (0x1, 0x1, True, 0x5),
+    (0x5, 0x4, True, 0x5),
+    (0x1, 0x5, True, 0x5),
+    (0x5, 0x5, True, 0x5),
+    (0x4, 0x4, True, 0x1),
+    (0x0, 0x4, True, 0x1),
+    (0x7, 0x7, True, 0x5),
+    (0x5, 0x1, False, 0x4),
+    (0x5, 0x4, False, 0x1),
+]
+
+
+def test_missed_set_by_period():
+    block = Beamformer()
+    block.period = 2
+    frame = [0] * 1024
+    assert not block.run_frame(frame)[1] and block.irq_status == 0
+    assert block.run_frame(frame)[1] and block.irq_status == 0x1
+    assert not block.run_frame(frame)[1] and block.irq_status == 0x1
+    assert block.run_frame(frame)[1] and block.irq_status == 0x5
+    assert block.host_read(0x080) == (True, 0x5)
+
+    # an error event while FRAME is set leaves MISSED alone
+    block.host_write(0x080, 0x4)
+    stream = [(word, 0) for word in range(7)] + [(7, 1)]
+    block.receive([(0, 1)] + stream)
+    assert block.irq_status == 0x3
+
+
+def test_missed_write_one_to_clear():
+    block = Beamformer()
+    block.fabric_cycle(frame_event=True)
+    block.fabric_cycle(frame_event=True, error_event=True)
+    assert block.irq_status == 0x7
+    steps = [(0x0, 0x7), (0x1, 0x6), (0x2, 0x4), (0xFFFFFFF8, 0x4), (0x4, 0x0)]
+    for data, expected in steps:
+        assert block.host_write(0x080, data)
+        assert block.host_read(0x080) == (True, expected), (data, expected)
+    block.irq_status = 0x7
+    assert block.host_write(0x080, 0x4) and block.irq_status == 0x3
+    assert block.host_write(0x084, 0x7) and block.host_read(0x084) == (True, 0x3)
+
+
+def test_missed_collisions():
+    for before, data, event, after in IRQ_COLLISIONS:
+        block = Beamformer()
+        block.irq_status = before
+        block.fabric_cycle(frame_event=event, clear=data)
+        assert block.irq_status == after, (before, data, event, block.irq_status)
+
+
+def test_missed_resets():
+    block = Beamformer()
+    block.irq_status = 0x5
+    block.reset()
+    assert block.host_read(0x080) == (True, 0x5)
+    block.fabric_reset()
+    assert block.host_read(0x080) == (True, 0x0)
 
 
 if __name__ == "__main__":

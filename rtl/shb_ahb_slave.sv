@@ -167,6 +167,27 @@ module shb_ahb_slave (
     end
   end
 
+  // MISSED MAP
+  // IRQ_STATUS bit 2 is set by the frame event of a period that arrives while FRAME is still set, as
+  // FRAME was at the start of that cycle, and is cleared by a write of 1 to it. An event in the cycle
+  // of a clearing write keeps it set. It raises no interrupt. Revision 0x02 builds it from spare cells
+  // in metal and via layers alone, as the specification's plan gives: the write that clears it is
+  // decoded like FRAME's, from the fabric wait state, the write, address bit 2 low and write data bit 2.
+  logic irq_missed;
+  logic missed_set;
+  logic missed_clear;
+
+  assign missed_set = fabric_frame_event & irq_status[0];
+  assign missed_clear = (state == STATE_FABRIC) & access_write & ~access_address[2] & ahb_wdata[2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      irq_missed <= 1'b0;
+    end else begin
+      irq_missed <= missed_set | (irq_missed & ~missed_clear);
+    end
+  end
+
   // READ DATA
   logic fabric_read;
 
@@ -176,7 +197,7 @@ module shb_ahb_slave (
     if (!rst_n) begin
       ahb_rdata <= '0;
     end else if (fabric_read) begin
-      ahb_rdata <= {30'd0, access_address[2] ? irq_enable : irq_status};
+      ahb_rdata <= {29'd0, access_address[2] ? {1'b0, irq_enable} : {irq_missed, irq_status}};
     end else if (state == STATE_CORE_BUSY && fabric_done && !fabric_error && !access_write) begin
       ahb_rdata <= fabric_read_data;
     end

@@ -57,7 +57,7 @@ module shb_regs (
   localparam logic [5:0] OFFSET_MAP_RELEASE = 6'h06;
   localparam logic [5:0] OFFSET_FRAME_COUNT = 6'h07;
 
-  localparam logic [31:0] ID_VALUE = 32'h53484201;  // bits 7:0 come from the revision cells
+  localparam logic [31:0] ID_VALUE = 32'h53484202;  // bits 7:0 come from the revision cells
 
   // DECODE
   logic [5:0] offset;
