@@ -302,6 +302,7 @@ signoff: backend power-sources
 		"clock figures" "$(MAKE) --no-print-directory clock-report && cat $(BUILD)/final/clocks.rpt" \
 		"spare cells" "$(MAKE) --no-print-directory spare-check spare-check-negative" \
 		"base layers of release 1.2" "$(MAKE) --no-print-directory base-layers-check base-layers-check-negative" \
+		"RTL patch on release 1.2" "$(MAKE) --no-print-directory eco-patch-check" \
 		"spare power at 130 MHz" "$(MAKE) --no-print-directory spare-power" \
 		"scan shift" "$(MAKE) --no-print-directory scan-shift scan-shift-negative" \
 		"equivalence after placement" "$(MAKE) --no-print-directory equivalence-place" \

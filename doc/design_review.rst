@@ -206,9 +206,10 @@ column says. The runs named there are in the release 1.2 run records.
      - The specification gives the layers that a flip touches as the trial
        change found them. A scripted trial flips bit 1 on a copy of the final
        database.
-     - ``make revision-eco-check``: routes clean, changes Metal1 to Metal3
-       and Via1 to Via2 only, every lower layer unchanged, revision 0x03;
-       its negative run moves a spare cell and must fail
+     - ``make revision-eco-check`` in release 1.2: routes clean, changes
+       Metal1 to Metal3 and Via1 to Via2 only, every lower layer unchanged,
+       revision 0x03; its negative run moves a spare cell and must fail.
+       Release 1.3 flips bits 0 and 1 in its signed-off change instead
    * - S-3
      - The spare check passed with a whole group removed (``spare_core_33``
        of the first run), since 14 groups had no register that relied on
@@ -267,3 +268,89 @@ placement to the final DEF, the spare flops lie on chains of their own clock
 and none ends a chain, the tie nets carry at most eight inputs, no spare lies
 in the notch or a macro halo, and the revision drivers each stand between
 their own two tie cells.
+
+Missed-map change
+-----------------
+
+The plan of release 1.3's metal-only change (``IRQ_STATUS.MISSED`` from
+spare cells, revision 0x02) was reviewed by a reviewer with no part in it,
+who had the requirements, the specification with the plan, the RTL, the
+change script and a first run of it on release 1.2's database. The reviewer
+traced the rewired gates back to registers and ports and compared them with
+the RTL over all 2^19 values of their 19 inputs (no difference), simulated
+the RTL's collisions, and timed the new and rewired nets with the flow's own
+timing. The findings below were fixed as the last column says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M-1
+     - The interface told the host to write back the bits it read, 0x5 with
+       ``MISSED``. With 0x5 read, a period that ends before the write-back
+       changes nothing, the write clears both bits, and the next read gives
+       0x0, so the missed map leaves no trace.
+     - major
+     - The host clears ``FRAME`` alone, and ``MISSED`` only after a read that
+       shows ``FRAME`` clear.
+     - the ``irq`` run shows the loss: a write of 0x5 one cycle after the
+       event leaves 0x0
+   * - M-2
+     - The only logic sign-off run was made on an earlier database of the
+       change (three tie cells counted as removed), not the final one.
+     - major
+     - The logic checks ran again on the final DEF, and the record run signs
+       off the final layout in full.
+     - run R17
+   * - M-3
+     - The change list named 28 nets, but 30 nets differ from release 1.2's
+       DEF. The router also moved ``_00581_`` and ``_24587_``.
+     - minor
+     - The mask change list compares the two DEFs and names the moved
+       neighbours apart. The specification names them.
+     - ``make handoff``; sign-off's ``nets_rerouted`` of 30
+   * - M-4
+     - The collision table lacked the event in the cycle of a write of 0x4
+       or 0x5 with ``FRAME`` clear (``FRAME`` set, ``MISSED`` cleared), and
+       said that ``MISSED`` stays set where it is set from clear.
+     - minor
+     - Row added and wording corrected.
+     - the model's collision table holds the new row; the ``irq`` run's
+       aimed writes all meet the event with ``FRAME`` set, so no run aims
+       at this row
+   * - M-5
+     - The fabric-reset text said the first read returns 0 unless an event
+       has come since release. The crossing drops every event for three
+       ``fabric_clk`` cycles after release, so the clause can never apply,
+       and a period whose event lands there sets no ``FRAME``. The
+       specification omitted that term of the qualifier.
+     - minor
+     - Both texts state the three-cycle drop.
+     - the ``irq`` run reads 0 in the first cycle after a fabric reset; no
+       run aims an event into the three cycles
+   * - M-6
+     - The plan called every new path a ``fabric_clk`` path. The crossing
+       from the core's response registers through the mux into
+       ``ahb_rdata[2]`` is timed by its 20 ns maximum delay, and the plan
+       cited a run record that did not exist yet.
+     - minor
+     - The plan names the crossing. Run R17 gives sign-off's figures.
+     - run R17
+
+The reviewer also found that the synthesis notes claimed no register is
+stored as its complement, while the two settle-count registers of the
+crossing, which reset to 1, are held inverted in flops that reset to 0. The
+notes were corrected.
+
+Checked without a fault: the netlist differs from release 1.2's in the nine
+spares, ``D`` of ``ahb_rdata[2]`` and revision drivers 0 and 1 alone; the old
+next state of ``ahb_rdata[2]`` is 0 whenever ``status_read`` is high, which
+is only in an ``IRQ_STATUS`` read; the used flop resets from
+``fabric_rst_n`` through buffers alone, stands on ``FRAME``'s clock leaf and
+keeps its place on chain 0; every tapped net stays at seven loads or fewer,
+with no slew or capacitance violator.

@@ -264,13 +264,22 @@ with their inputs on six tie cells. The spare flops are clocked and on the
 scan chains already, so a fix that uses one rewires only its ``D`` (and
 ``RESET_B`` where it needs a reset).
 
-``ID`` reads 0x53484201. Bits 7:0 are the revision, 0x01 in release 1.2, and
-each bit is set by the wiring of one driver to one of two tie cells beside
-it. A metal-only revision of the chip sets the next number there, so software
-reads which metal revision it runs on. The specification gives the cells of
-each bit and the wiring that flips it. ``make revision-eco-check`` flips bit 1
-on a copy of the final database as a trial: the change routed on Metal1 to
-Metal3 with Via1 and Via2, and every layer below Metal1 compared equal.
+``ID`` bits 7:0 are the revision, and each bit is set by the wiring of one
+driver to one of two tie cells beside it. A metal-only revision of the chip
+sets the next number there, so software reads which metal revision it runs on.
+The specification gives the cells of each bit and their wiring.
+
+Release 1.3 is the first such change. It keeps release 1.2's base layers and
+orders new masks for Metal1 to Metal5 and Via1 to Via4. A chip made with the
+1.2 base layers and the 1.3 metal layers reads ``ID`` = 0x53484202, and
+``IRQ_STATUS`` bit 2 is ``MISSED``: set when a period ends while ``FRAME`` is
+still set, cleared by writing 1 to it, and cleared by ``fabric_rst_n``. It
+raises no interrupt, and ``IRQ_ENABLE`` bit 2 stays reserved. A chip with the
+1.2 metal layers reads 0x53484201 and bit 2 as 0, so software can test the
+revision before it relies on the bit. The pins and the LEF are release 1.2's,
+and the timing views and SPEF are the changed layout's. The hand-off's mask change list names the layers
+to order and the spare cells used, and its spare table marks those cells as
+used.
 
 To ask for a change, the chip team sends the RTL change as a patch with the
 failing case that it fixes and the revision it should read. The block team

@@ -183,8 +183,8 @@ in the core domain.
    * - 0x000
      - ``ID``
      - RO
-     - 0x53484201
-     - ``BLOCK`` 31:8 (0x534842), ``REVISION`` 7:0 (0x01, set by metal
+     - 0x53484202
+     - ``BLOCK`` 31:8 (0x534842), ``REVISION`` 7:0 (0x02, set by metal
        wiring)
    * - 0x004
      - ``CTRL``
@@ -234,7 +234,8 @@ in the core domain.
      - ``IRQ_STATUS`` (fabric)
      - RW1C
      - 0
-     - bit 0 ``FRAME`` (a period is done), bit 1 ``ERROR`` (framing error)
+     - bit 0 ``FRAME`` (a period is done), bit 1 ``ERROR`` (framing error),
+       bit 2 ``MISSED`` (a period was done while ``FRAME`` was set)
    * - 0x084
      - ``IRQ_ENABLE`` (fabric)
      - RW
@@ -245,7 +246,29 @@ A write with a field value outside the stated range gets ERROR and changes
 nothing. The range is checked after the reserved bits are dropped. Writes to
 read-only registers get OKAY and change nothing.
 ``irq_frame`` is ``IRQ_STATUS.FRAME & IRQ_ENABLE[0]``, registered, and
-``irq_error`` likewise.
+``irq_error`` likewise. ``MISSED`` raises no interrupt, and ``IRQ_ENABLE``
+bit 2 stays reserved.
+
+Missed maps
+-----------
+
+``IRQ_STATUS.MISSED`` tells the host that it let a map go. The frame-done
+event of a period sets it when ``FRAME`` is still set from the period
+before, that is, when the host has not yet cleared the earlier event. With
+``CTRL.HOLD_EN`` low the earlier map has then been overwritten. With
+``HOLD_EN`` high the event still comes at the end of each period, so a set
+``MISSED`` means that the host did not clear ``FRAME`` between two periods.
+The bit stays set until the host writes 1 to it. A period that ends while
+``FRAME`` is clear does not set it.
+
+The event and ``FRAME`` are sampled in the same ``fabric_clk`` cycle, and
+``FRAME`` counts as it stood at the start of that cycle. The host clears
+``FRAME`` alone (0x1) after it has read the map, and learns from its next read
+whether a period ended in between. It clears ``MISSED`` (0x4) only after a
+read that shows ``FRAME`` clear, since a period that ends between a read that
+shows both bits set and the write that clears them leaves no trace. A write
+of 1 to ``FRAME`` whose wait state meets the event exactly sets ``MISSED``,
+although the new event stays in ``FRAME`` and no map is lost.
 
 Host transfers
 --------------
@@ -293,6 +316,21 @@ Collisions
    * - write of 1 to an ``IRQ_STATUS`` bit in the cycle in which its event
      arrives
      - the bit stays set
+   * - frame-done event in the cycle of a write of 1 to ``FRAME`` (the
+       write's wait state), ``FRAME`` set before
+     - ``FRAME`` stays set, and ``MISSED`` is set
+   * - frame-done event in the cycle of a write of 1 to ``FRAME``, ``FRAME``
+       clear before
+     - ``FRAME`` is set, and ``MISSED`` is unchanged
+   * - frame-done event in the cycle of a write of 1 to ``MISSED`` alone,
+       ``FRAME`` set
+     - ``MISSED`` is set
+   * - frame-done event in the cycle of a write of 1 to ``FRAME`` and
+       ``MISSED`` (0x5), ``FRAME`` set before
+     - ``FRAME`` stays set, and ``MISSED`` is set
+   * - frame-done event in the cycle of a write of 1 to ``MISSED`` (0x4 or
+       0x5), ``FRAME`` clear before
+     - ``FRAME`` is set, and ``MISSED`` is cleared
    * - stream word while both halves are full
      - not accepted (``spec_ready`` low)
    * - host access and pipeline access to one SRAM in the same cycle
@@ -325,13 +363,20 @@ Resets
        ``fabric_clk`` cycles later, and answers core accesses with ERROR
        until then. After release, the core acts on a request only once it
        has seen the request low, and the stream input discards words up to the
-       next ``spec_last``. No interrupt is raised.
+       next ``spec_last``. No interrupt is raised. The fabric registers,
+       ``MISSED`` among them, keep their values, and no frame-done event
+       reaches them from the dropped frame. A fabric access in the first
+       cycle after release is answered as before.
    * - ``fabric_rst_n`` alone
-     - The slave returns to idle and the fabric registers (``IRQ_STATUS``,
-       ``IRQ_ENABLE``) and interrupt outputs clear. The core completes any
+     - The slave returns to idle and the fabric registers (``IRQ_STATUS``
+       with ``MISSED``, ``IRQ_ENABLE``) and interrupt outputs clear. The core completes any
        request in flight and drops its acknowledge when it sees the request
        low. Frames keep running. No interrupt is raised after release. A
-       transfer in the first cycle after release is taken.
+       transfer in the first cycle after release is taken, and a read of
+       ``IRQ_STATUS`` there returns 0. For three ``fabric_clk`` cycles after
+       release the crossing realigns its event toggles without an event, so
+       a frame-done or framing-error event that reaches the fabric side then
+       is dropped, and that period sets no ``FRAME``.
    * - both
      - both of the above.
 

@@ -559,12 +559,13 @@ outputs tied low, so that the RTL, the LEF and the netlist agree.
 Revision field
 --------------
 
-``ID`` bits 7:0 carry the revision, 0x01 in release 1.2, and bits 31:8 are
-fixed in the logic. Each revision bit comes from a driver cell of
-``shb_revision``, whose input is wired to one of two tie cells that stand
-beside it. A change of metal and via layers alone can set the bit to either
-value, so a metal-only revision of the chip reads back its own number. The
-read value, the testbench and equivalence see 0x53484201 as before.
+``ID`` bits 7:0 carry the revision and bits 31:8 are fixed in the logic. Each
+revision bit comes from a driver cell of ``shb_revision``, whose input is
+wired to one of two tie cells that stand beside it. A change of metal and via
+layers alone can set the bit to either value, so a metal-only revision of the
+chip reads back its own number. Release 1.2 reads 0x01. Release 1.3 is a
+metal-only change of release 1.2 and reads 0x02, and the RTL, testbench and
+equivalence see 0x53484202.
 
 .. list-table::
    :header-rows: 1
@@ -578,30 +579,205 @@ read value, the testbench and equivalence see 0x53484201 as before.
    * - tie-low, ``sg13g2_tielo``
      - ``u_regs.u_revision.g_bit[n].u_low``
 
-Bit 0 is 1 and bits 1 to 7 are 0. To flip bit n, the wire on the driver's
-``A`` pin is cut from the tie cell that drives it and joined to the output of
-the other tie cell (``L_HI`` or ``L_LO``). All three pins are on Metal1, but
-the driver's own output pin lies between ``A`` and the tie-high cell, and
-other nets cross the block on Metal2 and Metal3. The trial change of bit 1
-on the final database was routed on Metal1 to Metal3 with Via1 and Via2, and
-every layer below Metal1 stayed unchanged. The unused tie cell's output
-stays open.
+To flip bit n, the wire on the driver's ``A`` pin is cut from the tie cell
+that drives it and joined to the output of the other tie cell (``L_HI`` or
+``L_LO``). All three pins are on Metal1, but the driver's own output pin lies
+between ``A`` and the tie-high cell, and other nets cross the block on Metal2
+and Metal3, so the new wire runs on Metal1 to Metal3. The tie cell that is
+left keeps its output net without a load, so that the netlist keeps every cell
+of the base.
 
 .. list-table::
    :header-rows: 1
 
    * - bit
-     - value in release 1.2
-     - ``A`` now joined to
-     - to flip, join ``A`` to
+     - release 1.2
+     - release 1.3, ``A`` joined to
    * - 0
-     - 1
-     - ``g_bit[0].u_high`` ``L_HI``
-     - ``g_bit[0].u_low`` ``L_LO``
-   * - 1 to 7
+     - 1, ``g_bit[0].u_high``
+     - 0, ``g_bit[0].u_low`` ``L_LO``
+   * - 1
+     - 0, ``g_bit[1].u_low``
+     - 1, ``g_bit[1].u_high`` ``L_HI``
+   * - 2 to 7
      - 0
-     - ``g_bit[n].u_low`` ``L_LO``
-     - ``g_bit[n].u_high`` ``L_HI``
+     - 0, unchanged
+
+Missed-map change
+-----------------
+
+Release 1.3 adds ``IRQ_STATUS.MISSED`` (see the interface) to release 1.2's
+routed layout with spare cells, in metal and via layers alone. The RTL holds
+the same function:
+
+* ``missed_set = fabric_frame_event & IRQ_STATUS.FRAME``
+* ``missed_clear`` is the write of 1 to bit 2 of ``IRQ_STATUS``, decoded
+  like ``FRAME``'s clear from the fabric wait state, the write, address bit 2
+  low and ``ahb_wdata[2]``
+* ``MISSED <= missed_set | (MISSED & ~missed_clear)``, reset by
+  ``fabric_rst_n``
+* read-data bit 2 takes ``MISSED`` when a read of ``IRQ_STATUS`` completes
+
+Nets of the base
+~~~~~~~~~~~~~~~~
+
+Synthesis names gates and nets by number, so the change finds them by their
+place in release 1.2's netlist, and stops if any differs from this reading.
+``FRAME``'s next state is ``inv(a22oi(FRAME, clear_n, toggle, qualifier))``.
+The toggle net is the XOR of ``u_frame_sync.stage[2]`` and
+``frame_previous``, and the qualifier holds it off during a core reset and
+for three ``fabric_clk`` cycles after a fabric reset, so ``toggle &
+qualifier`` is the frame event. ``clear_n`` is a NAND4
+of ``state[1]``, the buffered ``access_write``, ``ahb_wdata[0]`` and a NOR3 of
+``state[2]``, ``state[0]`` and ``access_address[2]``. That NOR3 and
+``state[1]`` together decode an ``IRQ_STATUS`` access in the fabric wait
+state. ``ahb_wdata[2]`` comes from its input buffer, and read-data bit 2's
+old next state is the net on the ``D`` pin of ``u_ahb.ahb_rdata[2]``. While a
+fabric read completes, that old next state is 0, because bit 2 of a fabric
+register read was reserved.
+
+Gates
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare cell
+     - output net
+     - inputs
+   * - ``nand2_0``
+     - ``status_select_n``
+     - status decode (NOR3), ``state[1]``
+   * - ``nand2_1``
+     - ``write_bit_2_n``
+     - ``access_write``, ``ahb_wdata[2]``
+   * - ``and2_0``
+     - ``frame_event``
+     - toggle, qualifier
+   * - ``nand2_2``
+     - ``missed_set_n``
+     - ``frame_event``, ``FRAME``
+   * - ``oai21_0``
+     - ``missed_keep_n``
+     - A1 ``status_select_n``, A2 ``write_bit_2_n``, B1 ``MISSED``
+   * - ``nand2_3``
+     - ``missed_next``
+     - ``missed_set_n``, ``missed_keep_n``
+   * - ``nor2_0``
+     - ``status_read``
+     - ``status_select_n``, ``access_write``
+   * - ``mux2_0``
+     - ``read_data_2_next``
+     - A0 old next state, A1 ``MISSED``, S ``status_read``
+   * - ``flop_0``
+     - ``MISSED`` (its scan net)
+     - ``D`` ``missed_next``, ``RESET_B`` ``FRAME``'s reset net
+
+``missed_next`` is ``missed_set | (MISSED & (status_select_n |
+write_bit_2_n))``, and ``status_select_n | write_bit_2_n`` is exactly
+``~missed_clear``. ``status_read`` is high in the wait state of a read of
+``IRQ_STATUS``, when the old next state is 0, so the mux gives the RTL's
+read data. ``D`` of ``u_ahb.ahb_rdata[2]`` moves to ``read_data_2_next``.
+
+Spare group
+~~~~~~~~~~~
+
+The flop must be on ``fabric_clk``, so the change takes the ``fabric_clk``
+group nearest to ``FRAME``, ``ERROR`` and ``ahb_rdata[2]`` by the sum of the
+Manhattan distances from each register to the group's nearest cell, on
+release 1.2's placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - sum of distances
+   * - ``spare_fabric_01``
+     - 52.3 um
+   * - ``spare_fabric_02``
+     - 964.3 um
+   * - ``spare_fabric_00``
+     - 1,045.1 um
+
+Of the group's two flops, ``flop_0`` is nearer ``FRAME``. It stands on the same
+clock leaf as ``FRAME`` and ``ERROR``. Its ``D`` leaves ``tie_low_0`` and its
+``RESET_B`` leaves ``tie_high_0`` for ``FRAME``'s reset net, which then has six
+loads. ``CLK``, ``SCD`` and ``SCE`` keep their wiring, so the flop stays in its
+place on chain 0 and shifts as before. Its ``Q`` net, which fed the next
+spare flop's ``SCD``, gains the OAI21 and the mux as loads. In functional mode
+the flop resets with every other fabric register and holds its value through
+a core reset. The tie cell ``tie_high_1`` of the group loses its last loads
+(``nand2_3`` and ``and2_0``) and keeps a net without a load. Every net that
+the change taps stays at seven loads or fewer, below the library's fanout
+limit of 8.
+
+Layers and routing
+~~~~~~~~~~~~~~~~~~
+
+The change rewires 28 nets and routes them again on release 1.2's database,
+with every cell, fill cell and place of the base kept. The router also moved
+two neighbours (``_00581_`` on the response path into ``ahb_rdata[2]`` and
+``_24587_`` in the slave's state logic), so 30 nets differ from the base. The router is free
+on Metal1 to Metal5, so the nets that ran on Metal4 and Metal5 before
+(``ahb_wdata[2]``'s and ``access_write``'s buffered nets) and some new
+branches change those layers too. We tried to hold them. With the change's
+global routes limited to Metal1 to Metal3, the detailed router still used
+Metal4 on five of the nets, and with the detailed router limited to Metal3,
+it routed 6,790 other nets anew. The
+comparison of the two GDS files finds Metal1 to Metal5 and Via1 to Via4
+changed and every layer below Metal1, and TopVia1 to TopMetal2, unchanged.
+Nine masks are therefore new.
+
+New paths
+~~~~~~~~~
+
+The new paths are ``fabric_clk`` paths at 20 ns, and the crossing from the
+core's response registers through the old next state and the mux into
+``ahb_rdata[2]`` keeps its 20 ns maximum delay. Neither depends on the
+``core_clk`` period, so both grades time them alike. Worst slack through each new net in the change's own timing after
+routing, with the scaled extraction of the flow (sign-off's figures are in
+the run record):
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - setup, slow
+     - hold, slow
+     - setup, fast
+     - hold, fast
+   * - ``write_bit_2_n``, ``missed_keep_n``, ``missed_next``
+     - 7.820 ns
+     - 0.688 ns
+     - 8.883 ns
+     - 0.249 ns
+   * - ``status_select_n``, ``status_read``
+     - 17.130 ns
+     - 0.928 ns
+     - 18.592 ns
+     - 0.342 ns
+   * - ``frame_event``, ``missed_set_n``
+     - 17.953 ns
+     - 0.746 ns
+     - 18.890 ns
+     - 0.269 ns
+   * - ``read_data_2_next``
+     - 15.756 ns
+     - 0.634 ns
+     - 18.014 ns
+     - 0.227 ns
+   * - ``MISSED`` (flop output)
+     - 18.469 ns
+     - 0.536 ns
+     - 19.078 ns
+     - 0.187 ns
+
+The setup path through ``write_bit_2_n`` starts at ``ahb_wdata[2]``, whose
+budget leaves 10 ns of the period. No hold buffer could be added, so hold
+rests on the wires and gates that the change makes. The 0.187 ns at the
+fast corner on ``MISSED``'s net belong to its old scan path into the next
+spare flop's ``SCD``. The new paths into ``ahb_rdata[2]`` and into ``MISSED``
+itself have 0.227 ns and 0.249 ns there.
 
 Floorplan
 ---------
