@@ -290,10 +290,12 @@ power-sources: $(BUILD)/final/$(DESIGN).odb scripts/power_sources.tcl
 # SIGN-OFF
 # Every result from the sources, then the sign-off command for each grade on the one layout, and the
 # project's own checks. The own checks run even when the command fails, and each failure is printed.
+# The final layout no longer comes from this tree's synthesis, so the netlist that equivalence takes
+# is built here.
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
 
-signoff: backend power-sources
+signoff: backend power-sources synth
 	@bash scripts/ci_steps.sh \
 		"signoff at 118 MHz" "signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT)/$(DESIGN) $(SIGNOFF_FLAGS)" \
 		"signoff at 130 MHz" "signoff run signoff/$(DESIGN)_130mhz.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$(DESIGN)_130mhz $(SIGNOFF_FLAGS)" \
