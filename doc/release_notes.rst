@@ -9,6 +9,10 @@ Release notes
      - commit
      - run
      - grades signed off
+   * - 1.3 (release run open)
+     - not yet released; record run at 53ad105
+     - record R17
+     - 118 MHz and 130 MHz, release 1.2's base layers with new metal
    * - 1.2
      - 373f67b
      - R16 (record R15)
@@ -21,6 +25,122 @@ Release notes
      - 925477a
      - R9 (record R8)
      - 118 MHz
+
+Release 1.3
+===========
+
+Release 1.3 is the first metal-only revision of release 1.2. It adds a
+sticky status bit, ``IRQ_STATUS.MISSED``, built from spare cells of release
+1.2's routed layout, and sets the revision field to 0x02, so ``ID`` reads
+0x53484202. Every layer below Metal1, every cell and its place, the fill,
+the pins and the outline are release 1.2's. A chip team that has the 1.2
+base layers orders new masks for Metal1 to Metal5 and Via1 to Via4 only.
+
+What changed since release 1.2, and why
+---------------------------------------
+
+* **MISSED.** The host could not tell from ``IRQ_STATUS`` that it had let a
+  map go. A frame-done event that arrives while ``FRAME`` is still set now
+  sets bit 2, which stays set until the host writes 1 to it and clears with
+  ``fabric_rst_n``. It raises no interrupt and no port changed. The
+  interface gives the collisions and the host procedure: clear ``FRAME``
+  alone, and ``MISSED`` only after a read that shows ``FRAME`` clear.
+* **RTL.** ``shb_ahb_slave`` holds the new register and read bit, and
+  ``shb_regs`` the revision 0x02. ``eco/missed_map.patch`` is the whole RTL
+  change from release 1.2, and ``make eco-patch-check`` holds this tree to it.
+* **Metal-only change as a stage.** ``eco/eco.mk`` rebuilds release 1.2 from
+  commit 373f67b in a work tree and requires its final DEF to hash as release
+  run R16's. ``eco/missed_map.tcl`` reads that database, finds the base nets
+  and the spare group by query, rewires eight gates and a flop of
+  ``spare_fabric_01`` and revision bits 0 and 1, routes the 28 touched nets
+  again and writes the final database, DEF, netlist and parasitics. No cell
+  is added, removed, moved or resized. The specification's missed-map
+  section gives the plan.
+* **Sign-off of the changed layout.** Both configurations compare the final
+  layout with release 1.2's DEF and keep its base layers, pins, pin order
+  and outline, with goals of zero added, removed, resized and moved cells, and
+  a fault that moves a spare cell by a site. Equivalence compares the layout
+  with the netlist synthesized from the new RTL.
+* **Own checks.** The comparison of every GDS layer below Metal1 with
+  release 1.2's GDS, with its negative run. The spare check marks the used
+  cells, requires revision 0x02 and holds the unused cells to the 150 um
+  reach. The hand-off adds a mask change list.
+* **Review.** The plan was reviewed before sign-off. The six findings (M-1 to
+  M-6) and their fixes are in the design review.
+* **Spare power.** Release 1.2's notes gave the spares 0.58 mW at 130 MHz,
+  the spare instances alone. Against release 1.1 they cost 1.2 mW at 130 MHz
+  (29.6 to 30.8 mW) and 1.1 mW at 118 MHz, almost all of it the clock pins of
+  the 106 spare flops and their share of the tree.
+
+Figures
+-------
+
+From the record run R17 (``make signoff SIGNOFF_FLAGS=--record`` in a fresh
+clone at commit 53ad105 with an empty build folder). The release run with the
+release bars has not been made yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 118 MHz
+     - 130 MHz
+   * - sign-off
+     - ``SIGNOFF PASS marsabit_shb: 31 passed``
+     - ``SIGNOFF PASS marsabit_shb_130mhz: 31 passed``
+   * - frozen figures
+     - 0 cells added, removed, resized or moved, 30 nets rerouted
+     - the same
+   * - layers changed
+     - Metal1 to Metal5, Via1 to Via4; every layer below Metal1 and TopVia1
+       to TopMetal1 unchanged
+     - the same layout
+   * - setup slack, every mode, slow corner with 5% OCV
+     - +1.233 ns
+     - +0.451 ns
+   * - hold slack, fast corner
+     - +0.141 ns
+     - the same
+   * - new paths, worst setup and hold (change's own timing)
+     - setup +7.820 ns (slow), hold +0.227 ns into ``ahb_rdata[2]`` and
+       +0.249 ns into ``MISSED`` (fast)
+     - the same (``fabric_clk`` paths)
+   * - frame time, sustained workload, four lanes
+     - 36,802 cycles, 311.9 us
+     - 36,620 cycles, 281.7 us
+   * - power at the workload, static IR drop
+     - 28.4 mW, 0.14%
+     - 30.8 mW, 0.15%
+   * - spare cells used, farthest register from an unused cell
+     - 9 of 1,431, 132.0 um (``core_clk``), 129.5 um (``fabric_clk``)
+     - the same layout
+   * - DRC, LVS, antennas
+     - clean, the kit's extra rules included
+     - the same
+
+Open items
+----------
+
+* The change needs nine new masks. The router takes Metal1 to Metal5, and
+  neither limiting the change's global routes to Metal1 to Metal3 nor
+  limiting the detailed router held Metal4 and Metal5. Holding them would
+  need the other nets kept as fixed shapes while the change is routed, which
+  was not done.
+* ``MISSED`` is one sticky bit: it does not count missed periods, and a
+  write of 1 to ``FRAME`` that meets the event exactly sets it although no map
+  was lost.
+* No bench run aims a frame-done event into the three ``fabric_clk`` cycles
+  after a fabric reset, where the crossing drops it, nor at a write of 0x4
+  with ``FRAME`` clear (the model's collision table holds that case).
+* The spares cost 1.2 mW at 130 MHz. A later base could put the spare flops
+  behind a clock gate whose enable a metal change sets, which would take
+  their clock pins and most of that cost off the tree.
+* The open items of release 1.2 stand: the two mutant survivors, the 287
+  compare points of the RTL check left to random simulation, the spare
+  scripts needing the flow's own tool, the frozen check's reach (die and
+  core boxes and pins, not the L corners or supply pins), the view limits,
+  the release run without the extra DRC rules, and gate-level simulation
+  without delays or scan capture.
 
 Release 1.2
 ===========
@@ -92,7 +212,8 @@ handoff-check`` passed after it.
      - 36,620 cycles, 281.7 us
    * - power at the workload, static IR drop
      - 28.4 mW, 0.14%
-     - 30.8 mW (spares 0.58 mW), 0.15%
+     - 30.8 mW (spares 1.2 mW against release 1.1, 0.58 mW of it in the
+       spare cells), 0.15%
    * - spare groups, cells, farthest register
      - 53 (50 ``core_clk``, 3 ``fabric_clk``), 1,431 cells, 132.0 um
      - the same layout
@@ -123,7 +244,8 @@ Open items
   comparison and the spare check, not by DRC and LVS.
 * The spare scripts ran only in the flow's own tool. Under OpenROAD a
   utilization helper that they share with the floorplan check stops.
-* The spare flops add 0.58 mW at 130 MHz, mostly clock power.
+* The spares cost 1.2 mW at 130 MHz against release 1.1 (0.58 mW in the
+  spare cells, the rest their share of the clock tree).
 * The frozen check holds the die and core boxes and the pins, not the L
   polygon's corners nor the supply pins.
 * The view limits of release 1.0 stand (no OCV in the arcs, SPEFs scaled

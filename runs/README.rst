@@ -199,3 +199,21 @@ standard-cell area over the L-shaped core.
      - 0
      - 0
      - as R15
+   * - `R17 <r17-missed-map-change.rst>`_ (first attempt)
+     - a6939d6
+     - release 1.3 record run: stopped, gatesim, size and equiv failed for want of the new RTL's netlist
+     - +1.233 (118 MHz)
+     - 0
+     - +0.141
+     - 0
+     - 0
+     - as R15
+   * - `R17 <r17-missed-map-change.rst>`_
+     - 53ad105
+     - release 1.3 metal-only change: sign-off with ``--record`` at both grades, fresh clone, 17 of 17 own checks
+     - +1.233 (118 MHz), +0.451 (130 MHz)
+     - 0
+     - +0.141
+     - 0
+     - 0
+     - release 1.2's cells, 30 nets rerouted

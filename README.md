@@ -1,8 +1,10 @@
 # Marsabit-SHB
 
-**Release 1.2**, commit 373f67b, the base layout with spare cells and a
-metal-programmable revision field, signed off at 118 MHz and 130 MHz in the
-release run R16 (record run R15). Release 1.1 is commit 56784eb (run R12)
+**Release 1.2** (commit 373f67b, run R16) is the current release. **Release
+1.3**, release 1.2's base layers with new metal (a sticky missed-map status
+bit built from spare cells, and revision 0x02), is signed off at 118 MHz and
+130 MHz in the record run R17 at commit 53ad105; its release run, with the
+release bars, has not been made yet. Release 1.1 is commit 56784eb (run R12)
 and release 1.0 is commit 925477a (run R9). The repository carries no tags:
 each release is named by its commit.
 
@@ -15,32 +17,36 @@ block on IHP SG13G2 with seven single-port SRAMs, about 30,000 standard cells
 of logic, a core clock of 118 MHz or, in the faster speed grade, 130 MHz, and
 a 50 MHz AHB clock. From release 1.2 the layout carries 53 groups of spare
 cells and a revision field in `ID` bits 7:0, so that a later logic fix needs
-new metal and via masks only.
+new metal and via masks only. Release 1.3 is the first such fix: it adds
+`IRQ_STATUS.MISSED` and reads revision 0x02.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed block of release 1.2 (run R15; `make picture` draws
+The picture is the routed block of release 1.3 (commit 53ad105; `make picture` draws
 it): the L-shaped outline with the FFT's notch at the top right, the two
 spectra SRAMs at the top left, the equalizer below them, the matrix in the
 hub, the map to its right and the two coefficient banks along the bottom
-under the lanes. The spare groups are small blocks spread over the logic.
+under the lanes. The spare groups are small blocks spread over the logic. It
+looks as release 1.2 does, since only 30 nets changed.
 
-**Status: release 1.2** (commit 373f67b, run R16). One layout, in release
-1.0's outline and with its pins, is signed off at both speed grades. `make
-signoff SIGNOFF_FLAGS=--release` in a fresh clone at commit 373f67b rebuilt
-the block from the sources to GDS and gave `SIGNOFF PASS marsabit_shb: 32
-passed` (118 MHz, the locked limits with the outline goal) and `SIGNOFF PASS
-marsabit_shb_130mhz: 32 passed` (130 MHz) with the release bars, both equal
-to the record of run R15, the project's own checks passed, 16 of 16, and
-`make handoff` and `make handoff-check` passed after it. The record run R15
-at commit d83950f, with the same design and layout, signed off with the
-kit's extra DRC rules and wrote `runs/signoff.csv`. The framing miss of R13
-is closed in the bench (R14). What the release does not cover is listed
-under Open below and in the release notes (doc/release_notes.rst).
+**Status: release 1.3 signed off in the record run, release run open.** The
+layout is release 1.2's base layers with new metal: `make signoff` rebuilds
+release 1.2 from its commit, holds its final DEF to release run R16's
+SHA-256, and runs the metal-only change on it (eco/). Sign-off compares the
+result with release 1.2's DEF and keeps its base layers, pins, pin order and
+outline. `make signoff SIGNOFF_FLAGS=--record` in a fresh clone at commit
+53ad105 gave `SIGNOFF PASS marsabit_shb: 31 passed` (118 MHz) and `SIGNOFF
+PASS marsabit_shb_130mhz: 31 passed` (130 MHz), with the kit's extra DRC
+rules, and the project's own checks passed, 17 of 17 (`19 passed, 0 failed`
+with the two sign-off runs, R17). The release run (`--release`, then `make
+handoff` and `make handoff-check`, from a fresh clone) is the next step, so
+the release notes name no commit for 1.3 yet. What the change does not
+cover is listed under Open below and in the release notes
+(doc/release_notes.rst).
 
 ## Targets and results
 
-All figures are from run R15 at commit d83950f unless another run is named.
+All figures are from run R17 at commit 53ad105 unless another run is named.
 The two grades are one layout; they differ only in the functional `core_clk`
 period. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and the
 locked uncertainties.
@@ -52,21 +58,23 @@ locked uncertainties.
 | fabric clock, scan shift at 25 MHz | 20 ns, 40 ns | met (func and shift modes) | met |
 | frame time, four lanes, 16 bins, host polling the map | under 42,000 cycles | 36,802 cycles, 311.9 us | 36,620 cycles, 281.7 us |
 | frame time, two lanes | under 84,000 cycles | 73,446 cycles (project's bench) | 73,082 cycles (project's bench) |
-| power at the sustained workload, typical corner | | 28.4 mW | 30.8 mW, of which spares 0.58 mW |
+| power at the sustained workload, typical corner | | 28.4 mW | 30.8 mW (spares 1.2 mW against release 1.1) |
 | static IR drop | 3% per rail, shared with the chip | 0.14% | 0.15% |
-| standard cells | about 32,000 | 29,811 synthesized, 37,441 routed (fill left out), 36,010 without spares | the same |
-| spare cells (project's spare check) | groups of about 20 cells, every register within 150 um of a group of its clock | 53 groups of 27 cells (50 `core_clk`, 3 `fabric_clk`), 1,431 cells (3.8%), farthest register 132.0 um | the same |
-| revision field | `ID` bits 7:0 set by metal, `ID` reads 0x53484201 | revision 0x01; trial flip of bit 1 reads 0x03 with every layer below Metal1 unchanged | the same |
+| standard cells | about 32,000 | 29,787 synthesized from the new RTL; the layout's 37,441 (fill left out, 36,010 without spares) are release 1.2's | the same |
+| metal-only change | release 1.2's base layers, no cell added, removed, resized or moved | frozen check: base layers, pins, pin order and outline unchanged; 0 cells added, removed, resized or moved; 30 nets rerouted | the same layout |
+| layers changed (project's GDS comparison) | metal and via layers only | Metal1 to Metal5 and Via1 to Via4 (nine masks); every layer below Metal1 and TopVia1 to TopMetal1 unchanged | the same |
+| `IRQ_STATUS.MISSED`, revision | bit 2 set by a period that ends with `FRAME` set, RW1C; `ID` 0x53484202 | 9 spare cells of `spare_fabric_01` (four NAND2, AND2, OAI21, NOR2, MUX2, a flop), revision bits 0 and 1 rewired, reads 0x02 | the same |
+| new paths (change's own timing after routing) | slack >= 0 | setup +7.820 ns (slow), hold +0.227 ns into `ahb_rdata[2]` and +0.249 ns into `MISSED` (fast) | the same (`fabric_clk` paths) |
+| spare cells (project's spare check) | every register within 150 um of an unused cell of its clock | 53 groups, 1,431 cells (3.8%), 9 used; farthest register 132.0 um (`core_clk`), 129.5 um (`fabric_clk`) | the same |
 | outline (frozen), die area goal | L-shaped, notch 40% x 45% at the top right, at most 2,637,195 um2 | release 1.0's: 1948.80 x 1353.24 um (2,637,194 um2), notch 779.52 x 608.58 um | the same |
-| pins | release 1.0's layer, edge and position | frozen check: 0 changes to pins, pin order and outline | the same |
-| utilization of the L-shaped core (project's script) | 52% at the freeze | 52.67% at the floorplan, 56.02% routed without fill (55.13% without spares) | the same |
-| scan | full scan, eight chains, clock gating | chain 0: 122 `fabric_clk` flops, chains 1 to 7: 644 `core_clk` flops each, spare flops included, every chain shifts | the same |
-| clock skew and insertion (project's script, slow) | | core_clk 0.180 and 1.625 ns, fabric_clk 0.034 and 0.863 ns; spare flops inside that range | the same |
+| pins | release 1.0's layer, edge and position | release 1.2's, which equal release 1.0's (pin table) | the same |
+| utilization of the L-shaped core (project's script) | 52% at the freeze | 56.02% routed without fill (55.13% without spares) | the same |
+| scan | full scan, eight chains, clock gating | chain 0: 122 `fabric_clk` flops, the used spare flop among them, chains 1 to 7: 644 `core_clk` flops each, every chain shifts | the same |
+| clock skew and insertion (project's script, slow) | | core_clk 0.181 and 1.625 ns, fabric_clk 0.034 and 0.863 ns | the same |
 | signal layers, supply layers | Metal1 to Metal5, Metal5 and TopMetal1 | as required (sign-off routing check) | the same |
-| DRC with the kit's extra rules, LVS, antennas, router | clean | clean (862 rules) | clean (862 rules) |
-| equivalence, placed netlist to RTL | proved | proved, spare flops free | the same |
+| DRC with the kit's extra rules, LVS, antennas, router | clean | clean | clean |
+| equivalence | layout equal to the new RTL's netlist, placed netlist proved | sign-off's equivalence passes; the full flow's placed netlist proved | the same |
 | bench, gate simulation, mutants, coverage | every run, within the bars | 12 of 12 runs, 24 of 24 gate runs, 29 of 30 mutants (19 of 20 in control logic), 99.7% of lines | the same at 7.692 ns |
-| framing run across seeds | | 48 of 48 (seeds 1 to 12, both lane counts and grades, R14) | |
 | four-state runs | no unknown at a control output | `xcheck` and `xcheck_data` pass | `xcheck_data` passes |
 | SoC floorplan | FFT block in the notch | trial chip with the L-shaped abstract: no placement fault, no router violation | the same abstract |
 
@@ -75,38 +83,46 @@ both grades in `runs/signoff.csv`.
 
 ## Open
 
+* The change needs nine new masks (Metal1 to Metal5, Via1 to Via4). Neither
+  limiting the change's global routes to Metal1 to Metal3 nor limiting the
+  detailed router held Metal4 and Metal5 (specification, missed-map change).
+* `MISSED` is one sticky bit. It counts no periods, and a write of 1 to
+  `FRAME` that meets the event exactly sets it although no map was lost. No
+  bench run aims an event into the three `fabric_clk` cycles after a fabric
+  reset, nor at a write of 0x4 with `FRAME` clear (the model holds that case).
+* The spares cost 1.2 mW at 130 MHz against release 1.1 (29.6 to 30.8 mW) and
+  1.1 mW at 118 MHz, almost all of it the clock pins of the 106 spare flops
+  and their share of the tree; the spare cells themselves take 0.58 mW. A
+  later base could put the spare flops behind a clock gate whose enable a
+  metal change sets. The spares are 3.8% of the cells, not about 2%: the
+  150 um rule sets the count.
 * Two mutants survive sign-off's bench (lane 3's `product_valid` reset value,
   and the map sum register's clock-gate enable stuck at 1). No port shows
   them. The clock-gating rules catch both in the project's own runs, which
   sign-off's bench can't carry because it may not reach inside the design.
-  Neither is proved equivalent (R8, again in R15).
+  Neither is proved equivalent (R8, again in R17).
 * Sign-off's RTL check leaves 287 compare points in the lanes' product
   registers to random simulation.
-* The spare cells are 3.8% of the cells, not about 2%: the 150 um rule sets
-  the count (53 groups; at 2% there would be about 26). They add 0.58 mW at
-  130 MHz, mostly the spare flops' clock power.
-* The trial metal-only change of the revision field was checked by the
-  router, a comparison of every layer below Metal1 and the spare check, not
-  by DRC and LVS.
 * The spare and floorplan scripts run in the flow's own tool; under OpenROAD
   a shared utilization helper stops (design review S-9).
 * A release run leaves out the kit's extra DRC rules, as the sign-off command
-  does above 10,000 cells. They ran clean on the same layout in R15.
+  does above 10,000 cells. They ran clean on the same layout in R17.
 * The hand-off views have limits that the chip team should know, listed in
   the integration notes (doc/integration.rst): the Liberty views carry no OCV
   derate in their arcs, their parasitics scale one nominal extraction, they
   leave out the block's set_max_delay exceptions, and the resolved SDCs take
   their reference pins at the slow corner alone. One set of views serves both
   grades.
-* The frozen check holds the die and core boxes and every pin, not the L
-  polygon's corners nor the supply pins. The project's floorplan check holds
-  the L polygon.
+* The frozen check's pin, pin-order and outline items hold the die and core
+  boxes and every pin, not the L polygon's corners nor the supply pins. Its
+  base-layer item and the project's GDS comparison hold every cell and layer
+  below Metal1.
 * The trial SoC floorplan uses a stand-in FFT abstract and the same router
   that wrote our LEF, with no chip power grid and no timing.
 * Gate-level simulation runs without cell delays, and scan capture mode is
   not simulated.
-* Hold margin at the fast corner is 0.141 ns, on the map port's write data
-  into the matrix SRAM; setup margin at 130 MHz is 0.451 ns (R15).
+* Hold margin at the fast corner is 0.141 ns, on the map port's write
+  data into the matrix SRAM; setup margin at 130 MHz is +0.451 ns.
 
 ## Build and test
 
@@ -118,27 +134,35 @@ constraint checks, the equivalence of the placed netlist with the RTL, the
 four-state checks with their negative runs, the bench with the clock-gating
 rules and the early sign-off run on the placed DEF.
 
-`make signoff` rebuilds everything from the sources to GDS with the 130 MHz
-constraints, runs the sign-off command once for each grade on that one
-layout (`signoff/marsabit_shb.toml` at 118 MHz and
+`make signoff` rebuilds everything from the sources: release 1.2's layout
+from its commit in `build/release_1.2` (held to release run R16's DEF hash),
+the metal-only change on it, the netlist synthesized from this tree's RTL,
+and the full flow of this RTL through placement for its own checks. It runs
+the sign-off command once for each grade on the changed layout
+(`signoff/marsabit_shb.toml` at 118 MHz and
 `signoff/marsabit_shb_130mhz.toml` at 130 MHz, each with its own output
 folder) and then the project's own checks. `make release-boundary-check`
 rebuilds release 1.0 from its commit and holds the committed boundary view to
 it. `make handoff` writes the views for chip integration into
-`build/handoff`, with the functional SDC of each grade and the spare table.
+`build/handoff`, with the functional SDC of each grade, the spare table and
+the mask change list.
 
 ```
 make synth             # synthesis at the slow corner
-make place             # floorplan, power grid, scan, placement
+make place             # floorplan, power grid, scan, placement of this RTL
 make check-floorplan   # outline, utilization, keep-outs, pins, chains
-make backend           # clock trees, routing, fill, GDS and their checks
+make finish            # the full flow of this RTL to its own finished layout (build/finish)
+make base              # release 1.2 rebuilt from its commit, DEF hash checked
+make eco               # the metal-only change of release 1.2 (build/final)
+make backend           # GDS of the changed layout, clock figures, scan shift, final checks
 make synth-lanes2      # cell counts at four and two lanes
 tests/run_bench.sh     # every bench run on the RTL, LANES=2 for two lanes, PERIOD_NS=7.692 at 130 MHz
 make xcheck            # the short four-state check
 make xcheck-data       # the four-state run with three frames
 make framing-seeds     # the framing run at seeds 1 to 12, both lane counts and grades
-make spare-check       # spare groups, reach and the spare table on the final DEF
-make revision-eco-check  # trial metal-only flip of revision bit 1, lower layers compared
+make spare-check       # spare groups, used cells, reach and the spare table on the final DEF
+make base-layers-check # every GDS layer below Metal1 against release 1.2's
+make eco-patch-check   # release 1.2's RTL with eco/missed_map.patch equals this RTL
 make handoff-check     # hand-off views, L-shaped abstract and the trial chip
 ```
 
@@ -162,6 +186,7 @@ versions and which one runs each step.
 | `model/` | the bit-exact reference model and the table generator |
 | `constraints/` | the SDC of each mode |
 | `flow/` | one script per stage of the layout flow |
+| `eco/` | the metal-only change of release 1.3: its script, make rules, the RTL patch and release 1.2's DEF hash |
 | `scripts/` | the project's own checks |
 | `tools/` | the tool layer: command lines and the synthesis script |
 | `signoff/` | sign-off configuration, locked limits and open items |
