@@ -9,9 +9,9 @@ Release notes
      - commit
      - run
      - grades signed off
-   * - 1.3 (release run open)
-     - not yet released; record run at 53ad105
-     - record R17
+   * - 1.3
+     - the commit that README names
+     - R18 (record R17)
      - 118 MHz and 130 MHz, release 1.2's base layers with new metal
    * - 1.2
      - 373f67b
@@ -76,8 +76,9 @@ Figures
 -------
 
 From the record run R17 (``make signoff SIGNOFF_FLAGS=--record`` in a fresh
-clone at commit 53ad105 with an empty build folder). The release run with the
-release bars has not been made yet.
+clone at commit 53ad105 with an empty build folder). The release run R18
+repeats the sign-off with the release bars at the release commit, then makes
+and checks the hand-off.
 
 .. list-table::
    :header-rows: 1

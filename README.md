@@ -1,12 +1,12 @@
 # Marsabit-SHB
 
-**Release 1.2** (commit 373f67b, run R16) is the current release. **Release
-1.3**, release 1.2's base layers with new metal (a sticky missed-map status
-bit built from spare cells, and revision 0x02), is signed off at 118 MHz and
-130 MHz in the record run R17 at commit 53ad105; its release run, with the
-release bars, has not been made yet. Release 1.1 is commit 56784eb (run R12)
-and release 1.0 is commit 925477a (run R9). The repository carries no tags:
-each release is named by its commit.
+**Release 1.3**, release 1.2's base layers with new metal (a sticky
+missed-map status bit built from spare cells, and revision 0x02), signed off
+at 118 MHz and 130 MHz in the record run R17 at commit 53ad105; the release
+run R18 repeats it at the release commit. Release 1.2 is commit 373f67b (run
+R16), release 1.1 is commit 56784eb (run R12) and release 1.0 is commit
+925477a (run R9). The repository carries no tags: each release is named by
+its commit.
 
 Marsabit-SHB is the spherical-harmonic beamformer of the acoustic-camera SoC.
 It takes the 32 microphone spectra of each frame from the FFT, projects up to
@@ -29,19 +29,18 @@ hub, the map to its right and the two coefficient banks along the bottom
 under the lanes. The spare groups are small blocks spread over the logic. It
 looks as release 1.2 does, since only 30 nets changed.
 
-**Status: release 1.3 signed off in the record run, release run open.** The
-layout is release 1.2's base layers with new metal: `make signoff` rebuilds
-release 1.2 from its commit, holds its final DEF to release run R16's
-SHA-256, and runs the metal-only change on it (eco/). Sign-off compares the
-result with release 1.2's DEF and keeps its base layers, pins, pin order and
-outline. `make signoff SIGNOFF_FLAGS=--record` in a fresh clone at commit
-53ad105 gave `SIGNOFF PASS marsabit_shb: 31 passed` (118 MHz) and `SIGNOFF
-PASS marsabit_shb_130mhz: 31 passed` (130 MHz), with the kit's extra DRC
-rules, and the project's own checks passed, 17 of 17 (`19 passed, 0 failed`
-with the two sign-off runs, R17). The release run (`--release`, then `make
-handoff` and `make handoff-check`, from a fresh clone) is the next step, so
-the release notes name no commit for 1.3 yet. What the change does not
-cover is listed under Open below and in the release notes
+**Status: release 1.3.** The layout is release 1.2's base layers with new
+metal: `make signoff` rebuilds release 1.2 from its commit, holds its final
+DEF to release run R16's SHA-256, and runs the metal-only change on it
+(eco/). Sign-off compares the result with release 1.2's DEF and keeps its
+base layers, pins, pin order and outline. `make signoff
+SIGNOFF_FLAGS=--record` in a fresh clone at commit 53ad105 gave `SIGNOFF PASS
+marsabit_shb: 31 passed` (118 MHz) and `SIGNOFF PASS marsabit_shb_130mhz: 31
+passed` (130 MHz), with the kit's extra DRC rules, and the project's own
+checks passed, 17 of 17 (`19 passed, 0 failed` with the two sign-off runs,
+R17). The release run R18 (`--release`, then `make handoff` and `make
+handoff-check`, from a fresh clone) is made at this commit. What the change
+does not cover is listed under Open below and in the release notes
 (doc/release_notes.rst).
 
 ## Targets and results
