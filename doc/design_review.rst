@@ -320,9 +320,11 @@ timing. The findings below were fixed as the last column says.
        said that ``MISSED`` stays set where it is set from clear.
      - minor
      - Row added and wording corrected.
-     - the model's collision table holds the new row; the ``irq`` run's
-       aimed writes all meet the event with ``FRAME`` set, so no run aims
-       at this row
+     - the model's collision table holds the new row; after release 1.3,
+       the ``irq`` run aims writes of 0x4 with ``FRAME`` clear at the event
+       (in the event cycle at least twice), and fails on an RTL copy whose
+       ``MISSED`` is set by an event that meets a write of 0x4 with ``FRAME``
+       clear
    * - M-5
      - The fabric-reset text said the first read returns 0 unless an event
        has come since release. The crossing drops every event for three
@@ -331,8 +333,10 @@ timing. The findings below were fixed as the last column says.
        specification omitted that term of the qualifier.
      - minor
      - Both texts state the three-cycle drop.
-     - the ``irq`` run reads 0 in the first cycle after a fabric reset; no
-       run aims an event into the three cycles
+     - the ``irq`` run reads 0 in the first cycle after a fabric reset;
+       after release 1.3, it aims the event at the first to fourth edge after
+       a fabric reset's release (each at least twice), and fails on an RTL
+       copy whose crossing settles in two cycles
    * - M-6
      - The plan called every new path a ``fabric_clk`` path. The crossing
        from the core's response registers through the mux into
