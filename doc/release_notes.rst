@@ -10,7 +10,7 @@ Release notes
      - run
      - grades signed off
    * - 1.3
-     - the commit that README names
+     - 59343da
      - R18 (record R17)
      - 118 MHz and 130 MHz, release 1.2's base layers with new metal
    * - 1.2
@@ -76,9 +76,10 @@ Figures
 -------
 
 From the record run R17 (``make signoff SIGNOFF_FLAGS=--record`` in a fresh
-clone at commit 53ad105 with an empty build folder). The release run R18
-repeats the sign-off with the release bars at the release commit, then makes
-and checks the hand-off.
+clone at commit 53ad105 with an empty build folder). The release run R18, a
+fresh clone at 59343da with the release bars, gave ``SIGNOFF PASS`` with 32
+checks at each grade, the project's 17 checks, and ``make handoff`` and
+``make handoff-check`` passed, with the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -130,9 +131,11 @@ Open items
 * ``MISSED`` is one sticky bit: it does not count missed periods, and a
   write of 1 to ``FRAME`` that meets the event exactly sets it although no map
   was lost.
-* No bench run aims a frame-done event into the three ``fabric_clk`` cycles
-  after a fabric reset, where the crossing drops it, nor at a write of 0x4
-  with ``FRAME`` clear (the model's collision table holds that case).
+* No bench run of this release aims a frame-done event into the three
+  ``fabric_clk`` cycles after a fabric reset, where the crossing drops it,
+  nor at a write of 0x4 with ``FRAME`` clear (the model's collision table
+  holds that case). Commit d11de7a, after the release, adds both to the
+  ``irq`` run without changing the design.
 * The spares cost 1.2 mW at 130 MHz. A later base could put the spare flops
   behind a clock gate whose enable a metal change sets, which would take
   their clock pins and most of that cost off the tree.

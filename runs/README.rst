@@ -217,3 +217,12 @@ standard-cell area over the L-shaped core.
      - 0
      - 0
      - release 1.2's cells, 30 nets rerouted
+   * - `R18 <r18-release-1.3.rst>`_
+     - 59343da
+     - release 1.3: sign-off with ``--release`` at both grades, fresh clone, hand-off views checked
+     - +1.233 (118 MHz), +0.451 (130 MHz)
+     - 0
+     - +0.141
+     - 0
+     - 0
+     - as R17

@@ -1,12 +1,11 @@
 # Marsabit-SHB
 
-**Release 1.3**, release 1.2's base layers with new metal (a sticky
-missed-map status bit built from spare cells, and revision 0x02), signed off
-at 118 MHz and 130 MHz in the record run R17 at commit 53ad105; the release
-run R18 repeats it at the release commit. Release 1.2 is commit 373f67b (run
-R16), release 1.1 is commit 56784eb (run R12) and release 1.0 is commit
-925477a (run R9). The repository carries no tags: each release is named by
-its commit.
+**Release 1.3** (commit 59343da, run R18) is the current release: release
+1.2's base layers with new metal (a sticky missed-map status bit built from
+spare cells, and revision 0x02), signed off at 118 MHz and 130 MHz. Release
+1.2 is commit 373f67b (run R16), release 1.1 is commit 56784eb (run R12) and
+release 1.0 is commit 925477a (run R9). The repository carries no tags: each
+release is named by its commit.
 
 Marsabit-SHB is the spherical-harmonic beamformer of the acoustic-camera SoC.
 It takes the 32 microphone spectra of each frame from the FFT, projects up to
@@ -29,23 +28,26 @@ hub, the map to its right and the two coefficient banks along the bottom
 under the lanes. The spare groups are small blocks spread over the logic. It
 looks as release 1.2 does, since only 30 nets changed.
 
-**Status: release 1.3.** The layout is release 1.2's base layers with new
-metal: `make signoff` rebuilds release 1.2 from its commit, holds its final
-DEF to release run R16's SHA-256, and runs the metal-only change on it
-(eco/). Sign-off compares the result with release 1.2's DEF and keeps its
-base layers, pins, pin order and outline. `make signoff
-SIGNOFF_FLAGS=--record` in a fresh clone at commit 53ad105 gave `SIGNOFF PASS
-marsabit_shb: 31 passed` (118 MHz) and `SIGNOFF PASS marsabit_shb_130mhz: 31
-passed` (130 MHz), with the kit's extra DRC rules, and the project's own
-checks passed, 17 of 17 (`19 passed, 0 failed` with the two sign-off runs,
-R17). The release run R18 (`--release`, then `make handoff` and `make
-handoff-check`, from a fresh clone) is made at this commit. What the change
-does not cover is listed under Open below and in the release notes
+**Status: release 1.3** (commit 59343da, release run R18). The layout is
+release 1.2's base layers with new metal: `make signoff` rebuilds release
+1.2 from its commit, holds its final DEF to release run R16's SHA-256, and
+runs the metal-only change on it (eco/). Sign-off compares the result with
+release 1.2's DEF and keeps its base layers, pins, pin order and outline.
+`make signoff SIGNOFF_FLAGS=--release` in a fresh clone at commit 59343da
+gave `SIGNOFF PASS marsabit_shb: 32 passed` (118 MHz) and `SIGNOFF PASS
+marsabit_shb_130mhz: 32 passed` (130 MHz), the project's own checks passed,
+17 of 17 (`19 passed, 0 failed` with the two sign-off runs), and `make
+handoff` and `make handoff-check` passed (R18, 72 minutes). The record run
+R17 at commit 53ad105 gave the same figures with the kit's extra DRC rules.
+Commit d11de7a, after the release, adds two bench cases and changes no
+design file; no sign-off run has been made at it. What the change does not
+cover is listed under Open below and in the release notes
 (doc/release_notes.rst).
 
 ## Targets and results
 
-All figures are from run R17 at commit 53ad105 unless another run is named.
+All figures are from run R17 at commit 53ad105, which the release run R18 at
+commit 59343da repeated unchanged, unless another run is named.
 The two grades are one layout; they differ only in the functional `core_clk`
 period. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and the
 locked uncertainties.
@@ -86,9 +88,10 @@ both grades in `runs/signoff.csv`.
   limiting the change's global routes to Metal1 to Metal3 nor limiting the
   detailed router held Metal4 and Metal5 (specification, missed-map change).
 * `MISSED` is one sticky bit. It counts no periods, and a write of 1 to
-  `FRAME` that meets the event exactly sets it although no map was lost. No
-  bench run aims an event into the three `fabric_clk` cycles after a fabric
-  reset, nor at a write of 0x4 with `FRAME` clear (the model holds that case).
+  `FRAME` that meets the event exactly sets it although no map was lost.
+  The bench cases that aim an event into the three `fabric_clk` cycles after
+  a fabric reset and at a write of 0x4 with `FRAME` clear came after the
+  release (commit d11de7a, R18 record); release 1.3's own bench lacks them.
 * The spares cost 1.2 mW at 130 MHz against release 1.1 (29.6 to 30.8 mW) and
   1.1 mW at 118 MHz, almost all of it the clock pins of the 106 spare flops
   and their share of the tree; the spare cells themselves take 0.58 mW. A
