@@ -226,3 +226,12 @@ standard-cell area over the L-shaped core.
      - 0
      - 0
      - as R17
+   * - `R19 <r18-release-1.3.rst>`_
+     - d982762
+     - sign-off at both grades with the bench cases added after release 1.3, fresh clone, 17 of 17 own checks
+     - +1.233 (118 MHz), +0.451 (130 MHz)
+     - 0
+     - +0.141
+     - 0
+     - 0
+     - as R17; final DEF equal to R18's

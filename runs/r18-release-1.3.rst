@@ -71,5 +71,18 @@ twice). All twelve runs pass at four and two lanes (irq 5.2 and 4.8 s). An
 RTL copy whose ``MISSED`` is set by an event meeting a 0x4 write with
 ``FRAME`` clear, and one whose crossing settles in two cycles, each fail the
 ``irq`` run at the new checks only. CI on a fresh clone at d11de7a with an
-empty HOME: ``12 passed, 0 failed`` in 16.6 minutes. No sign-off run has
-been made at d11de7a.
+empty HOME: ``12 passed, 0 failed`` in 16.6 minutes.
+
+R19, ``make signoff`` without flags in a fresh clone at d982762 (the new
+bench, the design of 59343da), gave ``SIGNOFF PASS marsabit_shb: 32
+passed`` and ``SIGNOFF PASS marsabit_shb_130mhz: 32 passed`` with the same
+figures lines, and ``19 passed, 0 failed``, in 84 minutes. Sign-off's bench
+and the project's four bench builds ran the new ``irq`` run (4.9 to 7.5 s).
+Its final DEF has the SHA-256 of R18's above.
+
+Release 1.1 stays buildable on this machine: ``make
+build/final/marsabit_shb.odb`` in a fresh clone at 56784eb wrote a final
+DEF with SHA-256
+``21c57391ce95a8e6aba6b0913c094203be8de32af01d1b1501c91b3b2731ca77``, the
+hash of the rebuild that equalled release run R12's DEF byte for byte in
+R17.

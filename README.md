@@ -40,7 +40,8 @@ marsabit_shb_130mhz: 32 passed` (130 MHz), the project's own checks passed,
 handoff` and `make handoff-check` passed (R18, 72 minutes). The record run
 R17 at commit 53ad105 gave the same figures with the kit's extra DRC rules.
 Commit d11de7a, after the release, adds two bench cases and changes no
-design file; no sign-off run has been made at it. What the change does not
+design file; `make signoff` at d982762 passed with them (R19, in the R18
+record), with the same figures and the same final DEF. What the change does not
 cover is listed under Open below and in the release notes
 (doc/release_notes.rst).
 
