@@ -6,6 +6,7 @@ RTL ?= $(filter %_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out %_pkg.sv,$(wildcard 
 TOP_RTL = rtl/$(DESIGN).sv
 FUNC_SDC = constraints/func.sdc
 SHIFT_SDC = constraints/shift.sdc
+CAPTURE_SDC = constraints/capture.sdc
 FLOW_COMMON = flow/config.tcl flow/read.tcl flow/measure.tcl flow/scan.tcl $(FUNC_SDC)
 
 # SPEED GRADES
@@ -111,7 +112,8 @@ ci_run = CI_DB=$(BUILD)/place/$(DESIGN).odb CI_SDC=$(1) $(call pnr_run,scripts/c
 ci-place: $(BUILD)/place/$(DESIGN).odb
 	$(call ci_run,$(FUNC_SDC),$(BUILD)/place/ci_func.log) || { grep -h "FAIL" $(BUILD)/place/ci_func.log; exit 1; }
 	$(call ci_run,$(SHIFT_SDC),$(BUILD)/place/ci_shift.log) || { grep -h "FAIL" $(BUILD)/place/ci_shift.log; exit 1; }
-	@grep -h "^ci_checks" $(BUILD)/place/ci_func.log $(BUILD)/place/ci_shift.log
+	$(call ci_run,$(CAPTURE_SDC),$(BUILD)/place/ci_capture.log) || { grep -h "FAIL" $(BUILD)/place/ci_capture.log; exit 1; }
+	@grep -h "^ci_checks" $(BUILD)/place/ci_func.log $(BUILD)/place/ci_shift.log $(BUILD)/place/ci_capture.log
 
 early-def: $(BUILD)/place/$(DESIGN).odb
 	@ls -l $(BUILD)/place/placed.def

@@ -1,6 +1,9 @@
 # CLOCKS
-create_clock -name core_clk -period 40.0 [get_ports core_clk]
-create_clock -name fabric_clk -period 40.0 [get_ports fabric_clk]
+# Test vectors are 40 ns long and both clocks pulse in every shift vector, high from 20 to 30 ns.
+# Inputs change at 0 ns and outputs are strobed at 15 ns, so both fall 20 ns and 35 ns after the last
+# edge.
+create_clock -name core_clk -period 40.0 -waveform {20.0 30.0} [get_ports core_clk]
+create_clock -name fabric_clk -period 40.0 -waveform {20.0 30.0} [get_ports fabric_clk]
 set_clock_uncertainty -setup 0.25 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 set_clock_uncertainty -setup 0.5 [get_clocks fabric_clk]
@@ -28,18 +31,17 @@ set core_outside [at_mean_arrival core_clk]
 set fabric_outside [at_mean_arrival fabric_clk]
 
 # SCAN PORTS
-# The tester strobes scan_out late in the 40 ns cycle and changes scan_in early, but the chain ends
-# sit anywhere in the core and the ports run to the SoC's test controller across the die. A quarter
-# of the period outside leaves 30 ns for the wire from the bottom edge to the first and last flops.
+# The tester changes scan_in 20 ns after an edge and strobes scan_out 5 ns before the next one. The
+# chain ends sit anywhere in the core, and 20 ns and 35 ns leave room for the wire from the bottom edge.
 set core_scan_in [get_ports [lmap chain {1 2 3 4 5 6 7} { string cat "scan_in\[$chain\]" }]]
 set core_scan_out [get_ports [lmap chain {1 2 3 4 5 6 7} { string cat "scan_out\[$chain\]" }]]
-set_input_delay {*}$fabric_outside -max 10.0 [get_ports {scan_in[0]}]
+set_input_delay {*}$fabric_outside -max 20.0 [get_ports {scan_in[0]}]
 set_input_delay {*}$fabric_outside -min 0.0 [get_ports {scan_in[0]}]
-set_output_delay {*}$fabric_outside -max 10.0 [get_ports {scan_out[0]}]
+set_output_delay {*}$fabric_outside -max 5.0 [get_ports {scan_out[0]}]
 set_output_delay {*}$fabric_outside -min 0.0 [get_ports {scan_out[0]}]
-set_input_delay {*}$core_outside -max 10.0 $core_scan_in
+set_input_delay {*}$core_outside -max 20.0 $core_scan_in
 set_input_delay {*}$core_outside -min 0.0 $core_scan_in
-set_output_delay {*}$core_outside -max 10.0 $core_scan_out
+set_output_delay {*}$core_outside -max 5.0 $core_scan_out
 set_output_delay {*}$core_outside -min 0.0 $core_scan_out
 
 # FUNCTIONAL PORTS

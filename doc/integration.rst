@@ -184,8 +184,8 @@ more than a unit in its last printed digit.
 Constraints by mode
 -------------------
 
-Each mode has its own SDC, and both are timed at the slow and fast corners
-with 5% early and late derates on cells and nets.
+Each mode has its own SDC, and every mode is timed at the slow and fast
+corners with 5% early and late derates on cells and nets.
 
 .. list-table::
    :header-rows: 1
@@ -200,16 +200,27 @@ with 5% early and late derates on cells and nets.
      - ``spec_`` 3.4 ns, ``ahb_``, ``irq_`` and ``fabric_rst_n`` 10 ns,
        scan ports with their chain's clock
    * - ``shift``
-     - both 40 ns
+     - both 40 ns, high from 20 to 30 ns
      - ``scan_en`` = 1, ``test_mode`` = 1
-     - scan ports 10 ns, functional ports as in ``func``
+     - scan inputs 20 ns, scan outputs 5 ns, functional ports as in
+       ``func``
+   * - ``capture``
+     - both 40 ns, high from 20 to 30 ns
+     - ``scan_en`` = 0, ``test_mode`` = 1
+     - every input 20 ns and every output 5 ns, ``core_rst_n`` against
+       both clocks
 
 The budgets count from the mean clock arrival at the block's port registers.
 Setup uncertainty is 250 ps on ``core_clk`` and 500 ps on ``fabric_clk``, and
-hold uncertainty 50 ps on both. The only exceptions are between the two
-asynchronous clocks, each direction bounded to one period of the capturing
-clock with no hold check, and on ``core_rst_n``, bounded to one ``core_clk``
-period into its synchronizer.
+hold uncertainty 50 ps on both. In ``func`` and ``shift`` the only
+exceptions are between the two asynchronous clocks, each direction bounded
+to one period of the capturing clock with no hold check, and on
+``core_rst_n``, bounded to one period into its synchronizer. In ``capture``
+the tester drives both clocks on one time base, so paths between them are
+timed over one 40 ns period. They have no hold check, because only one clock
+pulses in a capture vector. The test modes' budgets follow the tester timing
+of the test procedure (inputs change 20 ns after an edge, outputs are strobed
+5 ns before the next).
 
 Frame time
 ----------

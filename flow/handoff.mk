@@ -10,12 +10,12 @@ HANDOFF_COPIES = $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).v \
 
 # SPEED GRADES
 # One layout is signed off at both grades, which differ only in the functional core_clk period. Each
-# grade takes its period from its sign-off configuration. Shift mode runs at 40 ns in both grades, so
-# its SDC is one file.
+# grade takes its period from its sign-off configuration. Shift and capture run at 40 ns in both
+# grades, so each has one SDC.
 HANDOFF_GRADES = 118mhz 130mhz
 HANDOFF_GRADE_CONFIG_118mhz = signoff/$(DESIGN).toml
 HANDOFF_GRADE_CONFIG_130mhz = signoff/$(DESIGN)_130mhz.toml
-HANDOFF_MODES = $(addprefix func_,$(HANDOFF_GRADES)) shift
+HANDOFF_MODES = $(addprefix func_,$(HANDOFF_GRADES)) shift capture
 HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc $(HANDOFF)/$(DESIGN)_$(mode)_resolved.sdc)
 
 # grade_period GRADE
@@ -64,6 +64,10 @@ $(HANDOFF)/$(DESIGN)_%.spef: $(HANDOFF_SPEF) scripts/scale_spef.awk
 	awk -v factor=$(HANDOFF_CAP_FACTOR_$*) -f scripts/scale_spef.awk $< > $@
 
 $(HANDOFF)/$(DESIGN)_shift.sdc: $(SHIFT_SDC)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN)_capture.sdc: $(CAPTURE_SDC)
 	@mkdir -p $(@D)
 	cp $< $@
 

@@ -31,6 +31,23 @@ vars = { CORE_PERIOD_NS = "$core_period_ns" }   # the grade's core_clk period, f
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# The capture mode runs on the 25 MHz test clock of shift, with the same uncertainties
+[[timing.clock]]
+name = "core_clk"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "fabric_clk"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.5]
+
 # PORTS BEYOND THE LOCKED BUDGETS
 # The AHB reset is released synchronously to fabric_clk and takes the budget of an ahb_ input
 [[timing.port]]
@@ -55,12 +72,22 @@ name = "*"
 modes = ["func"]
 driver = "sg13g2_buf_2"
 
-# Scan shift runs every port at 40 ns with the spectra stream's tighter budget
+# Scan shift runs every port at 40 ns with at least the spectra stream's budget
 [[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 3.4]
 output_ns = [0.0, 3.4]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+# Capture takes the tester timing of the test procedure at every port: inputs 20 ns after an edge,
+# outputs strobed 5 ns before the next
+[[timing.port]]
+name = "*"
+modes = ["capture"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 5.0]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
