@@ -546,15 +546,158 @@ hold time of up to 1.05 ns.
 Test
 ----
 
-Every flop is a scan flop (``sg13g2_sdfrbpq_1``, its reset tied off in the
-core domain) and every clock gate is ``sg13g2_slgcp_1`` behind
+Every flop is a scan flop (``sg13g2_sdfrbpq_1`` or ``_2``, its reset tied
+off in the core domain) and every clock gate is ``sg13g2_slgcp_1`` behind
 ``shb_clock_gate``, forced on by ``scan_en`` so that the enable logic is
-observed in capture. There are eight chains. Chain 0 holds the ``fabric_clk``
-flops and chains 1 to 7 the ``core_clk`` flops, balanced among themselves, so
-no chain changes clock. No chain ends on a synchronizer's first stage. In the
-``shift`` mode both clocks run at 40 ns with ``scan_en`` and ``test_mode``
-high. In ``func`` both are low. The scan ports stand in the RTL, with the
-outputs tied low, so that the RTL, the LEF and the netlist agree.
+observed in capture. There are eight chains. Chain 0 holds the 122
+``fabric_clk`` flops and chains 1 to 7 the ``core_clk`` flops, 644 each, so
+no chain changes clock. No chain ends on a synchronizer's first stage. In
+``func`` both ``scan_en`` and ``test_mode`` are low. The scan ports stand in
+the RTL, with the outputs tied low, so that the RTL, the LEF and the netlist
+agree.
+
+Test procedure
+~~~~~~~~~~~~~~
+
+The tester holds ``test_mode`` and ``fabric_rst_n`` high through the whole
+test. ``scan_en`` is high in shift and low in capture. Every test vector is
+40 ns long (25 MHz). Inputs change at 0 ns, outputs are strobed at 15 ns, and
+a clock that pulses in a vector is high from 20 to 30 ns and low otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - procedure
+     - vectors
+     - ``scan_en``
+     - clock pulses
+     - ports
+   * - load_unload
+     - one settle vector, then 644 shift vectors
+     - 1
+     - both clocks in each shift vector, none in the settle vector
+     - ``scan_in`` forced and ``scan_out`` strobed in each shift vector,
+       functional inputs at 0 and ``core_rst_n`` at 1
+   * - capture
+     - one settle vector, then one capture vector
+     - 0
+     - exactly one clock in the capture vector
+     - every non-clock input at the pattern's value from the settle vector
+       on, every output strobed in the capture vector
+
+Chain 0 is shorter than the others, so its first 522 shift vectors carry a
+padding 0 at ``scan_in[0]`` and ``scan_out[0]`` is compared only in the
+first 122 shift vectors of an unload. The settle vectors give ``scan_en``
+a whole vector to reach every ``SCE`` pin before a clock pulses. The test
+starts with the chain test, a flush of the repeating sequence 0011 through
+every chain with no capture. Each capture pattern then takes one
+load_unload, which unloads the previous pattern while it loads this one,
+and one capture. A last load_unload unloads the last pattern.
+
+In capture only one clock pulses: ``core_clk`` in a ``core_clk`` pattern and
+``fabric_clk`` in a ``fabric_clk`` pattern. The flops of the other domain
+keep their loaded values and are unloaded as loaded. A path between the two
+clocks is therefore launched at the last shift edge and captured at the
+pulse two vectors later, and no flop ever takes D at an edge of the other
+clock. Where both clocks pulse, in shift, every flop takes ``SCD``. This is
+how the crossing stages are kept from racing without a mask.
+
+In capture the rest of the block behaves functionally:
+
+- With ``test_mode`` high the core's reset comes from ``core_rst_n``
+  directly, so the pattern drives it like any other input, and it reaches
+  the fabric side's synchronizer of the core's reset state too. The copy
+  that resets ``spec_ready`` comes from its own synchronizer flop, which is a
+  scan flop. ``test_mode`` is never low in test, so the select of the
+  synchronized reset in functional mode is not tested.
+- ``fabric_rst_n`` stays high, so no flop is cleared asynchronously in test
+  and a fabric reset pin stuck high is not tested.
+- The ``RESET_B`` pins of the core flops and of most spares come from one
+  tie cell through a tree of repair buffers and inverters. A stuck-at-0 in
+  that tree clears flops in shift, which the chain test shows.
+- The clock gates follow their enables. A gated flop takes D at the pulse
+  only where its gate's enable (``GATE`` or ``SCE``) was high before the
+  pulse, and keeps its loaded value otherwise.
+- The SRAMs are black boxes. Shift writes and reads them at random, so their
+  read data is unknown in every vector. Every flop that captures it is
+  expected as X (not compared), and the SRAM inputs reach no compared point.
+  The logic that only feeds SRAM inputs (address, write data, mask and
+  enable terms) can therefore not be observed. Its faults are counted in the
+  coverage, not left out.
+- The spare cells stay as placed. The unused spare flops sit on the chains
+  with D tied, and the unused spare gates drive nothing. Release 1.3 uses
+  nine cells of ``spare_fabric_01`` in the ``MISSED`` logic, which is tested
+  like any other. The revision field's buffers take their inputs from tie
+  cells.
+
+``scan_en`` is held by case analysis in every mode's SDC, so the project's
+own check times its tree to the ``SCE`` pins of the flops and clock gates at
+the slow corner. It changes 20 ns after an edge and must arrive before the
+pulse of the same vector, with no credit for the settle vector.
+
+Fault model and coverage
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fault list holds a stuck-at-0 and a stuck-at-1 fault on every pin of
+every standard cell of the final netlist (spares, tie, clock-tree and
+clock-gate cells included) and on every port. SRAM pins are not fault sites.
+The list is collapsed by equivalence: a single-fanout net's driver fault
+joins its load fault, a buffer's or an inverter's input faults join the
+matching output faults, and an AND, NAND, OR or NOR input stuck at its
+controlling value joins the output fault that it forces. Each collapsed fault
+takes one of these classes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - meaning
+   * - DS
+     - detected by a capture pattern, a 0/1 difference at a strobed output or
+       an unloaded flop
+   * - DC
+     - detected by the chain test, in a simulation of shift through the
+       clock network, the clock gates and the scan path
+   * - UT
+     - untestable, tied: the site carries the stuck value as a constant from
+       tie cells
+   * - UU
+     - untestable, unused: no path from the site reaches a flop or an output
+   * - UR
+     - untestable, redundant: the solver shows that no test exists even with
+       every input, flop and SRAM output free and every SRAM input observed
+   * - AU
+     - ATPG-untestable: no test exists under the test-mode settings or the
+       SRAM black boxes, though one exists without them
+   * - PD
+     - possibly detected: the faulty value is unknown where the good one is
+       known
+   * - ND
+     - not detected, including every fault whose search ran out of time
+
+A fault takes the first class that applies, in the order UT, UU, DC, DS,
+UR, AU, PD, ND. The trace for UU passes through an SRAM from every input to
+every output, because a write and a later read join them in function, so the
+logic that only feeds SRAM inputs is AU, not UU.
+
+Test coverage is DS plus DC over all faults less UT, UU and UR, as test tools
+report it, so AU and PD faults stay in its denominator. Fault coverage is DS
+plus DC over all faults. Both are given on the collapsed and the uncollapsed
+list, for the block, for each clock domain and for each unit. Most cells of
+the flat netlist carry no module path in their names, so a site takes its
+domain and unit from the flops and SRAMs that it reaches. A site that reaches
+flops of both clocks is counted under both, one that reaches only outputs
+under none, and the clock trees, the ``scan_en`` tree, the ports and the
+unused spares have units of their own. The target is a stuck-at test
+coverage of at least 98% for the block, on the collapsed and on the
+uncollapsed list.
+
+A fault counts as untestable only with a proof: a constant traced from tie
+cells (UT), a structural trace (UU), or the solver's unsatisfiable result
+(UR, AU). A time-out is never a proof. Patterns are generated with a fixed
+seed and applied to the final netlist in the gate-level simulation as well
+as in the fault simulator. Neither at-speed testing nor transition faults are
+part of this test, and the SRAMs are left to the chip's memory test.
 
 Revision field
 --------------
