@@ -112,6 +112,25 @@ scan-shift-negative: $(BUILD)/final/$(DESIGN).odb scripts/scan_shift
 	! grep "^chain [^$(CUT_CHAIN)]: .* [1-9][0-9]* of [0-9]* bits wrong" $(BUILD)/scan_cut/shift.log
 	@grep -h "^cut\|^chain $(CUT_CHAIN):\|^scan_shift" $(BUILD)/scan_cut/shift.log
 
+# SCAN ENABLE TIMING
+# scan_en changes 20 ns after an edge and must reach every SCE pin before the next pulse. The
+# negative run lets it change 35 ns after the edge, which leaves 5 ns for an 8 ns tree, and must fail.
+# scan_en_run INPUT DELAY, LOG
+scan_en_run = SCAN_EN_NETLIST=$(BUILD)/final/$(DESIGN).v SCAN_EN_SPEF=$(BUILD)/final/$(DESIGN)_slow.spef \
+	SCAN_EN_INPUT_DELAY=$(1) $(call sta_run,scripts/scan_en_timing.tcl,$(2))
+
+.PHONY: scan-en-timing scan-en-timing-negative
+
+scan-en-timing: $(BUILD)/final/$(DESIGN).odb scripts/scan_en_timing.tcl
+	@mkdir -p $(BUILD)/scan_en
+	$(call scan_en_run,20.0,$(BUILD)/scan_en/scan_en.log) || { grep -h "^FAIL\|Error" $(BUILD)/scan_en/scan_en.log; exit 1; }
+	@grep -h "^scan_en_timing" $(BUILD)/scan_en/scan_en.log
+
+scan-en-timing-negative: $(BUILD)/final/$(DESIGN).odb scripts/scan_en_timing.tcl
+	@mkdir -p $(BUILD)/scan_en
+	! $(call scan_en_run,35.0,$(BUILD)/scan_en/late.log)
+	grep -h "^FAIL scan_en misses" $(BUILD)/scan_en/late.log
+
 # SPARE CELLS
 # The spare check reads a DEF and writes the spare table. On the final layout it takes release 1.2's
 # groups and the cells that the metal-only change used, and requires the revision of the RTL. Its
