@@ -1,0 +1,2 @@
+class AtpgError(Exception):
+    pass
