@@ -266,6 +266,21 @@ include eco/eco.mk
 # HAND-OFF VIEWS
 include flow/handoff.mk
 
+# TEST PATTERNS
+# The project's own pattern generator runs on the final netlist, and the gate-level simulation checks
+# its patterns and a sample of its detections
+include atpg/atpg.mk
+include atpg/pattern_check.mk
+
+# TEST HAND-OFF
+# The patterns, the chain description and the coverage report join the hand-off, and their read-back
+# joins its check
+include flow/test_handoff.mk
+
+handoff: test-handoff
+handoff-check: test-handoff-check
+handoff-check-negative: test-handoff-check-negative
+
 # RELEASE 1.0 BOUNDARY
 # The frozen start view of sign-off holds release 1.0's die, rows and pins. It is generated from that
 # release's final DEF, which this target rebuilds from its commit in a work tree of its own, and the
