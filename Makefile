@@ -249,6 +249,7 @@ ci:
 		"four-state check" "$(MAKE) --no-print-directory xcheck" \
 		"four-state check with frames" "$(MAKE) --no-print-directory xcheck-data xcheck-data-negative rules-negative" \
 		"bench with the clock-gating rules" "BENCH_BUILD=$(BUILD)/bench tests/run_bench.sh" \
+		"pattern generator self-tests" "$(MAKE) --no-print-directory atpg-selftest" \
 		"flow through placement" "$(MAKE) --no-print-directory -k ci-place check-floorplan check-floorplan-negative spare-check-placed" \
 		"equivalence after placement" "$(MAKE) --no-print-directory equivalence-place" \
 		"signoff early" "$(CI_SIGNOFF) --early $(BUILD)/place/placed.def --out $(BUILD)/signoff/ci_early"
@@ -324,6 +325,10 @@ signoff: backend power-sources synth
 		"RTL patch on release 1.2" "$(MAKE) --no-print-directory eco-patch-check" \
 		"spare power at 130 MHz" "$(MAKE) --no-print-directory spare-power" \
 		"scan shift" "$(MAKE) --no-print-directory scan-shift scan-shift-negative" \
+		"scan enable timing" "$(MAKE) --no-print-directory scan-en-timing scan-en-timing-negative" \
+		"final DEF of release 1.3" "$(MAKE) --no-print-directory release-1.3-check release-1.3-check-negative" \
+		"test patterns and their self-tests" "$(MAKE) --no-print-directory atpg atpg-selftest" \
+		"pattern checks in gate-level simulation" "$(MAKE) --no-print-directory pattern-check" \
 		"equivalence after placement" "$(MAKE) --no-print-directory equivalence-place" \
 		"four-state check" "$(MAKE) --no-print-directory xcheck" \
 		"four-state check with frames" "$(MAKE) --no-print-directory xcheck-data xcheck-data-negative rules-negative" \

@@ -358,3 +358,122 @@ is only in an ``IRQ_STATUS`` read; the used flop resets from
 ``fabric_rst_n`` through buffers alone, stands on ``FRAME``'s clock leaf and
 keeps its place on chain 0; every tapped net stays at seven loads or fewer,
 with no slew or capacitance violator.
+
+Manufacturing test
+------------------
+
+The test plan of release 1.4 (the specification's Test section with its test
+procedure, fault model and coverage rules, and the capture SDC) was reviewed
+by a reviewer with no part in it, who had the requirements, the
+specification, the RTL, the constraints and the final netlist of release
+1.3. The reviewer counted and collapsed the faults of the netlist with a
+script of its own, traced tie constants and reach, simulated the kit's clock
+gate through settle and capture vectors, and timed ``scan_en`` with a timer
+run of its own. No pattern generator or fault simulator had run then. The
+findings below were settled as the last column says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T-1
+     - 627 cells feed only SRAM inputs (``_25778_``, the AND of select and
+       write into ``u_coef_0``'s ``A_WEN``). The macros' Liberty has no arc
+       from input to output, so a reach trace that stops at a macro calls
+       their faults unused and drops them from the denominator, while the
+       plan meant to count them. Which list the 98% target holds for was
+       not said.
+     - major
+     - The unused trace passes through an SRAM from every input to every
+       output. Classes take a fixed order. The target holds for both lists.
+       Memory captures (write, read, capture) observe the logic in front of
+       the SRAMs.
+     - the generator's self-tests (a site that only feeds an SRAM input is
+       not unused); the pattern check's unused trace through the SRAMs and
+       its negative run
+   * - T-2
+     - All seven wrappers tie the BIST pins, and only the map, matrix and
+       equalizer can be reached from the host, so ``u_spec_a``,
+       ``u_spec_b``, ``u_coef_0`` and ``u_coef_1`` have no path for a memory
+       test. Shift writes them at random, since ``A_MEN`` is not gated by
+       ``scan_en``.
+     - major
+     - No change to the layout. Listed as open: the chip's memory test
+       reaches three SRAMs over AHB only. A later base can bring out a BIST
+       port or gate ``A_MEN`` with ``scan_en``.
+     - listed in README and the release notes
+   * - T-3
+     - ``fabric_rst_n`` is held high, so a stuck-at-1 at ``rebuffer5584``
+       (the reset of 34 fabric registers) is never detected.
+     - minor
+     - Kept: the faults are ATPG-untestable and counted. A reset pulse
+       procedure is a possible addition for a later release.
+     - the coverage report's AU rows (``blocked_by:fabric_rst_n``)
+   * - T-4
+     - ``test_mode`` is held high, so the select of the synchronized reset
+       (``_25844_``, ``A0`` from ``u_core_reset.stage[2]``) is never tested.
+     - minor
+     - Kept, as for T-3 (``blocked_by:test_mode``).
+     - the coverage report's AU rows
+   * - T-5
+     - 30,345 of the 37,441 cells have flat names, so a unit by module path
+       needs a rule. Ten cells reach both clocks, 48 reach only outputs, and
+       some sites fit two classes (``spare_core_00_nand2_0``'s output is both
+       tied and unused).
+     - minor
+     - Units and domains follow the flops and SRAMs that a site reaches,
+       with rows for both and none, and the class order settles overlaps.
+       The rows must add up to the block's totals.
+     - the generator's sum check and its negative self-test
+   * - T-6
+     - The Test section said the spare flops have D tied, but release 1.3
+       uses ``spare_fabric_01_flop_0`` and eight spare gates. 88 flops are
+       ``sg13g2_sdfrbpq_2``. The core's ``RESET_B`` pins come from one tie
+       cell through about 800 repair buffers, whose stuck-at-0 clears flops
+       in shift.
+     - minor
+     - Text corrected. ``RESET_B`` is an asynchronous clear in the chain
+       test's simulation, which classifies the tie tree's faults.
+     - the generator's chain-test simulation; the pattern check's DC sample
+   * - T-7
+     - ``scan_en`` is held by case analysis in every SDC, so nothing timed
+       its tree of 872 cells to 4,739 ``SCE`` pins.
+     - minor
+     - A project check times the tree against the pulse of the vector in
+       which ``scan_en`` changes, with no credit for the settle vector.
+     - ``make scan-en-timing`` (+11.837 ns) and its negative run
+   * - T-8
+     - The sign-off configuration gave capture ports 3.4 ns while the SDC
+       sets 20 ns and 5 ns, the integration notes had no capture mode, and
+       the hand-off had no capture SDC.
+     - minor
+     - Capture's port entry follows the tester timing, the notes gained the
+       mode, and the hand-off writes the capture SDC and its resolved copy.
+     - sign-off's sdc check at both grades; ``make handoff-check``
+   * - T-9
+     - The plan did not say that bits captured from SRAM read data are
+       masked in the patterns, nor how the chain test is compared.
+     - minor
+     - The plan says both: the chain test's unload follows a whole load, so
+       every bit is compared, and read-data bits are X in the expected
+       values.
+     - ``make pattern-check``
+   * - T-10
+     - The 130 MHz grade is screened with slow stuck-at patterns only. A
+       0.3 ns resistive defect on the broadcast wire would pass.
+     - minor
+     - Listed as open: no transition-fault or at-speed patterns.
+     - listed in README and the release notes
+
+The reviewer found sound: no capture race between the clocks, since one
+clock pulses per capture and every flop takes ``SCD`` where both pulse; the
+clock gate in the kit's model never pulses in a settle vector and follows
+its enable in capture; SRAM outputs reach only register D pins, so their
+unknowns stay in those bits; no latch besides the clock gates and no
+combinational loop; capture hold met at every corner (worst +0.14 ns into
+``u_matrix``'s ``A_DIN[13]``); and chain 0's padding of 522 vectors.

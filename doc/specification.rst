@@ -584,6 +584,12 @@ a clock that pulses in a vector is high from 20 to 30 ns and low otherwise.
      - exactly one clock in the capture vector
      - every non-clock input at the pattern's value from the settle vector
        on, every output strobed in the capture vector
+   * - memory capture
+     - one settle vector, then two to four capture vectors
+     - 0
+     - ``core_clk`` once in each capture vector
+     - inputs as in capture, every output strobed in the first capture
+       vector only
 
 Chain 0 is shorter than the others, so its first 522 shift vectors carry a
 padding 0 at ``scan_in[0]`` and ``scan_out[0]`` is compared only in the
@@ -594,7 +600,10 @@ every chain with no capture. Each capture pattern then takes one
 load_unload, which unloads the previous pattern while it loads this one,
 and one capture. A last load_unload unloads the last pattern.
 
-In capture only one clock pulses: ``core_clk`` in a ``core_clk`` pattern and
+A memory capture lets a pattern write an SRAM word at one pulse, read it at
+a later one and capture the read data at the last, so that the logic in
+front of the SRAMs can be observed (see below). In capture only one clock
+pulses: ``core_clk`` in a ``core_clk`` pattern and a memory capture, and
 ``fabric_clk`` in a ``fabric_clk`` pattern. The flops of the other domain
 keep their loaded values and are unloaded as loaded. A path between the two
 clocks is therefore launched at the last shift edge and captured at the
@@ -618,12 +627,17 @@ In capture the rest of the block behaves functionally:
 - The clock gates follow their enables. A gated flop takes D at the pulse
   only where its gate's enable (``GATE`` or ``SCE``) was high before the
   pulse, and keeps its loaded value otherwise.
-- The SRAMs are black boxes. Shift writes and reads them at random, so their
-  read data is unknown in every vector. Every flop that captures it is
-  expected as X (not compared), and the SRAM inputs reach no compared point.
-  The logic that only feeds SRAM inputs (address, write data, mask and
-  enable terms) can therefore not be observed. Its faults are counted in the
-  coverage, not left out.
+- Shift writes and reads the SRAMs at random, so their contents and read
+  data are unknown when a capture starts. In a single-pulse capture they are
+  black boxes: every flop that captures read data is expected as X (not
+  compared), and the SRAM inputs reach no compared point. In a memory
+  capture they act as the kit's behavioral model says (a write where
+  ``A_MEN`` and ``A_WEN`` are high, a read where ``A_MEN`` and ``A_REN`` are
+  high, the output held otherwise), so a word written in the capture is
+  known when it is read back, and everything else stays unknown. The logic
+  in front of the SRAMs (address, write data, mask and enable terms) is
+  observed only through such a write and read. Its faults are counted in
+  the coverage, not left out.
 - The spare cells stay as placed. The unused spare flops sit on the chains
   with D tied, and the unused spare gates drive nothing. Release 1.3 uses
   nine cells of ``spare_fabric_01`` in the ``MISSED`` logic, which is tested
