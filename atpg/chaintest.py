@@ -242,11 +242,12 @@ def run_chain_test(model, settings, faults, simulator, targets, threads, log):
     results = {}
     with ThreadPoolExecutor(max_workers=threads) as executor:
         for job, answer in zip(jobs, executor.map(simulate, jobs)):
-            detect_vector, detect_strobe, possible_vector, possible_strobe = answer
+            detect_vector, detect_strobe, possible_vector, possible_strobe, detect_kind = answer
             for index, fault in enumerate(job[0]):
                 if detect_vector[index] >= 0:
                     chain = model.chains[detect_strobe[index]]
-                    results[fault] = ('DC', f'pattern=0 at={chain["scan_out"]}')
+                    way = 'constant_unload' if detect_kind[index] else 'simulation'
+                    results[fault] = ('DC', f'pattern=0 at={chain["scan_out"]} by={way}')
                 elif possible_vector[index] >= 0:
                     chain = model.chains[possible_strobe[index]]
                     results[fault] = ('PD', f'pattern=0 at={chain["scan_out"]}')

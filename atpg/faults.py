@@ -1,5 +1,6 @@
 from collections import Counter
 
+from .memory import find_macros
 from .model import (INPUT, CONST0, CONST1, XSRC, CLOCK, CELL, GCLK, ENABLE, CAPTURE, OUTPUT, MACRO_IN, SINK,
                     is_buffer)
 
@@ -93,23 +94,45 @@ class FaultList:
         return self.tied[driver], self.tie_source[driver]
 
     # OBSERVABILITY
+    def macro_pins(self):
+        """SRAM input nodes and output nodes by instance."""
+        model = self.model
+        inputs, outputs = {}, {}
+        for node in model.macro_inputs:
+            inputs.setdefault(model.label[node].rsplit('/', 1)[0], []).append(node)
+        for node in model.macro_outputs:
+            outputs.setdefault(model.label[node].rsplit('/', 1)[0], []).append(node)
+        return inputs, outputs
+
+    def through_macros(self, start, merge):
+        """Backward propagation of a node property in level order, where every input of an SRAM takes the
+        property of all its outputs, repeated until no SRAM input changes."""
+        model = self.model
+        inputs, outputs = self.macro_pins()
+        value = list(start)
+        while True:
+            for node in reversed(model.order):
+                if model.kind[node] in (OUTPUT, CAPTURE, MACRO_IN):
+                    continue
+                for target, _ in model.fanout[node]:
+                    value[node] = merge(value[node], value[target])
+            changed = False
+            for name, pins in inputs.items():
+                combined = None
+                for node in pins + outputs.get(name, []):
+                    combined = merge(combined, value[node])
+                for node in pins:
+                    if merge(value[node], combined) != value[node]:
+                        value[node] = merge(value[node], combined)
+                        changed = True
+            if not changed:
+                return value
+
     def observability(self):
         model = self.model
-        reach = [False] * len(model.kind)
-        register = [False] * len(model.kind)
-        for node in reversed(model.order):
-            kind = model.kind[node]
-            if kind in (OUTPUT, CAPTURE):
-                reach[node] = register[node] = True
-            elif kind == MACRO_IN:
-                reach[node] = True
-            else:
-                for target, _ in model.fanout[node]:
-                    if reach[target]:
-                        reach[node] = True
-                    if register[target]:
-                        register[node] = True
-        self.reach, self.register_reach = reach, register
+        start = [model.kind[node] in (OUTPUT, CAPTURE) for node in range(len(model.kind))]
+        # a path through an SRAM runs from each of its inputs to each of its outputs
+        self.reach = self.through_macros(start, lambda first, second: bool(first) or bool(second))
 
     # SHIFT STRUCTURE
     def shift_structure(self):
@@ -203,18 +226,20 @@ class FaultList:
 
     # DOMAINS
     def domains(self):
+        """Clocks of the registers and SRAMs that a node reaches, as a bit mask over the clock ports."""
         model = self.model
         clocks = list(model.clock_node)
         self.clock_names = clocks
-        mask = [0] * len(model.kind)
         self.flop_of_capture = {flop.node: flop for flop in model.flops}
-        for node in reversed(model.order):
-            if model.kind[node] == CAPTURE:
-                mask[node] = 1 << clocks.index(self.flop_of_capture[node].clock)
-            else:
-                for target, _ in model.fanout[node]:
-                    mask[node] |= mask[target]
-        self.domain_mask = mask
+        start = [0] * len(model.kind)
+        for flop in model.flops:
+            start[flop.node] = 1 << clocks.index(flop.clock)
+        inputs, _ = self.macro_pins()
+        for macro in find_macros(model):
+            if macro.clock:
+                for node in inputs[macro.name]:
+                    start[node] |= 1 << clocks.index(macro.clock)
+        self.domain_mask = self.through_macros(start, lambda first, second: (first or 0) | (second or 0))
 
     def domain(self, fault):
         model = self.model
@@ -223,9 +248,11 @@ class FaultList:
         if model.kind[node] == CAPTURE:
             return self.flop_of_capture[node].clock
         value = self.domain_mask[node]
-        if value in (1, 2):
-            return self.clock_names[value.bit_length() - 1]
-        return 'none'
+        if value == 0:
+            return 'none'
+        if value & (value - 1):
+            return 'both'
+        return self.clock_names[value.bit_length() - 1]
 
     # UNITS
     def units(self):

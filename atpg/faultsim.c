@@ -340,7 +340,7 @@ typedef struct {
     const int *fault_node, *fault_slot, *fault_value;
     int next_word;
     pthread_mutex_t *lock;
-    int *detect_vector, *detect_strobe, *possible_vector, *possible_strobe;
+    int *detect_vector, *detect_strobe, *possible_vector, *possible_strobe, *detect_kind;
 } ChainJob;
 
 typedef struct {
@@ -663,8 +663,10 @@ static void chain_word(ChainJob *job, ChainState *state, int first, int count)
     word found = 0, maybe = 0;
     int *detect_vector = job->detect_vector + first, *detect_strobe = job->detect_strobe + first;
     int *possible_vector = job->possible_vector + first, *possible_strobe = job->possible_strobe + first;
+    int *detect_kind = job->detect_kind + first;
     for (int index = 0; index < count; index++)
-        detect_vector[index] = detect_strobe[index] = possible_vector[index] = possible_strobe[index] = -1;
+        detect_vector[index] = detect_strobe[index] = possible_vector[index] = possible_strobe[index] =
+            detect_kind[index] = -1;
 
     for (int vector = 0; vector < job->vectors; vector++) {
         set_sources(job, state, vector, 0);
@@ -679,6 +681,7 @@ static void chain_word(ChainJob *job, ChainState *state, int first, int count)
             if (good == 2)
                 continue;
             word hard = (good ? state->zero[node] : state->one[node]) & active & ~found;
+            word plain = hard;
             word unknown = ~(state->one[node] | state->zero[node]) & active & ~found;
             for (word bits = unknown; bits; bits &= bits - 1) {
                 int bit = __builtin_ctzll(bits);
@@ -701,6 +704,8 @@ static void chain_word(ChainJob *job, ChainState *state, int first, int count)
                 hard &= hard - 1;
                 detect_vector[bit] = vector;
                 detect_strobe[bit] = strobe;
+                /* 0: a plain difference, 1: opposite values needed of one named unknown start */
+                detect_kind[bit] = (plain >> bit) & 1 ? 0 : 1;
                 found |= (word)1 << bit;
             }
             while (soft) {
@@ -778,7 +783,7 @@ void chain_test(void *handle, int vectors, int inputs, const int *input_node, co
                 const int *order,
                 int registers, const int *register_list, int faults, const int *fault_node, const int *fault_slot,
                 const int *fault_value, int threads, int *detect_vector, int *detect_strobe, int *possible_vector,
-                int *possible_strobe)
+                int *possible_strobe, int *detect_kind)
 {
     Circuit *circuit = handle;
     pthread_mutex_t lock = PTHREAD_MUTEX_INITIALIZER;
@@ -786,7 +791,7 @@ void chain_test(void *handle, int vectors, int inputs, const int *input_node, co
                     clock_node, strobe_node, order, register_list, pulse, compare, named, scan_in_slot,
                     scan_enable_slot, expected, faults, fault_node,
                     fault_slot, fault_value, 0, &lock, detect_vector, detect_strobe, possible_vector,
-                    possible_strobe};
+                    possible_strobe, detect_kind};
     if (expected[0] == -1) {
         /* good machine: one word without faults, whose strobes become the expected values */
         ChainState *state = new_state(circuit, strobes);
@@ -814,4 +819,531 @@ void chain_test(void *handle, int vectors, int inputs, const int *input_node, co
         pthread_create(&thread[index], NULL, chain_worker, &job);
     for (int index = 0; index < threads; index++)
         pthread_join(thread[index], NULL);
+}
+
+/* MEMORY PATTERNS */
+/* A memory pattern pulses core_clk on several frames with the inputs held. The SRAMs are modelled between
+   the frames, and every unknown control makes the contents or the read data unknown. */
+#define MAX_WRITES 4
+#define MAX_MACROS 16
+
+typedef struct {
+    int width, address_bits, pulses;
+    const int *pulse, *address, *din, *bm, *dout;
+    int control[4];  /* BIST enable, A_MEN, A_WEN, A_REN */
+} Macro;
+
+typedef struct {
+    word dout1[64], dout0[64];
+    word poisoned;
+    int writes[64];
+    int address[64][MAX_WRITES];
+    word value1[64][MAX_WRITES], value0[64][MAX_WRITES];
+} Memory;
+
+typedef struct {
+    int count;
+    Macro macro[MAX_MACROS];
+} Macros;
+
+static int read_macros(Macros *macros, int count, const int *layout)
+{
+    if (count > MAX_MACROS)
+        return -1;
+    macros->count = count;
+    const int *at = layout;
+    for (int index = 0; index < count; index++) {
+        Macro *macro = &macros->macro[index];
+        macro->width = *at++;
+        macro->address_bits = *at++;
+        macro->pulses = *at++;
+        macro->pulse = at;
+        at += macro->pulses;
+        for (int index = 0; index < 4; index++)
+            macro->control[index] = *at++;
+        macro->address = at;
+        at += macro->address_bits;
+        macro->din = at;
+        at += macro->width;
+        macro->bm = at;
+        at += macro->width;
+        macro->dout = at;
+        at += macro->width;
+        if (macro->width > 64 || macro->address_bits > 30)
+            return -1;
+    }
+    return 0;
+}
+
+typedef struct {
+    const word *one, *zero, *faulty1, *faulty0;
+    const int *seen;
+    int epoch;
+} View;
+
+static void view_value(const View *view, int node, word *one, word *zero)
+{
+    if (node < 0) {
+        *one = 0;
+        *zero = 0;
+    } else if (view->seen && view->seen[node] == view->epoch) {
+        *one = view->faulty1[node];
+        *zero = view->faulty0[node];
+    } else {
+        *one = view->one[node];
+        *zero = view->zero[node];
+    }
+}
+
+static void memory_clear(Memory *memory)
+{
+    memset(memory, 0, sizeof(Memory));
+}
+
+/* word at an address before this pulse, unknown where never written */
+static void memory_lookup(const Memory *memory, int lane, int address, word *one, word *zero)
+{
+    *one = 0;
+    *zero = 0;
+    if ((memory->poisoned >> lane) & 1)
+        return;
+    for (int entry = memory->writes[lane] - 1; entry >= 0; entry--)
+        if (memory->address[lane][entry] == address) {
+            *one = memory->value1[lane][entry];
+            *zero = memory->value0[lane][entry];
+            return;
+        }
+}
+
+static void memory_store(Memory *memory, int lane, int address, word one, word zero)
+{
+    for (int entry = 0; entry < memory->writes[lane]; entry++)
+        if (memory->address[lane][entry] == address) {
+            memory->value1[lane][entry] = one;
+            memory->value0[lane][entry] = zero;
+            return;
+        }
+    if (memory->writes[lane] == MAX_WRITES) {
+        memory->poisoned |= (word)1 << lane;
+        return;
+    }
+    int entry = memory->writes[lane]++;
+    memory->address[lane][entry] = address;
+    memory->value1[lane][entry] = one;
+    memory->value0[lane][entry] = zero;
+}
+
+static word bus_lane(const View *view, const int *nodes, int count, int lane, word *known)
+{
+    word value = 0, sure = 0;
+    for (int bit = 0; bit < count; bit++) {
+        word one, zero;
+        view_value(view, nodes[bit], &one, &zero);
+        value |= ((one >> lane) & 1) << bit;
+        sure |= (((one | zero) >> lane) & 1) << bit;
+    }
+    *known = sure;
+    return value;
+}
+
+/* One rising edge of the macro clock, following the kit's behavioral model with unknowns made pessimistic */
+static void memory_step(const Macro *macro, Memory *memory, const View *view, word valid)
+{
+    word width_mask = macro->width == 64 ? ALL : (((word)1 << macro->width) - 1);
+    word pulse1 = ALL, pulse0 = 0;
+    for (int index = 0; index < macro->pulses; index++) {
+        word one, zero;
+        view_value(view, macro->pulse[index], &one, &zero);
+        pulse1 &= one;
+        pulse0 |= zero;
+    }
+    word bist1, bist0, men1, men0, wen1, wen0, ren1, ren0;
+    view_value(view, macro->control[0], &bist1, &bist0);
+    view_value(view, macro->control[1], &men1, &men0);
+    view_value(view, macro->control[2], &wen1, &wen0);
+    view_value(view, macro->control[3], &ren1, &ren0);
+    for (word lanes = valid & ~pulse0; lanes; lanes &= lanes - 1) {
+        int lane = __builtin_ctzll(lanes);
+        word bit = (word)1 << lane;
+        int blind = !(pulse1 & bit) || !(bist0 & bit);
+        if (!blind && (men0 & bit))
+            continue;
+        if (blind || !(men1 & bit) || !((wen1 | wen0) & bit)) {
+            memory->poisoned |= bit;
+            memory->dout1[lane] = memory->dout0[lane] = 0;
+            continue;
+        }
+        int write = (wen1 & bit) != 0;
+        int read = (ren1 & bit) != 0, maybe_read = !(ren0 & bit);
+        word known;
+        int address = (int)bus_lane(view, macro->address, macro->address_bits, lane, &known);
+        word all_known = macro->address_bits == 64 ? ALL : (((word)1 << macro->address_bits) - 1);
+        if (known != all_known) {
+            if (write)
+                memory->poisoned |= bit;
+            if (maybe_read)
+                memory->dout1[lane] = memory->dout0[lane] = 0;
+            continue;
+        }
+        word old1, old0, value1, value0;
+        memory_lookup(memory, lane, address, &old1, &old0);
+        if (write) {
+            word din_known, bm_known;
+            word din = bus_lane(view, macro->din, macro->width, lane, &din_known);
+            word bm = bus_lane(view, macro->bm, macro->width, lane, &bm_known);
+            word din1 = din & din_known, din0 = ~din & din_known;
+            word bm1 = bm & bm_known, bm0 = ~bm & bm_known;
+            value1 = ((bm1 & din1) | (bm0 & old1)) & width_mask;
+            value0 = ((bm1 & din0) | (bm0 & old0) | (din0 & old0)) & width_mask;
+            memory_store(memory, lane, address, value1, value0);
+        } else {
+            value1 = old1;
+            value0 = old0;
+        }
+        if (read) {
+            memory->dout1[lane] = value1;
+            memory->dout0[lane] = value0;
+        } else if (maybe_read) {
+            memory->dout1[lane] &= value1;
+            memory->dout0[lane] &= value0;
+        }
+    }
+}
+
+static void memory_outputs(const Macro *macro, const Memory *memory, word *one, word *zero)
+{
+    for (int bit = 0; bit < macro->width; bit++) {
+        int node = macro->dout[bit];
+        if (node < 0)
+            continue;
+        word value1 = 0, value0 = 0;
+        for (int lane = 0; lane < 64; lane++) {
+            value1 |= ((memory->dout1[lane] >> bit) & 1) << lane;
+            value0 |= ((memory->dout0[lane] >> bit) & 1) << lane;
+        }
+        one[node] = value1;
+        zero[node] = value0;
+    }
+}
+
+static void evaluate_frame(const Circuit *circuit, word *one, word *zero)
+{
+    word in1[MAX_FANIN], in0[MAX_FANIN];
+    for (int index = 0; index < circuit->nodes; index++) {
+        int node = circuit->order[index];
+        int kind = circuit->kind[node];
+        if (kind == CONST0) { one[node] = 0; zero[node] = ALL; continue; }
+        if (kind == CONST1) { one[node] = ALL; zero[node] = 0; continue; }
+        if (is_source(kind))
+            continue;
+        int first = circuit->fanin_at[node], count = circuit->fanin_at[node + 1] - first;
+        for (int slot = 0; slot < count; slot++) {
+            in1[slot] = one[circuit->fanin[first + slot]];
+            in0[slot] = zero[circuit->fanin[first + slot]];
+        }
+        run(circuit->program + circuit->program_at[node], in1, in0, &one[node], &zero[node]);
+    }
+}
+
+/* Good machine of up to 64 memory patterns: values of every frame, and the memories before every pulse */
+static void memory_good_frames(const Circuit *circuit, const Macros *macros, int frames, const word *one,
+                               const word *zero, word valid, word *frame1, word *frame0, Memory *memories)
+{
+    int nodes = circuit->nodes;
+    memcpy(frame1, one, sizeof(word) * nodes);
+    memcpy(frame0, zero, sizeof(word) * nodes);
+    for (int node = 0; node < nodes; node++)
+        if (circuit->kind[node] == XSRC)
+            frame1[node] = frame0[node] = 0;
+    for (int index = 0; index < macros->count; index++)
+        memory_clear(&memories[index]);
+    for (int frame = 0; frame < frames; frame++) {
+        word *now1 = frame1 + (long)frame * nodes, *now0 = frame0 + (long)frame * nodes;
+        evaluate_frame(circuit, now1, now0);
+        if (frame + 1 == frames)
+            break;
+        word *next1 = now1 + nodes, *next0 = now0 + nodes;
+        memcpy(next1, now1, sizeof(word) * nodes);
+        memcpy(next0, now0, sizeof(word) * nodes);
+        for (int flop = 0; flop < circuit->flops; flop++) {
+            next1[circuit->flop_state[flop]] = now1[circuit->flop_capture[flop]];
+            next0[circuit->flop_state[flop]] = now0[circuit->flop_capture[flop]];
+        }
+        View view = {now1, now0, NULL, NULL, NULL, 0};
+        for (int index = 0; index < macros->count; index++) {
+            Memory *before = &memories[(long)frame * macros->count + index];
+            Memory *after = &memories[(long)(frame + 1) * macros->count + index];
+            memcpy(after, before, sizeof(Memory));
+            memory_step(&macros->macro[index], after, &view, valid);
+            memory_outputs(&macros->macro[index], after, next1, next0);
+        }
+    }
+}
+
+int memory_good(void *handle, int frames, int macro_count, const int *layout, const word *one, const word *zero,
+                word valid, word *first1, word *first0, word *last1, word *last0)
+{
+    Circuit *circuit = handle;
+    Macros macros;
+    if (frames < 1 || read_macros(&macros, macro_count, layout) < 0)
+        return -1;
+    int nodes = circuit->nodes;
+    word *frame1 = malloc(sizeof(word) * nodes * frames), *frame0 = malloc(sizeof(word) * nodes * frames);
+    Memory *memories = malloc(sizeof(Memory) * (macro_count + 1) * frames);
+    memory_good_frames(circuit, &macros, frames, one, zero, valid, frame1, frame0, memories);
+    memcpy(first1, frame1, sizeof(word) * nodes);
+    memcpy(first0, frame0, sizeof(word) * nodes);
+    memcpy(last1, frame1 + (long)(frames - 1) * nodes, sizeof(word) * nodes);
+    memcpy(last0, frame0 + (long)(frames - 1) * nodes, sizeof(word) * nodes);
+    free(frame1); free(frame0); free(memories);
+    return 0;
+}
+
+static int macro_touched(const Macro *macro, const int *seen, int epoch)
+{
+    const int *groups[5] = {macro->pulse, macro->control, macro->address, macro->din, macro->bm};
+    int sizes[5] = {macro->pulses, 4, macro->address_bits, macro->width, macro->width};
+    for (int group = 0; group < 5; group++)
+        for (int item = 0; item < sizes[group]; item++)
+            if (groups[group][item] >= 0 && seen[groups[group][item]] == epoch)
+                return 1;
+    return 0;
+}
+
+typedef struct {
+    const Circuit *circuit;
+    const Macros *macros;
+    int frames, outputs;
+    const word *frame1, *frame0;
+    const Memory *memories;
+    word valid;
+    const int *fault_node, *fault_slot, *fault_value;
+    int first, last;
+    int *detect_bit, *detect_rank, *possible_bit, *possible_rank;
+} MemoryJob;
+
+typedef struct {
+    word *faulty1, *faulty0;
+    int *seen, *queued, *bucket_at, *bucket_size, *bucket, *changed;
+    int changes;
+} Work;
+
+/* Faulty values of one frame from the fault site and from seeds at source nodes, in level order */
+static void propagate(const Circuit *circuit, Work *work, int epoch, const word *one, const word *zero, word valid,
+                      int site, int slot, int value, int seeds, const int *seed_node, const word *seed1,
+                      const word *seed0)
+{
+    word in1[MAX_FANIN], in0[MAX_FANIN];
+    int low = circuit->levels, high = -1;
+    work->changes = 0;
+
+#define QUEUE(target) do { \
+        int queued_node = (target); \
+        if (work->queued[queued_node] != epoch) { \
+            work->queued[queued_node] = epoch; \
+            int queued_level = circuit->level[queued_node]; \
+            work->bucket[work->bucket_at[queued_level] + work->bucket_size[queued_level]++] = queued_node; \
+            if (queued_level < low) low = queued_level; \
+            if (queued_level > high) high = queued_level; \
+        } \
+    } while (0)
+
+    for (int index = 0; index < seeds; index++) {
+        int node = seed_node[index];
+        if (!(((seed1[index] ^ one[node]) | (seed0[index] ^ zero[node])) & valid))
+            continue;
+        work->faulty1[node] = seed1[index];
+        work->faulty0[node] = seed0[index];
+        work->seen[node] = epoch;
+        work->changed[work->changes++] = node;
+        for (int edge = circuit->fanout_at[node]; edge < circuit->fanout_at[node + 1]; edge++)
+            QUEUE(circuit->fanout[edge]);
+    }
+    QUEUE(site);
+    while (low <= high) {
+        if (work->bucket_size[low] == 0) { low++; continue; }
+        int node = work->bucket[work->bucket_at[low] + --work->bucket_size[low]];
+        word out1, out0;
+        if (node == site && slot < 0) {
+            out1 = value ? ALL : 0;
+            out0 = value ? 0 : ALL;
+        } else if (is_source(circuit->kind[node])) {
+            continue;
+        } else {
+            int first = circuit->fanin_at[node], count = circuit->fanin_at[node + 1] - first;
+            for (int index = 0; index < count; index++) {
+                int source = circuit->fanin[first + index];
+                if (work->seen[source] == epoch) {
+                    in1[index] = work->faulty1[source];
+                    in0[index] = work->faulty0[source];
+                } else {
+                    in1[index] = one[source];
+                    in0[index] = zero[source];
+                }
+            }
+            if (node == site) {
+                in1[slot] = value ? ALL : 0;
+                in0[slot] = value ? 0 : ALL;
+            }
+            run(circuit->program + circuit->program_at[node], in1, in0, &out1, &out0);
+        }
+        if (!(((out1 ^ one[node]) | (out0 ^ zero[node])) & valid))
+            continue;
+        work->faulty1[node] = out1;
+        work->faulty0[node] = out0;
+        work->seen[node] = epoch;
+        work->changed[work->changes++] = node;
+        for (int edge = circuit->fanout_at[node]; edge < circuit->fanout_at[node + 1]; edge++)
+            QUEUE(circuit->fanout[edge]);
+    }
+#undef QUEUE
+}
+
+static void *memory_worker(void *argument)
+{
+    MemoryJob *job = argument;
+    const Circuit *circuit = job->circuit;
+    const Macros *macros = job->macros;
+    int nodes = circuit->nodes;
+    Work work;
+    work.faulty1 = malloc(sizeof(word) * nodes);
+    work.faulty0 = malloc(sizeof(word) * nodes);
+    work.seen = calloc(nodes, sizeof(int));
+    work.queued = calloc(nodes, sizeof(int));
+    work.bucket_at = calloc(circuit->levels + 1, sizeof(int));
+    work.bucket_size = calloc(circuit->levels, sizeof(int));
+    work.bucket = malloc(sizeof(int) * (nodes + 1));
+    work.changed = malloc(sizeof(int) * (nodes + 1));
+    int *level_count = calloc(circuit->levels, sizeof(int));
+    for (int node = 0; node < nodes; node++)
+        level_count[circuit->level[node]]++;
+    for (int level = 0; level < circuit->levels; level++)
+        work.bucket_at[level + 1] = work.bucket_at[level] + level_count[level];
+    int *flop_of_capture = malloc(sizeof(int) * nodes);
+    for (int node = 0; node < nodes; node++)
+        flop_of_capture[node] = -1;
+    for (int flop = 0; flop < circuit->flops; flop++)
+        flop_of_capture[circuit->flop_capture[flop]] = flop;
+    int capacity = circuit->flops + 64 * macros->count + 1;
+    int *seed_node = malloc(sizeof(int) * capacity);
+    word *seed1 = malloc(sizeof(word) * capacity), *seed0 = malloc(sizeof(word) * capacity);
+    Memory *faulty_memory = malloc(sizeof(Memory) * (macros->count + 1));
+    int diverged[MAX_MACROS];
+    int epoch = 0;
+
+    for (int fault = job->first; fault < job->last; fault++) {
+        int site = job->fault_node[fault], slot = job->fault_slot[fault], value = job->fault_value[fault];
+        int best_bit = 64, best_rank = 0x7fffffff, maybe_bit = 64, maybe_rank = 0x7fffffff;
+        int seeds = 0;
+        for (int index = 0; index < macros->count; index++)
+            diverged[index] = 0;
+        for (int frame = 0; frame < job->frames; frame++) {
+            const word *one = job->frame1 + (long)frame * nodes, *zero = job->frame0 + (long)frame * nodes;
+            epoch++;
+            propagate(circuit, &work, epoch, one, zero, job->valid, site, slot, value, seeds, seed_node, seed1,
+                      seed0);
+            int last = frame + 1 == job->frames;
+            for (int index = 0; index < work.changes; index++) {
+                int node = work.changed[index];
+                int rank = circuit->rank[node];
+                if (rank < 0)
+                    continue;
+                if (frame == 0 ? circuit->kind[node] != OUTPUT : (!last || circuit->kind[node] != CAPTURE))
+                    continue;
+                word hard = ((one[node] & work.faulty0[node]) | (zero[node] & work.faulty1[node])) & job->valid;
+                word soft = (one[node] | zero[node]) & ~(work.faulty1[node] | work.faulty0[node]) & job->valid;
+                if (hard) {
+                    int bit = __builtin_ctzll(hard);
+                    if (bit < best_bit || (bit == best_bit && rank < best_rank)) { best_bit = bit; best_rank = rank; }
+                }
+                if (soft) {
+                    int bit = __builtin_ctzll(soft);
+                    if (bit < maybe_bit || (bit == maybe_bit && rank < maybe_rank)) { maybe_bit = bit; maybe_rank = rank; }
+                }
+            }
+            if (last)
+                break;
+            /* next frame: registers that captured a difference, then the memories */
+            seeds = 0;
+            for (int index = 0; index < work.changes; index++) {
+                int node = work.changed[index];
+                int flop = flop_of_capture[node];
+                if (flop < 0)
+                    continue;
+                seed_node[seeds] = circuit->flop_state[flop];
+                seed1[seeds] = work.faulty1[node];
+                seed0[seeds] = work.faulty0[node];
+                seeds++;
+            }
+            for (int macro = 0; macro < macros->count; macro++) {
+                if (diverged[macro] || !macro_touched(&macros->macro[macro], work.seen, epoch))
+                    continue;
+                diverged[macro] = 1;
+                memcpy(&faulty_memory[macro], &job->memories[(long)frame * macros->count + macro], sizeof(Memory));
+            }
+            View view = {one, zero, work.faulty1, work.faulty0, work.seen, epoch};
+            for (int macro = 0; macro < macros->count; macro++) {
+                if (!diverged[macro])
+                    continue;
+                const Macro *spec = &macros->macro[macro];
+                memory_step(spec, &faulty_memory[macro], &view, job->valid);
+                word out1[64], out0[64];
+                for (int bit = 0; bit < spec->width; bit++) {
+                    word value1 = 0, value0 = 0;
+                    for (int lane = 0; lane < 64; lane++) {
+                        value1 |= ((faulty_memory[macro].dout1[lane] >> bit) & 1) << lane;
+                        value0 |= ((faulty_memory[macro].dout0[lane] >> bit) & 1) << lane;
+                    }
+                    out1[bit] = value1;
+                    out0[bit] = value0;
+                }
+                for (int bit = 0; bit < spec->width; bit++) {
+                    int node = spec->dout[bit];
+                    if (node < 0)
+                        continue;
+                    seed_node[seeds] = node;
+                    seed1[seeds] = out1[bit];
+                    seed0[seeds] = out0[bit];
+                    seeds++;
+                }
+            }
+        }
+        job->detect_bit[fault] = best_bit < 64 ? best_bit : -1;
+        job->detect_rank[fault] = best_bit < 64 ? best_rank : -1;
+        job->possible_bit[fault] = maybe_bit < 64 ? maybe_bit : -1;
+        job->possible_rank[fault] = maybe_bit < 64 ? maybe_rank : -1;
+    }
+    free(work.faulty1); free(work.faulty0); free(work.seen); free(work.queued); free(work.bucket_at);
+    free(work.bucket_size); free(work.bucket); free(work.changed); free(level_count); free(flop_of_capture);
+    free(seed_node); free(seed1); free(seed0); free(faulty_memory);
+    return NULL;
+}
+
+int memory_faults(void *handle, int frames, int macro_count, const int *layout, const word *one, const word *zero,
+                  word valid, int faults, const int *fault_node, const int *fault_slot, const int *fault_value,
+                  int threads, int *detect_bit, int *detect_rank, int *possible_bit, int *possible_rank)
+{
+    Circuit *circuit = handle;
+    Macros macros;
+    if (frames < 1 || read_macros(&macros, macro_count, layout) < 0)
+        return -1;
+    int nodes = circuit->nodes;
+    word *frame1 = malloc(sizeof(word) * nodes * frames), *frame0 = malloc(sizeof(word) * nodes * frames);
+    Memory *memories = malloc(sizeof(Memory) * (macro_count + 1) * frames);
+    memory_good_frames(circuit, &macros, frames, one, zero, valid, frame1, frame0, memories);
+    if (threads < 1) threads = 1;
+    if (threads > 4) threads = 4;
+    pthread_t thread[4];
+    MemoryJob job[4];
+    for (int index = 0; index < threads; index++) {
+        job[index] = (MemoryJob){circuit, &macros, frames, 0, frame1, frame0, memories, valid, fault_node, fault_slot,
+                                 fault_value, (int)((long)faults * index / threads),
+                                 (int)((long)faults * (index + 1) / threads), detect_bit, detect_rank, possible_bit,
+                                 possible_rank};
+        pthread_create(&thread[index], NULL, memory_worker, &job[index]);
+    }
+    for (int index = 0; index < threads; index++)
+        pthread_join(thread[index], NULL);
+    free(frame1); free(frame0); free(memories);
+    return 0;
 }

@@ -4,12 +4,13 @@ ALL = 0xFFFFFFFFFFFFFFFF
 
 
 class Pattern:
-    __slots__ = ('clock', 'inputs', 'state')
+    __slots__ = ('clock', 'inputs', 'state', 'pulses')
 
-    def __init__(self, clock, inputs, state):
+    def __init__(self, clock, inputs, state, pulses=1):
         self.clock = clock  # index into model clock list
         self.inputs = inputs  # uint8 per model.inputs
         self.state = state  # uint8 per model.flops
+        self.pulses = pulses  # capture vectors, each pulsing the clock once
 
 
 class Patterns:
@@ -61,3 +62,14 @@ class Patterns:
             zero[node] = valid
         return one, zero, valid
 
+
+
+def chunks(patterns):
+    """Runs of up to 64 consecutive patterns with the same number of pulses, as (start, patterns)."""
+    start = 0
+    while start < len(patterns):
+        end = start
+        while end < len(patterns) and end - start < 64 and patterns[end].pulses == patterns[start].pulses:
+            end += 1
+        yield start, patterns[start:end]
+        start = end

@@ -6,13 +6,14 @@ import time
 
 import numpy as np
 
-from . import satgen
+from . import memgen, satgen
 from .chaintest import run_chain_test, chain_load
 from .check import cross_check
 from .errors import AtpgError
 from .faults import FaultList, CLASSES
-from .model import build, trace_chains
-from .patterns import Pattern, Patterns
+from .memory import find_macros, layout_array
+from .model import CONST0, CONST1, build, trace_chains
+from .patterns import Pattern, Patterns, chunks
 from .satgen import Mode
 from .sim import Simulator
 
@@ -112,6 +113,19 @@ def classify(fault):
     return 'AU', 'proof=blocked_by:' + '|'.join(blocks)
 
 
+def classify_memory(job):
+    """Runs in a worker: a memory test over the given numbers of pulses, or the answers of the solver."""
+    fault, counts, hidden, limit = job
+    model, mode = WORKER['model'], WORKER['memory_mode']
+    answers = {}
+    for frames in counts:
+        answer, cube = memgen.generate(model, mode, WORKER['macros'], WORKER['cones'], fault, frames, limit, hidden)
+        if answer == 'sat':
+            return 'sat', (frames, cube)
+        answers[frames] = answer
+    return 'none', answers
+
+
 def cube_to_pattern(model, cube, lookup):
     inputs, state = {}, {}
     allowed = set(range(len(model.clock_node)))
@@ -156,14 +170,17 @@ class Generator:
         """Fault-simulate patterns in order with dropping; returns fault -> (pattern index, rank) and PD info."""
         detected, possible = {}, {}
         remaining = list(targets)
-        for start in range(0, len(patterns), 64):
-            chunk = patterns[start:start + 64]
-            one, zero, valid = self.words.word(chunk)
-            self.simulator.good(one, zero)
+        for start, chunk in chunks(patterns):
             if not remaining:
                 break
-            detect_bit, detect_rank, possible_bit, possible_rank = self.simulator.capture_faults(
-                one, zero, valid, remaining, self.threads)
+            one, zero, valid = self.words.word(chunk)
+            if chunk[0].pulses == 1:
+                self.simulator.good(one, zero)
+                detect_bit, detect_rank, possible_bit, possible_rank = self.simulator.capture_faults(
+                    one, zero, valid, remaining, self.threads)
+            else:
+                detect_bit, detect_rank, possible_bit, possible_rank = self.simulator.memory_faults(
+                    one, zero, valid, chunk[0].pulses, remaining, self.threads)
             keep = []
             for index, fault in enumerate(remaining):
                 if detect_bit[index] >= 0:
@@ -196,7 +213,7 @@ class Generator:
         state = rng.integers(0, 2, len(model.flops), dtype=np.uint8)
         for index, value in item['state'].items():
             state[index] = value
-        return Pattern(item['clock'] if item['clock'] is not None else 0, inputs, state)
+        return Pattern(item['clock'] if item['clock'] is not None else 0, inputs, state, item.get('pulses', 1))
 
     def run(self):
         log, settings = self.log, self.settings
@@ -341,13 +358,26 @@ class Generator:
             raise AtpgError(f'{len(lost)} faults lost their detection in compaction, the first is {faults.name(lost[0])}')
         log.phase('compaction')
 
+        # MEMORY PATTERNS
+        open_after = [fault for fault in targets + clock_faults
+                      if fault not in detected and not (fault in proofs and proofs[fault][0] == 'UR')]
+        memory_patterns = self.memory_phase(open_after, proofs, fixed, lookup, pool_threads=self.threads)
+        if memory_patterns:
+            patterns = patterns + memory_patterns
+            detected, possible = self.simulate(patterns, targets + clock_faults)
+            lost = [fault for fault in detected_any if fault not in detected]
+            if lost:
+                raise AtpgError(f'{len(lost)} faults lost their detection with the memory patterns, the first is '
+                                f'{faults.name(lost[0])}')
+        log.phase('memory patterns')
+
         # CLASSES
         observation = self.simulator.observation
         for fault in targets + clock_faults:
             if fault in detected:
                 pattern, rank = detected[fault]
                 status[fault] = ('DS', f'pattern={pattern + 1} at={self.point(observation[rank])}')
-            elif fault in proofs and proofs[fault][0] == 'UR':
+            elif fault in proofs and proofs[fault][0] in ('UR', 'AU'):
                 status[fault] = proofs[fault]
             elif fault in possible:
                 pattern, rank = possible[fault]
@@ -371,6 +401,122 @@ class Generator:
         log.phase('cross-check')
         log.close()
 
+    def memory_phase(self, open_faults, proofs, fixed, lookup, pool_threads):
+        """Patterns of several core_clk pulses that write an SRAM and read it back, for the faults that only
+        the SRAM black boxes hide; they are fault-simulated against every open fault."""
+        model, log, settings = self.model, self.log, self.settings
+        run = settings['run']
+        self.macros = macros = find_macros(model)
+        self.simulator.set_macros(layout_array(macros), len(macros))
+        frames = [int(item) for item in run.get('memory_frames', [3, 2, 4])]
+        clock = settings['test'].get('memory_clock', self.words.clock_names[0])
+        targets = [fault for fault in open_faults
+                   if fault in proofs and proofs[fault][0] == 'AU' and 'sram' in proofs[fault][1]]
+        log(f'memory targets: {len(targets)} of {len(open_faults)} open faults, {len(macros)} SRAMs, '
+            f'{"/".join(map(str, frames))} pulses on {clock}')
+        if not macros or not frames or not targets:
+            return []
+        memory_fixed = dict(fixed)
+        for name, node in model.pulse_node.items():
+            memory_fixed[node] = int(name == clock)
+        mode = satgen.Mode(model, 'memory', memory_fixed, True, False)
+        WORKER.update(memory_mode=mode, macros=macros, cones=memgen.MemoryCone(model, macros))
+        clock_index = self.words.clock_names.index(clock)
+        pool = multiprocessing.get_context('fork').Pool(pool_threads) if pool_threads > 1 else None
+        rng = np.random.default_rng(self.seed + 2)
+        live = set(open_faults)
+        batch_size = int(run.get('memory_batch', 32))
+        time_limit = float(run.get('memory_seconds', 1e9))
+        started = time.time()
+        kept, detected_by = [], {}
+        answers_of = {fault: {} for fault in targets}
+        unconfirmed = 0
+        # Sites on tie cells come last, since they mostly hold an SRAM's mask or BIST pins. The first round tries
+        # the counts in turn with the first frame cut down to the paths into the SRAMs, which finds most tests
+        # quickly. The second round tries every count on the whole cones, so that its unsatisfiable answers are
+        # proofs. Each round stops after a fixed number of targets, which keeps the outputs repeatable.
+        targets.sort(key=lambda fault: (model.kind[model.sites[fault // 2].node] in (CONST0, CONST1), fault))
+        limits = [int(item) for item in run.get('memory_round_targets', [len(targets)] * 2)]
+        conflicts = [int(item) for item in run.get('memory_round_conflicts', [run['conflict_limit']] * 2)]
+        rounds = ((frames, True), (frames, False))
+        for (counts, hidden), limit, conflict_limit in zip(rounds, limits, conflicts):
+            position = 0
+            round_targets = [fault for fault in targets if fault in live]
+            if not hidden:
+                # the proofs start with the tie cells, whose cones are small
+                round_targets.sort(key=lambda fault: (model.kind[model.sites[fault // 2].node] not in (CONST0, CONST1),
+                                                      fault))
+            round_targets = round_targets[:limit]
+            while counts and position < len(round_targets):
+                if time.time() - started > time_limit:
+                    log(f'memory phase stopped at its time limit with {len(round_targets) - position} targets '
+                        f'untried for {"/".join(map(str, counts))} pulses')
+                    break
+                batch = []
+                while position < len(round_targets) and len(batch) < batch_size:
+                    if round_targets[position] in live:
+                        batch.append(round_targets[position])
+                    position += 1
+                if not batch:
+                    continue
+                jobs = [(fault, counts, hidden, conflict_limit) for fault in batch]
+                answers = pool.map(classify_memory, jobs, chunksize=1) if pool else [classify_memory(job) for job in jobs]
+                open_patterns = {}
+                wanted = []
+                for fault, (kind, value) in zip(batch, answers):
+                    if kind == 'sat':
+                        count, cube = value
+                        inputs, state, _ = cube_to_pattern(model, cube, lookup)
+                        merge(open_patterns.setdefault(count, []), inputs, state, clock_index)
+                        wanted.append(fault)
+                    elif not hidden:
+                        answers_of[fault].update(value)
+                new_patterns = []
+                for count in sorted(open_patterns):
+                    for item in open_patterns[count]:
+                        item['pulses'] = count
+                        new_patterns.append(self.fill(rng, item))
+                if new_patterns:
+                    found, _ = self.simulate(new_patterns, sorted(live))
+                    used = sorted({index for index, _ in found.values()})
+                    renumber = {index: len(kept) + rank for rank, index in enumerate(used)}
+                    kept += [new_patterns[index] for index in used]
+                    for fault, (index, rank) in found.items():
+                        detected_by[fault] = renumber[index]
+                    live.difference_update(found)
+                    for fault in wanted:
+                        if fault not in found and fault in live:
+                            unconfirmed += 1
+                            live.discard(fault)
+                log(f'memory batch to {position} of {len(round_targets)} ({"/".join(map(str, counts))} pulses): '
+                    f'{len(wanted)} tests in {len(new_patterns)} patterns, {len(detected_by)} faults detected so far')
+        if pool:
+            pool.close()
+            pool.join()
+        impossible = undecided = 0
+        for fault in targets:
+            if fault in detected_by:
+                continue
+            answers = answers_of[fault]
+            if len(answers) == len(frames) and all(answer == 'unsat' for answer in answers.values()):
+                impossible += 1
+                proofs[fault] = ('AU', proofs[fault][1] + f',no_memory_test_of_{min(frames)}_to_{max(frames)}_pulses')
+            elif 'undecided' in answers.values():
+                undecided += 1
+        log(f'memory phase: {len(kept)} patterns, {len(detected_by)} faults detected, {impossible} without a test '
+            f'of {min(frames)} to {max(frames)} pulses, {undecided} undecided, {unconfirmed} tests not confirmed by '
+            f'fault simulation')
+        if not kept:
+            return []
+        # the latest patterns first, then only those that still detect something
+        reverse = list(reversed(kept))
+        found, _ = self.simulate(reverse, sorted(detected_by))
+        useful = sorted({index for index, _ in found.values()})
+        compacted = [reverse[index] for index in reversed(useful)]
+        compacted.sort(key=lambda pattern: pattern.pulses)
+        log(f'memory compaction: {len(kept)} patterns to {len(compacted)}')
+        return compacted
+
     def point(self, item):
         if item[0] == 'out':
             return f'out:{item[1]}'
@@ -379,31 +525,34 @@ class Generator:
     # OUTPUTS
     def write(self):
         model, faults = self.model, self.faults
-        digest = sha256(self.netlist)
+        self.digest = digest = sha256(self.netlist)
         flop_index = {flop.name: index for index, flop in enumerate(model.flops)}
         chains = []
         for chain in model.chains:
             chains.append({'index': chain['index'], 'scan_in': chain['scan_in'], 'scan_out': chain['scan_out'],
                            'clock': chain['clock'], 'cells': [flop.name for flop in chain['cells']],
                            'inverted': chain['inverted']})
-        records = [{'index': 0, 'kind': 'chain', 'capture_clock': None,
+        records = [{'index': 0, 'kind': 'chain', 'capture_clock': None, 'pulses': None,
                     'load': [chain_load(chain) for chain in model.chains], 'inputs': None, 'outputs': None,
                     'unload': [chain_load(chain) for chain in model.chains]}]
         output_nodes = np.array([model.output_node[name] for name in model.outputs], dtype=np.int64)
         chain_nodes = [np.array([flop.node for flop in chain['cells']], dtype=np.int64) for chain in model.chains]
         chain_flops = [np.array([flop_index[flop.name] for flop in chain['cells']], dtype=np.int64)
                        for chain in model.chains]
-        for start in range(0, len(self.patterns), 64):
-            chunk = self.patterns[start:start + 64]
+        for start, chunk in chunks(self.patterns):
             one, zero, valid = self.words.word(chunk)
-            self.simulator.good(one, zero)
+            if chunk[0].pulses == 1:
+                self.simulator.good(one, zero)
+                first = last = (one, zero)
+            else:
+                first, last = self.simulator.memory_good(one, zero, valid, chunk[0].pulses)
             for bit, pattern in enumerate(chunk):
                 load = [''.join(map(str, pattern.state[indices].tolist())) for indices in chain_flops]
                 records.append({'index': start + bit + 1, 'kind': 'capture',
-                                'capture_clock': self.words.clock_names[pattern.clock], 'load': load,
-                                'inputs': ''.join(map(str, pattern.inputs.tolist())),
-                                'outputs': letters(one, zero, output_nodes, bit),
-                                'unload': [letters(one, zero, nodes, bit) for nodes in chain_nodes]})
+                                'capture_clock': self.words.clock_names[pattern.clock], 'pulses': pattern.pulses,
+                                'load': load, 'inputs': ''.join(map(str, pattern.inputs.tolist())),
+                                'outputs': letters(*first, output_nodes, bit),
+                                'unload': [letters(*last, nodes, bit) for nodes in chain_nodes]})
         self.records = records
         document = {'format': 'marsabit-shb patterns 1', 'netlist': self.netlist, 'netlist_sha256': digest,
                     'inputs': model.inputs, 'outputs': model.outputs, 'chains': chains, 'patterns': records}
@@ -432,8 +581,16 @@ class Generator:
 
         for fault in faults.representatives:
             add(('all', ''), fault)
-            add(('domain', faults.domain(fault)), fault)
-            add(('unit', faults.unit(fault)), fault)
+            for group, name in (('domain', faults.domain(fault)), ('unit', faults.unit(fault))):
+                if name is not None:
+                    add((group, name), fault)
+        for group in ('domain', 'unit'):
+            for name in CLASSES:
+                for column, title in enumerate(('collapsed', 'uncollapsed')):
+                    total = sum(counts[name][column] for key, counts in rows.items() if key[0] == group)
+                    if total != rows[('all', '')][name][column]:
+                        raise AtpgError(f'the rows by {group} hold {total} {title} {name} faults, the block '
+                                        f'{rows[("all", "")][name][column]}')
 
         def coverage(counts, column):
             total = sum(value[column] for value in counts.values())
@@ -469,14 +626,21 @@ class Generator:
                              f' {total:>8} {test:>8.2f}% {fault:>8.2f}% {test_all:>20.2f}%')
         loads = len(self.patterns) + 2
         vector_ns = float(self.settings['test']['period_ns'])
-        test_time = (loads * (self.length + 1) + 2 * len(self.patterns)) * vector_ns
+        capture_vectors = sum(1 + pattern.pulses for pattern in self.patterns)
+        test_time = (loads * (self.length + 1) + capture_vectors) * vector_ns
         lines.append('')
         lines.append('Patterns')
         lines.append(f'chain test patterns     1')
         lines.append(f'capture patterns        {len(self.patterns)}')
         for index, name in enumerate(self.words.clock_names):
-            lines.append(f'  on {name:<19} {sum(1 for pattern in self.patterns if pattern.clock == index)}')
+            single = sum(1 for pattern in self.patterns if pattern.clock == index and pattern.pulses == 1)
+            lines.append(f'  {"single pulse on " + name:<30} {single:>6}')
+        for count in sorted({pattern.pulses for pattern in self.patterns} - {1}):
+            memory = [pattern for pattern in self.patterns if pattern.pulses == count]
+            name = self.words.clock_names[memory[0].clock]
+            lines.append(f'  {f"memory, {count} pulses on {name}":<30} {len(memory):>6}')
         lines.append(f'load_unload operations  {loads} of {self.length + 1} vectors')
+        lines.append(f'capture vectors         {capture_vectors}')
         lines.append(f'test time at {1000.0 / vector_ns:.0f} MHz    {test_time / 1e6:.3f} ms')
         with open(os.path.join(self.out, 'coverage.rpt'), 'w') as handle:
             handle.write('\n'.join(lines) + '\n')

@@ -55,7 +55,26 @@ def run_case(directory, out, simulator, threads):
             failures.append(f'line {line}: {site} sa{value} is {found} ({detail}), expected {kind}')
     failures += check_outputs(out, generator)
     failures += check_cross_check(generator)
+    failures += check_totals(generator)
     return failures
+
+
+def check_totals(generator):
+    """The coverage report must refuse rows by domain that leave out a fault."""
+    faults = generator.faults
+    first = faults.representatives[0]
+    domain = faults.domain
+    faults.domain = lambda fault: None if fault == first else domain(fault)
+    try:
+        generator.write_coverage('0' * 64)
+    except AtpgError as error:
+        if 'rows by domain' in str(error):
+            return []
+        return [f'the coverage report stopped for another reason: {error}']
+    finally:
+        faults.domain = domain
+        generator.write_coverage(generator.digest)
+    return ['the coverage report took rows by domain that do not add up']
 
 
 def check_cross_check(generator):

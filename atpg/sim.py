@@ -140,7 +140,7 @@ class Simulator:
         nodes = np.array([model.sites[fault // 2].node for fault in faults] or [0], dtype=np.int32)
         slots = np.array([model.sites[fault // 2].slot for fault in faults] or [0], dtype=np.int32)
         values = np.array([fault % 2 for fault in faults] or [0], dtype=np.int32)
-        results = [np.full(max(total, 1), -1, dtype=np.int32) for _ in range(4)]
+        results = [np.full(max(total, 1), -1, dtype=np.int32) for _ in range(5)]
         self.lib.chain_test(self.handle, ctypes.c_int(vectors), ctypes.c_int(len(inputs)), pointer(input_nodes),
                             pointer(stimulus, ctypes.c_int8), ctypes.c_int(len(clocks)), pointer(clock_nodes),
                             pointer(pulse, ctypes.c_uint8), ctypes.c_int(len(strobes)), pointer(strobe_nodes),
@@ -150,4 +150,37 @@ class Simulator:
                             ctypes.c_int(len(order)), pointer(order), ctypes.c_int(len(registers)),
                             pointer(registers), ctypes.c_int(total), pointer(nodes),
                             pointer(slots), pointer(values), ctypes.c_int(threads), *[pointer(item) for item in results])
+        return [item[:total] for item in results]
+
+    # MEMORY PATTERNS
+    def set_macros(self, layout, count):
+        self.layout, self.macro_count = layout, count
+
+    def memory_good(self, one, zero, valid, frames):
+        first = [np.zeros(self.count, dtype=np.uint64) for _ in range(2)]
+        last = [np.zeros(self.count, dtype=np.uint64) for _ in range(2)]
+        self.lib.memory_good.restype = ctypes.c_int
+        status = self.lib.memory_good(self.handle, ctypes.c_int(frames), ctypes.c_int(self.macro_count),
+                                      pointer(self.layout), pointer(one, ctypes.c_uint64),
+                                      pointer(zero, ctypes.c_uint64), ctypes.c_uint64(int(valid)),
+                                      *[pointer(item, ctypes.c_uint64) for item in first + last])
+        if status != 0:
+            raise AtpgError('the fault simulator refused the SRAM description')
+        return first, last
+
+    def memory_faults(self, one, zero, valid, frames, faults, threads):
+        model = self.model
+        total = len(faults)
+        nodes = np.array([model.sites[fault // 2].node for fault in faults] or [0], dtype=np.int32)
+        slots = np.array([model.sites[fault // 2].slot for fault in faults] or [0], dtype=np.int32)
+        values = np.array([fault % 2 for fault in faults] or [0], dtype=np.int32)
+        results = [np.full(max(total, 1), -1, dtype=np.int32) for _ in range(4)]
+        self.lib.memory_faults.restype = ctypes.c_int
+        status = self.lib.memory_faults(self.handle, ctypes.c_int(frames), ctypes.c_int(self.macro_count),
+                                        pointer(self.layout), pointer(one, ctypes.c_uint64),
+                                        pointer(zero, ctypes.c_uint64), ctypes.c_uint64(int(valid)),
+                                        ctypes.c_int(total), pointer(nodes), pointer(slots), pointer(values),
+                                        ctypes.c_int(threads), *[pointer(item) for item in results])
+        if status != 0:
+            raise AtpgError('the fault simulator refused the SRAM description')
         return [item[:total] for item in results]

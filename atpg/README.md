@@ -17,6 +17,24 @@ are only observed in the relaxed proofs below.
 Values are three-valued in two rails, 64 patterns to a machine word. The solver sees the same rails for every
 node that an SRAM output can reach, so a satisfying assignment is a test under the black boxes.
 
+### Memory patterns
+
+A memory pattern pulses core_clk two to four times with the inputs held, and its outputs are strobed before the
+first pulse only. Each pulse is one frame of the capture model above, with the registers and clock gates taken
+from the frame before. Between the frames the SRAMs are modelled after the kit's behavioral model:
+
+- at the start every word and A_DOUT are X
+- a pulse with A_MEN = 1 and A_WEN = 1 writes A_DIN into the word at A_ADDR where A_BM = 1
+- a pulse with A_MEN = 1 and A_REN = 1 loads A_DOUT with the word, or with the word as written when A_WEN = 1
+- in every other case A_DOUT holds
+
+An SRAM clock is traced like a register clock, so a gate on its way adds its enable to the pulse. We make every
+doubt pessimistic. An unknown pulse, a BIST enable that is not 0, an unknown A_MEN while the clock pulses or an
+unknown A_WEN while A_MEN = 1 makes the whole memory and A_DOUT X from then on. An unknown address makes the
+memory X on a write and A_DOUT X on a possible read. An unknown A_BM bit leaves a known result only where the
+old bit and the data are both 0, since the kit's model computes the word as (old AND NOT BM) OR (DIN AND BM). A
+word that was not written in the pattern reads as X, whatever the shift left in it.
+
 The chains are traced from each scan_out port back through buffers and inverters to a register output, and from
 each SCD pin back in the same way, until the scan_in port is reached. The tool stops when a chain is broken,
 mixes clocks or misses a register. The clock of each register is traced back through buffers, inverter pairs and
@@ -32,8 +50,11 @@ collapsed by the three rules of the fault model:
 - an input at its controlling value and the output it forces, for AND, NAND, OR and NOR functions, including
   those with inverted inputs
 
-A site that carries a tie value is UT. A site with no path to a register pin, a clock gate, an output port or
-an SRAM input is UU.
+A site that carries a tie value is UT. A site with no path to a register pin, a clock gate or an output port
+is UU. The path may pass through an SRAM from any of its inputs to any of its outputs, so logic that feeds only
+SRAM inputs is UU only when no output of those SRAMs leads anywhere. Otherwise it is at best AU.
+
+A fault takes the first class that applies in the order UT, UU, DC, DS, UR, AU, PD, ND.
 
 ## Phases
 
@@ -43,6 +64,7 @@ an SRAM input is UU.
 | random | 64 patterns a word with a fixed seed, a quarter of them on fabric_clk |
 | deterministic | SAT per fault on its fanout cone and the support of that cone |
 | compaction | merging of compatible cubes, then reverse-order fault simulation |
+| memory | SAT over two to four frames with the SRAMs modelled, for the faults that only the black boxes hide |
 
 The chain test simulates every fault whose site feeds an SCD, SCE, CLK or RESET_B pin, a clock gate's SCE or
 CLK pin or a scan_out port. Faults that keep their net at its shift value are left out, because they change
@@ -51,6 +73,13 @@ never clocked, and the registers that shift its value on, are known to hold one 
 clock-gate latch stores is one value too, so an unknown that it takes without a name becomes a new start. Two
 strobes that need opposite values of one start detect the fault for either value of it. Without this, every
 stuck clock would end as PD.
+
+A DC detail ends with by=simulation when the faulty chain test unloads a known value opposite to the fault-free
+one. It ends with by=constant_unload when the detection comes from a named unknown start. Such a start is a
+register whose clock or scan enable the fault stops, so the register never changes and holds one unknown value.
+Every bit of its chain passes through it in the load and in the unload, so the cells behind it unload one
+constant, whichever it is, and the flush 0011 needs both values at the strobes. Two strobes that need opposite
+values of one start are therefore a detection.
 
 Faults on the clock network are left to the chain test, since the capture model has no clock waveform. A fault
 that the chain test only possibly detects stays a target of the capture phases.
@@ -63,6 +92,23 @@ unsatisfiable fault is tried again with the held inputs and the clocks free, the
 inputs observed. It is UR when that fails too. Otherwise it is AU, and further runs name what blocks it: a
 single held input, the held inputs together, or the SRAM black boxes. A conflict limit ends in ND.
 
+The AU faults whose proof names the SRAM black boxes are then the targets of memory patterns. The solver unrolls
+the good and the faulty machine over the frames, with the SRAM model of the section above in the same two rails.
+Only the SRAMs that the fault reaches take the faulty values. Observation is at the outputs in the first frame
+and at the registers after the last pulse, where the eight nearest registers of the last frame are tried first
+as in the single-pulse search. A first round tries three pulses (write, read, capture of the read data), then
+two, then four, and cuts the first frame down to the paths into the SRAMs. The fault changes no register or
+output in that frame, since it is AU there, but it can turn an X into a known value, so an unsatisfiable answer
+of this round proves nothing. A second round tries every count on the whole cones, starting with the sites on
+tie cells, whose cones are small. Sites on tie cells come last in the first round, and each round stops after
+a fixed number of targets (memory_round_targets) with its own conflict limit (memory_round_conflicts). The
+first round stops at the eight nearest registers, and only the second goes on to the whole cone. Every test is
+filled, fault-simulated frame by frame in C with the same SRAM model against every open fault, and counts only
+where the simulation confirms it. A fault for which the second round proves every count unsatisfiable keeps AU
+with no_memory_test_of_2_to_4_pulses added to its proof. A fault that the solver leaves undecided, or that no
+round reaches, keeps its earlier AU proof. The memory patterns are compacted apart from the others and follow
+them in the pattern list, sorted by their pulse count.
+
 ## Outputs
 
 | file | content |
@@ -72,14 +118,21 @@ single held input, the held inputs together, or the SRAM black boxes. A conflict
 | coverage.rpt | counts by class, test and fault coverage, both by domain and by unit, pattern count and test time |
 | atpg.log | the chains, the phase times and the progress of each phase |
 
+Every capture pattern in patterns.json carries "pulses", the number of capture vectors that pulse its clock
+(1, or 2 to 4 for a memory pattern on core_clk), and its "unload" is the state after the last pulse. The test
+time counts 645 vectors for each load_unload and 1 + pulses vectors for each capture.
+
 A DS detail names the first pattern that detects the fault and the first observation point in that pattern,
 with the outputs ahead of the chains and the chains in index and position order. The domain is the clock of the
-registers that observe the site, or none when no register or both domains do. The unit comes from the
-hierarchical instance name, and for a flattened name from the units of the cells that the site drives.
+registers and SRAMs that the site reaches, through the SRAMs as for UU, with both when it reaches both clocks
+and none when it reaches neither. The unit comes from the hierarchical instance name, and for a flattened name
+from the units of the cells that the site drives. The rows by domain and by unit must add up to the totals of
+the block in every class and on both lists, or the tool stops.
 
-After the outputs are written, a sample of the DS faults (100 by default) is simulated again at its first
-pattern and observation point by a plain scalar evaluator of the same model, together with the expected strobes
-of those patterns. A difference stops the tool.
+After the outputs are written, a sample of the DS faults (100 by default, a fifth of them from memory patterns)
+is simulated again at its first pattern and observation point by a plain scalar evaluator of the same model,
+with its own SRAM model for the memory patterns, together with the expected strobes of those patterns. A
+difference stops the tool.
 
 ## Running
 
@@ -91,9 +144,12 @@ make -f atpg/atpg.mk atpg-selftest
 The self-test cases in tests/cases/atpg are small netlists of kit cells, each with a settings file and the
 expected classes of named faults. The cases whose names start with negative_ hold a wrong expectation on
 purpose, and atpg-selftest requires each of them to fail. Two cases require the tool to stop, one on a broken
-chain and one on a register outside the chains.
+chain and one on a register outside the chains. The case memory_readback holds a 64x64 SRAM of the kit with one
+data bit in use, whose data logic only a write-then-read pattern detects, and a BIST data pin that stays AU. In
+every case the harness also hides one fault from the rows by domain and requires the coverage report to stop.
 
-The seed, the random word limit and the conflict limit are in marsabit_shb.toml. The hash seed of Python is
+The seed, the random word limit, the conflict limit and the budgets of the memory phase are in
+marsabit_shb.toml. The hash seed of Python is
 pinned in atpg.mk, and every parallel step returns its results in a fixed order, so the outputs repeat byte for
 byte.
 
@@ -102,6 +158,15 @@ byte.
 - The capture model has no clock waveform, so a clock network fault that the chain test misses is ND or PD.
 - The chain test shifts X in during its unload, which is sound for any load of the first capture pattern but
   may leave some faults PD.
+- The SRAM model of the memory patterns is more pessimistic than the kit's: an unknown control makes the whole
+  memory X, where the kit's model would often ignore the access. The solver is more pessimistic still with an
+  unknown A_REN, so a proof of no memory test holds for this model and not for every possible sequence.
+- The memory phase also has a time limit (memory_seconds) as a guard. The outputs repeat byte for byte only
+  while the fixed target counts end the rounds first, and the log says when the time limit ends one.
+- A stuck-at-0 on a scan enable acts only in shift. Where the chain test leaves it possibly detected, because
+  the register's data input follows an SRAM output, the capture proof makes it AU by the order of the classes.
+  It acts again in the unload of every capture pattern, but the tool simulates no unload shift apart from the
+  chain test.
 - Names follow one start at a time. A stuck scan enable on a register whose next value mixes two unknown starts
   (a counter bit fed by its unloaded neighbour, for example) gets a new start at every clock and ends PD, as does
   every register that captures an SRAM output.
