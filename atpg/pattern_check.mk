@@ -1,3 +1,7 @@
+# The Makefile includes this file, and a command line can name it again with -f
+ifndef PATCHECK_INCLUDED
+PATCHECK_INCLUDED = 1
+
 include tools/pattern_sim.mk
 
 # PATTERN CHECKS
@@ -46,8 +50,10 @@ pattern-check-faults: | $(PATCHECK)
 # observation point into the clock domain that does not capture, claims an untestable fault as detected,
 # two detected faults as tied and unused, a fault on a D pin as found by the chain test and a site that
 # reaches a scan cell only through an SRAM as unused must fail the fault check at all six. The same copy
-# claims chain-test PD faults as DC, and at least one of them must fail the constant-unload check with
-# more than one value in its unload from X.
+# claims chain-test faults of other classes as DC, and at least one of them must fail the constant-unload
+# check. The log counts those that fail it with more than one value in their unload from X. Where the
+# list names how each DC fault was found, a fault on a clock pin found by the constant unload is claimed
+# as found by simulation and must fail as well.
 PATCHECK_NEGATIVE = $(PATCHECK)/negative
 
 # patcheck_flip COPIES
@@ -64,7 +70,8 @@ patcheck_flip = for copy in $(1); do for mode in direct serial; do \
 	echo "pattern_check negative: $$copy.json failed the $$mode check as expected, $$(sed 's/.*mismatch: //' $$run.expect)"; \
 	done; done
 
-PATCHECK_CONSTANT = ^pattern_check faults: FAIL DC constant-unload argument does not hold: .* unload of chain[0-9]+ from X: [^;]*,
+PATCHECK_CONSTANT = ^pattern_check faults: FAIL DC constant-unload argument does not hold:
+PATCHECK_MIXED = $(PATCHECK_CONSTANT) .* unload of chain[0-9]+ from X: [^;]*,
 
 pattern-check-negative: | $(PATCHECK)
 	@mkdir -p $(PATCHECK_NEGATIVE)
@@ -80,13 +87,14 @@ pattern-check-negative: | $(PATCHECK)
 		grep -qF "$$line" $(PATCHECK_NEGATIVE)/faults_bad.log \
 			|| { echo "pattern_check negative: faults_bad.txt not failed at: $$line"; exit 1; }; \
 	done < $(PATCHECK_NEGATIVE)/faults_bad.expect
-	@echo "pattern_check negative: faults_bad.txt failed as expected at all six altered faults"
-	@grep -E "$(PATCHECK_CONSTANT)" $(PATCHECK_NEGATIVE)/faults_bad.log \
-		|| { echo "pattern_check negative: no chain-test PD fault claimed as DC failed the constant-unload check"; exit 1; }
+	@echo "pattern_check negative: faults_bad.txt failed as expected at all $$(grep -c . $(PATCHECK_NEGATIVE)/faults_bad.expect) altered faults"
+	@grep -qE "$(PATCHECK_CONSTANT)" $(PATCHECK_NEGATIVE)/faults_bad.log \
+		|| { echo "pattern_check negative: no chain-test fault claimed as DC failed the constant-unload check"; exit 1; }
 	@echo "pattern_check negative: faults_bad.txt failed the constant-unload check at" \
-		"$$(grep -cE "$(PATCHECK_CONSTANT)" $(PATCHECK_NEGATIVE)/faults_bad.log) of its DC claims with a mixed unload from X"
+		"$$(grep -cE "$(PATCHECK_CONSTANT)" $(PATCHECK_NEGATIVE)/faults_bad.log) of its DC claims," \
+		"$$(grep -cE "$(PATCHECK_MIXED)" $(PATCHECK_NEGATIVE)/faults_bad.log) of them with a mixed unload from X"
 	@[ -f $(PATCHECK_NEGATIVE)/memory_flip.json ] \
-		|| { echo "pattern_check negative: FAIL $(PATCHECK_PATTERNS) holds no memory pattern, so the memory copy was not run"; exit 1; }
+		|| { echo "pattern_check negative: FAIL $(PATCHECK_PATTERNS) holds no memory pattern with a known unload bit, so the memory copy was not run"; exit 1; }
 	@$(call patcheck_flip,memory_flip)
 
 # DEVELOPMENT SETS
@@ -99,3 +107,5 @@ pattern-check-dev: | $(PATCHECK)
 pattern-check-dev-memory: | $(PATCHECK)
 	@$(call patcheck_run,dev-memory --out $(PATCHECK)/dev_memory --candidates 240 --memory 4 \
 		--seed $(PATCHECK_SEED) --jobs $(PATCHECK_JOBS),dev_memory)
+
+endif

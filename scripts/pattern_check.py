@@ -546,6 +546,21 @@ module tb;
     // unknown from time 0 on. A forced X is the harder test of the ATPG's X handling there. A memory
     // pattern instead runs the kit's models, which are cleared to X first, because the ATPG takes the
     // contents as unknown and calls a bit known only where the capture's own writes make it so.
+
+    // Development runs can write the accesses before each pulse of a memory capture, hold the macros as
+    // in single-pulse capture, start them from zeros instead of X, make one macro's enables X for one
+    // pulse and switch off the rule for unknown accesses below
+    int sram_trace = 0;
+    int sram_held = 0;
+    int sram_filled = 0;
+    int sram_optimistic = 0;
+    int unknown_macro = -1;
+    int unknown_pulse = -1;
+
+    task automatic sram_enables(input int macro, input logic unknown);
+@SRAM_ENABLES@
+    endtask
+
     task automatic sram_hold();
 @SRAM_FORCES@
     endtask
@@ -557,10 +572,24 @@ module tb;
 
     initial sram_hold();
 
-    // For the development set, the accesses are written before each pulse of a memory capture, and the
-    // macros can be held as in single-pulse capture to show which bits the models make known
-    int sram_trace = 0;
-    int sram_held = 0;
+    // The kit's model skips a write whose enable or address is X and keeps its read data when the read
+    // enable is X. Such an access is taken to write X to the word, or to every word, and to read X, so
+    // that no bit stays known through it. The pins are sampled before the pulse and the contents changed
+    // after it, when no register samples the macro.
+    localparam int MACROS = @MACROS@;
+    logic sram_word_unknown [MACROS];
+    logic sram_words_unknown [MACROS];
+    logic sram_read_unknown [MACROS];
+    int sram_word [MACROS];
+    int sram_unknowns = 0;
+
+    task automatic sram_sample();
+@SRAM_SAMPLE@
+    endtask
+
+    task automatic sram_unknown();
+@SRAM_UNKNOWN@
+    endtask
 
     task automatic sram_accesses(input int slot, input int pulse);
 @SRAM_TRACE@
@@ -666,7 +695,15 @@ module tb;
         for (int pulse = 0; pulse < pattern_pulses[slot]; pulse++) begin
             if (sram_trace != 0 && pattern_pulses[slot] > 1)
                 sram_accesses(slot, pulse);
+            if (pattern_pulses[slot] > 1 && pulse == unknown_pulse)
+                sram_enables(unknown_macro, 1'b1);
+            if (pattern_pulses[slot] > 1 && sram_held == 0 && sram_optimistic == 0)
+                sram_sample();
             vector(pattern_kind[slot] == 1, pattern_kind[slot] == 2);
+            if (pattern_pulses[slot] > 1 && sram_held == 0 && sram_optimistic == 0)
+                sram_unknown();
+            if (pattern_pulses[slot] > 1 && pulse == unknown_pulse)
+                sram_enables(unknown_macro, 1'b0);
             if (pulse == 0)
                 first = strobed;
         end
@@ -738,8 +775,49 @@ def bench_text(netlist, chains, data, slots, procedure, sram_nets, direct=True, 
         "SRAM_RELEASES": "\n".join(f"        release {sv_name(net)};" for net in sram_nets),
         "SRAM_CLEAR": "\n".join(
             f"        for (int word = 0; word < {macro['words']}; word++)\n"
-            f"            {macro['model']}.memory[word] = 'x;\n"
-            f"        {macro['model']}.dr_r = 'x;" for macro in macros),
+            f"            if (sram_filled != 0)\n"
+            f"                {macro['model']}.memory[word] = '0;\n"
+            f"            else\n"
+            f"                {macro['model']}.memory[word] = 'x;\n"
+            f"        if (sram_filled != 0)\n"
+            f"            {macro['model']}.dr_r = '0;\n"
+            f"        else\n"
+            f"            {macro['model']}.dr_r = 'x;" for macro in macros),
+        "MACROS": str(max(len(macros), 1)),
+        "SRAM_SAMPLE": "\n".join(
+            f"        sram_word_unknown[{number}] = 1'b0;\n"
+            f"        sram_words_unknown[{number}] = 1'b0;\n"
+            f"        sram_read_unknown[{number}] = 1'b0;\n"
+            f"        if ({pins}.A_MEN !== 1'b0 && {pins}.A_WEN !== 1'b0) begin\n"
+            f"            if ((^{pins}.A_ADDR) === 1'bx)\n"
+            f"                sram_words_unknown[{number}] = 1'b1;\n"
+            f"            else if ({pins}.A_MEN === 1'bx || {pins}.A_WEN === 1'bx) begin\n"
+            f"                sram_word_unknown[{number}] = 1'b1;\n"
+            f"                sram_word[{number}] = {pins}.A_ADDR;\n"
+            f"            end\n"
+            f"        end\n"
+            f"        if ({pins}.A_MEN !== 1'b0 && {pins}.A_REN !== 1'b0\n"
+            f"                && ({pins}.A_MEN === 1'bx || {pins}.A_REN === 1'bx || {pins}.A_WEN === 1'bx))\n"
+            f"            sram_read_unknown[{number}] = 1'b1;"
+            for number, pins in enumerate(macro["pins"] for macro in macros)),
+        "SRAM_UNKNOWN": "\n".join(
+            f"        if (sram_words_unknown[{number}])\n"
+            f"            for (int word = 0; word < {macro['words']}; word++)\n"
+            f"                {macro['model']}.memory[word] = 'x;\n"
+            f"        if (sram_word_unknown[{number}])\n"
+            f"            {macro['model']}.memory[sram_word[{number}]] = 'x;\n"
+            f"        if (sram_read_unknown[{number}])\n"
+            f"            {macro['model']}.dr_r = 'x;\n"
+            f"        sram_unknowns += sram_words_unknown[{number}] + sram_word_unknown[{number}] + sram_read_unknown[{number}];"
+            for number, macro in enumerate(macros)),
+        "SRAM_ENABLES": "\n".join(
+            f"        if (macro == {number} && unknown) begin\n"
+            f"            force {macro['pins']}.A_MEN = 1'bx;\n"
+            f"            force {macro['pins']}.A_REN = 1'bx;\n"
+            f"        end else if (macro == {number}) begin\n"
+            f"            release {macro['pins']}.A_MEN;\n"
+            f"            release {macro['pins']}.A_REN;\n"
+            f"        end" for number, macro in enumerate(macros)),
         "SRAM_TRACE": "\n".join(
             f"        $display(\"pattern_check sram pattern=%0d pulse=%0d macro={display(macro['key'])} men=%b wen=%b "
             f"ren=%b address=%b\", pattern_number[slot], pulse, {macro['pins']}.A_MEN, {macro['pins']}.A_WEN, "
@@ -835,6 +913,14 @@ DIRECT = r"""    // DIRECT APPLICATION
             sram_trace = 1;
         if ($test$plusargs("sram_held"))
             sram_held = 1;
+        if ($test$plusargs("sram_optimistic"))
+            sram_optimistic = 1;
+        if ($test$plusargs("sram_filled"))
+            sram_filled = 1;
+        if (!$value$plusargs("unknown_macro=%d", unknown_macro))
+            unknown_macro = -1;
+        if (!$value$plusargs("unknown_pulse=%d", unknown_pulse))
+            unknown_pulse = -1;
         stimulus = SHIFT_INPUTS;
         for (int slot = 0; slot < PATTERNS; slot++) begin
             direct_load(slot, -1);
@@ -849,6 +935,7 @@ DIRECT = r"""    // DIRECT APPLICATION
         if (record != 0)
             $fclose(record);
         $display("pattern_check loads count=%0d errors=%0d", loads, load_errors);
+        $display("pattern_check sram_unknowns count=%0d", sram_unknowns);
         $display("pattern_check summary patterns=%0d bits=%0d mismatches=%0d", PATTERNS, compared, mismatches);
         $display("pattern_check end");
         $finish;
@@ -921,6 +1008,7 @@ SERIAL_RUN = r"""    localparam int STEPS = @STEPS@;
             end
         end
         $display("pattern_check strobes scan_out=%0d vectors=%0d", strobes, $time / 40);
+        $display("pattern_check sram_unknowns count=%0d", sram_unknowns);
         $display("pattern_check summary patterns=%0d bits=%0d mismatches=%0d", PATTERNS, compared, mismatches);
         $display("pattern_check end");
         $finish;
@@ -1012,7 +1100,8 @@ def simulate(folder, plusargs=(), log_name="sim.log", variable="PATTERN_SIM"):
     return status, time.time() - start
 
 
-LINE = re.compile(r"pattern_check (mismatch|load_error|data_error|loads|summary|strobes|end|fault|chain_hits|unload|sram|clock_edges)\b(.*)")
+LINE = re.compile(r"pattern_check (mismatch|load_error|data_error|loads|summary|strobes|end|fault|chain_hits|unload|sram|"
+                  r"sram_unknowns|clock_edges)\b(.*)")
 
 
 def read_log(path, status):
@@ -1112,10 +1201,11 @@ def pattern_run(args, mode):
     plusargs = ["+record"] if getattr(args, "record", False) else []
     plusargs += ["+sram_trace"] if getattr(args, "trace", False) else []
     plusargs += ["+sram_held"] if getattr(args, "held", False) else []
+    plusargs += getattr(args, "plusargs", [])
     results = run_parallel([(part_folder, plusargs) for part_folder in folders], args.jobs)
 
     problems = []
-    compared = mismatches = loads = load_errors = strobes = 0
+    compared = mismatches = loads = load_errors = strobes = unknowns = 0
     listed = []
     for part_folder, part, (status, seconds) in zip(folders, parts, results):
         lines, part_problems = read_log(part_folder / "sim.log", status)
@@ -1128,6 +1218,10 @@ def pattern_run(args, mode):
             problems.append(f"{part_folder.name}: {summary['patterns']} patterns run, {len(part)} given")
         compared += int(summary["bits"])
         mismatches += int(summary["mismatches"])
+        if "sram_unknowns" not in lines:
+            problems.append(f"{part_folder.name}: no count of unknown SRAM accesses")
+        else:
+            unknowns += int(fields(lines["sram_unknowns"][-1])["count"])
         listed += lines.get("mismatch", [])
         if mode == "direct":
             counts = fields(lines.get("loads", [""])[-1])
@@ -1160,7 +1254,8 @@ def pattern_run(args, mode):
     shown = "" if mode == "direct" else f" ({grouped(strobes)} at scan_out)"
     memory = [slot for slot in slots if (pulses_of(data["patterns"][slot]) or 0) > 1]
     print(f"pattern_check {mode}: {len(memory)} of the {len(slots)} patterns are memory patterns"
-          + (f" ({ranges(memory)})" if memory else ""))
+          + (f" ({ranges(memory)}), with {grouped(unknowns)} SRAM accesses of unknown enable or address made unknown"
+             if memory else ""))
     print(f"pattern_check {mode}: {len(slots)} patterns, {grouped(compared)} bits compared{shown}, "
           f"{grouped(mismatches)} mismatches, {time.time() - started:.0f} s")
     for problem in problems:
@@ -1199,7 +1294,8 @@ class Fault:
             fail(f"faults line {number}: class {self.kind}")
         if self.polarity not in ("sa0", "sa1"):
             fail(f"faults line {number}: polarity {self.polarity}")
-        if self.domain not in CLOCKS + ("none",):
+        # A site that reaches flops of both clocks is counted under both
+        if self.domain not in CLOCKS + ("none", "both"):
             fail(f"faults line {number}: domain {self.domain}")
         if not equivalents.isdigit() or int(equivalents) < 1:
             fail(f"faults line {number}: equivalents {equivalents}")
@@ -1207,12 +1303,15 @@ class Fault:
             fail(f"faults line {number}: site {self.site}")
         self.instance, self.pin = self.site.rsplit("/", 1)
         self.value = 0 if self.polarity == "sa0" else 1
-        self.pattern = self.point = None
+        self.pattern = self.point = self.by = None
         if self.kind in ("DS", "PD", "DC"):
-            match = re.fullmatch(r"pattern=(\d+) at=(chain\d+\.\d+|out:\S+|scan_out\[\d+\])", self.detail)
+            # The ATPG ends a DC detail with the way it found the fault
+            match = re.fullmatch(r"pattern=(\d+) at=(chain\d+\.\d+|out:\S+|scan_out\[\d+\])"
+                                 + (r"(?: by=(simulation|constant_unload))?" if self.kind == "DC" else ""), self.detail)
             if match is None:
                 fail(f"faults line {number}: detail of a {self.kind} fault: {self.detail}")
             self.pattern, self.point = int(match.group(1)), match.group(2)
+            self.by = match.group(3) if self.kind == "DC" else None
             # A PD fault of the chain test is named by its scan_out as a DC fault is
             chain_test = self.point.startswith("scan_out[")
             if (self.kind == "DC" and not chain_test) or (self.kind == "DS" and chain_test) \
@@ -1709,7 +1808,7 @@ def fault_run(args):
           + f" in {args.faults}")
 
     units = sorted({fault.unit for fault in detected})
-    domains = {domain: sum(fault.domain == domain for fault in detected) for domain in CLOCKS + ("none",)}
+    domains = {domain: sum(fault.domain == domain for fault in detected) for domain in CLOCKS + ("both", "none")}
     print(f"pattern_check faults sample: {len(detected)} DS faults (seed {args.seed}) over {len(units)} units "
           f"({', '.join(units)}), " + ", ".join(f"{count} on {domain}" for domain, count in domains.items()))
     if memory:
@@ -1870,7 +1969,7 @@ def fault_run(args):
     known_starts = 0
     for number, fault in enumerate(chain_test):
         chain = "chain" + fault.point[len("scan_out["):-1]
-        where = f"{fault} ({fault.unit}, {fault.domain}) pattern 0 at {fault.point}"
+        where = f"{fault} ({fault.unit}, {fault.domain}) pattern 0 at {fault.point}" + (f" by={fault.by}" if fault.by else "")
         runs = {"X": fault.hits}
         if number in unknown:
             for start in starts:
@@ -1888,6 +1987,11 @@ def fault_run(args):
         if int(runs["X"][chain]) > 0:
             confirmed["DC"] += 1
             print(f"pattern_check faults DC confirmed: {where}: wrong bits at scan_out by chain, {summary}")
+            continue
+        # A fault that the ATPG found by simulation must show a wrong 0 or 1 from X
+        if fault.by == "simulation":
+            problems.append(f"DC by=simulation without a wrong bit from X: {where}: wrong bits at scan_out by chain, "
+                            f"{summary}")
             continue
         if not (number in unknown and all(int(runs[start][chain]) > 0 for start in starts)):
             problems.append(f"DC not confirmed: {where}: wrong bits at scan_out by chain, {summary}")
@@ -2213,16 +2317,48 @@ def dev_memory(args):
             print(f"pattern_check dev-memory: pattern {pattern['index']}: {gained} unload bits are known only "
                   f"because the macros run")
 
-    # Known bits at the scan cells that the read macro feeds
+    # UNKNOWN ACCESS
+    # The models start from zeros here, so that a skipped access leaves known data behind. With one
+    # macro's enables X at the pulse that writes the word, the kit's model keeps the zeros in the word,
+    # and at the pulse that reads it back, the zeros in its read register. The rule for unknown
+    # accesses must turn the bits read there X in both cases.
     fed = sram_fed(netlist)
-    position = {name: (chain["index"], place) for chain in chains for place, name in enumerate(chain["cells"])}
+    numbers = {display(macro["key"]): number for number, macro in enumerate(sram_macros(netlist))}
+    starts = [0]
+    for chain in chains:
+        starts.append(starts[-1] + len(chain["cells"]))
+    pattern = next(pattern for pattern in patterns if (pulses_of(pattern) or 0) > 1)
+    macro = read_after_write(events[pattern["index"]])[0][0]
+    pattern_file([chain_test, dict(json.loads(json.dumps(pattern)), index=1)], folder / "unknown.json")
+    known = {}
+    runs = [("filled", [])]
+    for pulse, access in ((0, "write"), (1, "read")):
+        unknown = [f"+unknown_macro={numbers[macro]}", f"+unknown_pulse={pulse}"]
+        runs += [(f"{access}_rule", unknown), (f"{access}_model", unknown + ["+sram_optimistic"])]
+    for name, plusargs in runs:
+        run = argparse.Namespace(netlist=args.netlist, patterns=str(folder / "unknown.json"),
+                                 out=str(folder / f"unknown_{name}"), first=None, last=None, jobs=1, record=True,
+                                 trace=False, plusargs=["+sram_filled"] + plusargs)
+        if pattern_run(run, "direct") != 0:
+            return 1
+        state = (folder / f"unknown_{name}" / "record.txt").read_text().splitlines()[-1].split()[1][::-1].upper()
+        known[name] = sum(state[starts[where[cell][0]] + where[cell][1]] in "01" for cell in fed[macro])
+    for access, pulse in (("write", "first"), ("read", "second")):
+        print(f"pattern_check dev-memory: pattern {pattern['index']} from filled macros, {known['filled']} of the "
+              f"{len(fed[macro])} scan cells fed by {macro} known, with its enables X at the {pulse} pulse "
+              f"({access}) {known[access + '_rule']}, and {known[access + '_model']} with the rule for unknown "
+              f"accesses off")
+        if not known[access + "_rule"] < known[access + "_model"]:
+            fail(f"the rule for unknown SRAM accesses did not turn the word unknown at an unknown {access}")
+
+    # Known bits at the scan cells that the read macro feeds
     for pattern in data["patterns"]:
         if (pulses_of(pattern) or 0) < 2:
             continue
         for macro, address in read_after_write(events.get(pattern["index"], [])):
             cells = fed.get(macro, set())
-            known = sum(pattern["unload"][position[name][0]][position[name][1]] in "01" for name in cells)
-            print(f"pattern_check dev-memory: pattern {pattern['index']}: {known} of the {len(cells)} scan cells "
+            count = sum(pattern["unload"][where[name][0]][where[name][1]] in "01" for name in cells)
+            print(f"pattern_check dev-memory: pattern {pattern['index']}: {count} of the {len(cells)} scan cells "
                   f"fed by {macro} are known after the third pulse")
     return 0
 
@@ -2271,6 +2407,7 @@ def negative_patterns(args):
             break
     if choice is None:
         fail("no known unload bit to flip")
+
     def flip_unload(pattern, chain, position, copy_name):
         value = pattern["unload"][chain][position]
         flipped = "10"[int(value)]
@@ -2429,28 +2566,75 @@ def negative_faults(args):
     print(f"pattern_check negative: faults_bad.txt claims {behind.kind} fault {behind} as UU, its site reaches "
           f"a scan cell only through an SRAM")
 
-    # Chain-test faults that the ATPG leaves PD, on SCE pins where there are such, claimed as DC. A scan
-    # cell that captures its D pin in shift gives a changing unload, so at least one of them must fail
-    # the constant-unload check with more than one value from X.
+    # Chain-test faults that the ATPG does not call DC, claimed as DC: its PD faults at a scan_out on SCE
+    # pins where there are such, or else stuck-at-0 faults on the SCE pins of scan cells in other classes.
+    # A scan cell that captures its D pin in shift gives a changing unload, so at least one of them must
+    # fail the constant-unload check.
     taken.add(id(behind))
     possible = [fault for fault in faults if fault.kind == "PD" and fault.point.startswith("scan_out[")
                 and id(fault) not in taken]
     possible = [fault for fault in possible if fault.pin == "SCE"] or possible
+    chain_of = {name: chain["index"] for chain in chains for name in chain["cells"]}
     if not possible:
-        fail(f"{args.faults}: no chain-test PD fault to claim as DC")
-    unsettled = generator.sample(possible, min(16, len(possible)))
+        possible = [fault for fault in faults if fault.kind in ("PD", "AU", "ND") and fault.pin == "SCE"
+                    and fault.value == 0 and fault.instance in chain_of and id(fault) not in taken]
+    if not possible:
+        fail(f"{args.faults}: no chain-test fault outside DC to claim as DC")
+
+    # A cell whose D pin depends on a few other scan cells can take known values in shift from X, which
+    # mix with X in its unload, so eight such cells join 16 drawn at random
+    def data_support(fault):
+        instance = netlist.by_name.get(fault.instance)
+        if fault.instance == "port" or not is_scan_flop(instance):
+            return (1, 0)
+        cells, seen, work = set(), set(), [instance.pins["D"][0]]
+        while work and len(cells) <= 64:
+            net = work.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            driver = netlist.drivers.get(net)
+            if driver is None or driver[0] == "port":
+                continue
+            if is_scan_flop(driver[0]) or driver[0].cell.startswith("RM_IHPSG13_"):
+                cells.add(driver[0].name)
+                continue
+            work += [net for pin in netlist.inputs_of(driver[0]) for net in driver[0].pins[pin] if "'" not in net]
+        blocked = instance.name in cells or any(netlist.by_name[name].cell.startswith("RM_IHPSG13_") for name in cells)
+        return (int(blocked), len(cells))
+
+    generator.shuffle(possible)
+    unsettled = possible[:16] + sorted(possible[16:], key=data_support)[:8]
     for fault in unsettled:
-        lines[fault.number - 1] = " ".join(["DC"] + fault.line.split(None, 6)[1:])
-    print(f"pattern_check negative: faults_bad.txt claims {len(unsettled)} chain-test PD faults as DC, from "
-          f"{unsettled[0]} on")
+        observed = fault.point if fault.kind == "PD" else f"scan_out[{chain_of[fault.instance]}]"
+        lines[fault.number - 1] = " ".join(["DC"] + fault.line.split(None, 6)[1:6] + [f"pattern=0 at={observed}"])
+    print(f"pattern_check negative: faults_bad.txt claims {len(unsettled)} chain-test faults as DC "
+          f"({', '.join(sorted({fault.kind for fault in unsettled}))} in the list), from {unsettled[0]} on")
+
+    # A DC fault on a clock pin that the ATPG found by the constant unload, claimed as found by simulation
+    taken.update(id(fault) for fault in unsettled)
+    stopped = sorted((fault for fault in faults if fault.kind == "DC" and fault.by == "constant_unload"
+                      and fault.pin == "CLK" and id(fault) not in taken), key=str)
+    retagged = generator.choice(stopped) if stopped else None
+    if retagged:
+        lines[retagged.number - 1] = " ".join(["DC"] + retagged.line.split(None, 6)[1:6]
+                                              + [f"pattern=0 at={retagged.point} by=simulation"])
+        print(f"pattern_check negative: faults_bad.txt claims {retagged} as found by simulation, not by the "
+              f"constant unload")
+    else:
+        print(f"pattern_check negative: {args.faults} names no DC fault on a clock pin by=constant_unload, so no "
+              f"claim of one by simulation is made")
 
     (folder / "faults_bad.txt").write_text("\n".join(lines) + "\n")
-    (folder / "pick.txt").write_text(f"{moved}\n{claimed}\n{shifted}\n" + "".join(f"{fault}\n" for fault in unsettled))
+    (folder / "pick.txt").write_text(f"{moved}\n{claimed}\n{shifted}\n" + "".join(f"{fault}\n" for fault in unsettled)
+                                     + (f"{retagged}\n" if retagged else ""))
     expect = [f"pattern_check faults: FAIL DS not confirmed: {moved} ", f"pattern_check faults: FAIL DS not confirmed: {claimed} ",
               f"pattern_check faults: FAIL UT claim does not hold: {relabeled[0]} ",
               f"pattern_check faults: FAIL UU claim does not hold: {relabeled[1]} ",
               f"pattern_check faults: FAIL DC not confirmed: {shifted} ",
               f"pattern_check faults: FAIL UU claim does not hold: {behind} "]
+    if retagged:
+        expect.append(f"pattern_check faults: FAIL DC by=simulation without a wrong bit from X: {retagged} ")
     (folder / "faults_bad.expect").write_text("\n".join(expect) + "\n")
     print(f"pattern_check negative: faults_bad.txt moves {moved} to pattern {moved.pattern} at {point}")
     print(f"pattern_check negative: faults_bad.txt claims {claimed.kind} fault {claimed} as DS in pattern "
