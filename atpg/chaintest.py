@@ -31,8 +31,9 @@ def chain_load(chain):
     return ''.join(FLUSH[position % 4] for position in range(len(chain['cells'])))
 
 
-def build_stimulus(model, settings, length):
-    """Two load_unload operations: the first loads the flush, the second unloads it while shifting in X."""
+def build_stimulus(model, settings, length, next_load=None):
+    """Two load_unload operations: the first loads the flush, the second unloads it while shifting in X, or
+    the next pattern's load where one is given."""
     base = shift_values(model, settings)
     scan_in = {model.input_node[chain['scan_in']]: chain for chain in model.chains}
     input_nodes = [model.input_node[bit] for bit in model.inputs]
@@ -53,18 +54,18 @@ def build_stimulus(model, settings, length):
             for node, chain in scan_in.items():
                 cells = len(chain['cells'])
                 load = chain_load(chain)
-                if operation == 0:
-                    position = length - 1 - shift
-                    if position < cells:
-                        bit = int(load[position]) ^ chain['parity'] ^ chain['inverted'][position]
-                        stimulus[vector, column[node]] = bit
-                else:
+                position = length - 1 - shift
+                source = load if operation == 0 else next_load[chain['index']] if next_load else None
+                if source is None:
                     stimulus[vector, column[node]] = 2
-                    if shift < cells:
-                        strobe = strobes.index(model.output_node[chain['scan_out']])
-                        position = cells - 1 - shift
-                        compare[vector, strobe] = 1
-                        expected[vector, strobe] = int(load[position]) ^ chain['inverted'][position]
+                elif position < cells:
+                    bit = int(source[position]) ^ chain['parity'] ^ chain['inverted'][position]
+                    stimulus[vector, column[node]] = bit
+                if operation == 1 and shift < cells:
+                    strobe = strobes.index(model.output_node[chain['scan_out']])
+                    position = cells - 1 - shift
+                    compare[vector, strobe] = 1
+                    expected[vector, strobe] = int(load[position]) ^ chain['inverted'][position]
     return stimulus, input_nodes, pulse, strobes, compare, expected
 
 
@@ -153,9 +154,9 @@ def evaluation_order(model, faults, chains, cache, opened=()):
     return cache[key]
 
 
-def run_chain_test(model, settings, faults, simulator, targets, threads, log):
+def run_chain_test(model, settings, faults, simulator, targets, threads, log, next_load=None):
     length = max(len(chain['cells']) for chain in model.chains)
-    stimulus, inputs, pulse, strobes, compare, expected = build_stimulus(model, settings, length)
+    stimulus, inputs, pulse, strobes, compare, expected = build_stimulus(model, settings, length, next_load)
     clocks = list(model.clock_node.values())
     scan_in = {model.input_node[chain['scan_in']] for chain in model.chains}
     cache = {}

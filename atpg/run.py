@@ -371,9 +371,28 @@ class Generator:
                                 f'{faults.name(lost[0])}')
         log.phase('memory patterns')
 
+        # CHAIN TEST WITH THE NEXT LOAD
+        # On the tester the unload of the chain test shifts in the load of pattern 1. The first run had X there,
+        # since no pattern existed yet, so the faults that it left unknown are simulated again with that load.
+        if patterns:
+            again = [fault for fault in open_faults if fault in possible_chain]
+            flop_index = {flop.name: index for index, flop in enumerate(model.flops)}
+            next_load = [''.join(str(int(patterns[0].state[flop_index[flop.name]])) for flop in chain['cells'])
+                         for chain in model.chains]
+            second, _ = run_chain_test(model, settings, faults, self.simulator, again, self.threads, log, next_load)
+            found = 0
+            for fault, (kind, detail) in second.items():
+                if kind == 'DC':
+                    status[fault] = (kind, detail)
+                    found += 1
+            log(f'chain test with the first load shifted in: {found} of {len(again)} faults detected')
+            log.phase('chain test with the next load')
+
         # CLASSES
         observation = self.simulator.observation
         for fault in targets + clock_faults:
+            if fault in status:
+                continue
             if fault in detected:
                 pattern, rank = detected[fault]
                 status[fault] = ('DS', f'pattern={pattern + 1} at={self.point(observation[rank])}')

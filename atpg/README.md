@@ -65,6 +65,7 @@ A fault takes the first class that applies in the order UT, UU, DC, DS, UR, AU, 
 | deterministic | SAT per fault on its fanout cone and the support of that cone |
 | compaction | merging of compatible cubes, then reverse-order fault simulation |
 | memory | SAT over two to four frames with the SRAMs modelled, for the faults that only the black boxes hide |
+| chain test again | pattern 0 for the faults it left possibly detected, with the first capture pattern's load shifted in |
 
 The chain test simulates every fault whose site feeds an SCD, SCE, CLK or RESET_B pin, a clock gate's SCE or
 CLK pin or a scan_out port. Faults that keep their net at its shift value are left out, because they change
@@ -83,6 +84,15 @@ values of one start are therefore a detection.
 
 Faults on the clock network are left to the chain test, since the capture model has no clock waveform. A fault
 that the chain test only possibly detects stays a target of the capture phases.
+
+The first run of the chain test shifts X in during its unload, because the capture patterns do not exist yet.
+On the tester that unload shifts in the load of pattern 1 (with 0 in the padding of the shorter chain). Once
+the patterns are fixed, the faults that the first run left possibly detected are simulated again with exactly
+that stream. This matters for a stuck-at-0 on a scan enable. The register then takes its functional data in
+shift, and that data follows the cells that the unload refills. With X shifted in those cells turn X, and so
+does the faulty unload behind the register. With the real stream they are known, and a fault that now unloads a
+known wrong value is DC by=simulation. The detection holds for this pattern set only, so a change of pattern 1
+needs a new run.
 
 The solver runs on the nearest eight observation points first and on all of them only when that fails. A test
 keeps only the inputs and loaded values in the support of one observation point where it detects the fault,
@@ -156,8 +166,8 @@ byte.
 ## Limits
 
 - The capture model has no clock waveform, so a clock network fault that the chain test misses is ND or PD.
-- The chain test shifts X in during its unload, which is sound for any load of the first capture pattern but
-  may leave some faults PD.
+- The second run of the chain test takes the first capture pattern's load, and an X in that pattern's load
+  (none is written today) would be shifted in as X.
 - The SRAM model of the memory patterns is more pessimistic than the kit's: an unknown control makes the whole
   memory X, where the kit's model would often ignore the access. The solver is more pessimistic still with an
   unknown A_REN, so a proof of no memory test holds for this model and not for every possible sequence.
@@ -166,7 +176,8 @@ byte.
 - A stuck-at-0 on a scan enable acts only in shift. Where the chain test leaves it possibly detected, because
   the register's data input follows an SRAM output, the capture proof makes it AU by the order of the classes.
   It acts again in the unload of every capture pattern, but the tool simulates no unload shift apart from the
-  chain test.
+  chain test. The second run of the chain test finds such a fault where the real unload stream makes the
+  faulty unload known, and the others stay AU or PD.
 - Names follow one start at a time. A stuck scan enable on a register whose next value mixes two unknown starts
   (a counter bit fed by its unloaded neighbour, for example) gets a new start at every clock and ends PD, as does
   every register that captures an SRAM output.
