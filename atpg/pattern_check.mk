@@ -38,10 +38,15 @@ pattern-check-serial: | $(PATCHECK)
 		--jobs $(PATCHECK_JOBS),serial)
 
 # At least 10 of the DS faults are detected by memory patterns where the list has such faults, and four
-# more DC faults sit on the clock network
+# more DC faults sit on the clock network. With PATCHECK_BASELINE set to an earlier fault list, six more DC
+# faults are drawn from those that list holds in another class.
+PATCHECK_BASELINE =
+PATCHECK_DC_NEW = $(if $(PATCHECK_BASELINE),--dc-new 6 --baseline $(PATCHECK_BASELINE))
+
 pattern-check-faults: | $(PATCHECK)
 	@$(call patcheck_run,faults --patterns $(PATCHECK_PATTERNS) --faults $(PATCHECK_FAULTS) --out $(PATCHECK)/faults \
-		--ds 50 --memory-ds 10 --dc 4 --dc-clock 4 --untestable 3 --seed $(PATCHECK_SEED) --jobs $(PATCHECK_JOBS),faults)
+		--ds 50 --memory-ds 10 --dc 4 --dc-clock 4 $(PATCHECK_DC_NEW) --untestable 3 --seed $(PATCHECK_SEED) \
+		--jobs $(PATCHECK_JOBS),faults)
 
 # NEGATIVE RUNS
 # Copies of the patterns with one bit flipped must each fail the direct and the serial check at that bit

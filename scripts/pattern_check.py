@@ -1428,6 +1428,29 @@ def sample_faults(faults, args, clocks, memory=(), netlist=None):
     clocked = [fault for members in by_point.values() for fault in members if on_clock_network(fault, netlist)]
     generator.shuffle(clocked)
     chain_test += clocked[:args.dc_clock]
+    # DC faults that an earlier list holds in another class, so that a change of the chain-test simulation is
+    # checked where it adds detections
+    if args.dc_new:
+        if not args.baseline or not Path(args.baseline).is_file():
+            fail(f"--dc-new needs an earlier fault list, not {args.baseline}")
+        lines = Path(args.baseline).read_text().splitlines()
+        if not lines or netlist.sha256 not in lines[0]:
+            fail(f"{args.baseline}: the first line does not name the netlist's SHA-256 {netlist.sha256}")
+        before = {}
+        for number, line in enumerate(lines[1:], start=2):
+            if line.startswith("#"):
+                continue
+            parts = line.split()
+            if len(parts) < 6 or parts[0] not in CLASSES or parts[2] not in ("sa0", "sa1"):
+                fail(f"{args.baseline} line {number}: unparsed: {line}")
+            before[(parts[1], parts[2])] = parts[0]
+        chosen = {id(fault) for fault in chain_test}
+        added = [fault for fault in by_class["DC"] if before.get((fault.site, fault.polarity)) not in (None, "DC")
+                 and id(fault) not in chosen]
+        if len(added) < args.dc_new:
+            fail(f"{len(added)} DC faults are in another class in {args.baseline}, {args.dc_new} asked")
+        generator.shuffle(added)
+        chain_test += added[:args.dc_new]
     listed = []
     for kind in UNTESTABLE:
         listed += stratified(by_class[kind], args.untestable, generator)
@@ -1820,6 +1843,8 @@ def fault_run(args):
     print(f"pattern_check faults sample: {len(chain_test)} DC faults at "
           + ", ".join(sorted({fault.point for fault in chain_test}))
           + f", {sum(on_clock_network(fault, netlist) for fault in chain_test)} of them on the clock network")
+    if args.dc_new:
+        print(f"pattern_check faults sample: the last {args.dc_new} DC faults are in another class in {args.baseline}")
     for kind in UNTESTABLE:
         if not any(fault.kind == kind for fault in faults):
             print(f"pattern_check faults {kind}: none in the list")
@@ -1877,7 +1902,9 @@ def fault_run(args):
                     handle.write("-1 0\n")
         write_memories(bench, data, slots)
         with open(bench / "scan_in.mem", "w") as scan_in, open(bench / "scan_out.mem", "w") as scan_out:
-            for load, unload in ((patterns[0]["load"], None), (None, patterns[0]["unload"])):
+            # the unload of the chain test shifts in the first capture pattern's load, as on the tester
+            following = patterns[1]["load"] if len(patterns) > 1 else None
+            for load, unload in ((patterns[0]["load"], None), (following, patterns[0]["unload"])):
                 streams_in, streams_out = serial_streams(chains, load, unload)
                 scan_in.write("".join(vector_literal(stream) + "\n" for stream in streams_in))
                 scan_out.write("".join(vector_literal(stream) + "\n" for stream in streams_out))
@@ -2686,6 +2713,8 @@ def main():
     command.add_argument("--dc-clock", type=int, default=4)
     command.add_argument("--seed", type=int, default=1)
     command.add_argument("--pick")
+    command.add_argument("--dc-new", type=int, default=0)
+    command.add_argument("--baseline")
     command.add_argument("--jobs", type=int, default=1)
     command = commands.add_parser("negative-patterns")
     command.add_argument("--patterns", required=True)
