@@ -37,7 +37,7 @@ HANDOFF_CAP_FACTOR_fast_1p32V_m40C = 0.88
 # The grade-less functional SDCs of earlier hand-offs are removed, so that none is mistaken for a grade's
 handoff: $(HANDOFF)/$(DESIGN).lef $(HANDOFF_LIBS) $(HANDOFF_COPIES) $(HANDOFF_SDCS)
 	@rm -f $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_func_resolved.sdc
-	@ls -l $^
+	@ls -l $(filter-out test-handoff,$^)
 
 # COPIES
 $(HANDOFF)/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).gds
