@@ -24,7 +24,15 @@ $(ATPG_TESTS)/faultsim.so: atpg/faultsim.c
 	@mkdir -p $(@D)
 	cc -O2 -Wall -shared -fPIC -pthread -o $@ $<
 
-$(ATPG_OUT)/patterns.json: $(ATPG_NETLIST) $(ATPG_SOURCES) $(ATPG_OUT)/faultsim.so
+# The run is redone when the content of its inputs changes, not their dates
+$(ATPG_OUT)/inputs.sha: $(ATPG_NETLIST) $(ATPG_SOURCES) atpg/atpg.mk atpg-inputs-changed
+	@mkdir -p $(@D)
+	@{ sha256sum $(ATPG_NETLIST) $(ATPG_SOURCES) atpg/atpg.mk; echo 'THREADS=$(THREADS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+.PHONY: atpg-inputs-changed
+
+$(ATPG_OUT)/patterns.json: $(ATPG_OUT)/inputs.sha $(ATPG_OUT)/faultsim.so
 	$(ATPG) run --netlist $(ATPG_NETLIST) --settings $(ATPG_SETTINGS) --out $(ATPG_OUT) \
 		--simulator $(ATPG_OUT)/faultsim.so --threads $(THREADS)
 	@grep -A3 '^Coverage' $(ATPG_OUT)/coverage.rpt
