@@ -236,8 +236,8 @@ Hand-off views
 
 ``make handoff`` writes into ``build/handoff`` the GDS, the LEF, Liberty
 timing views at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners, the
-netlist, a SPEF for each corner, the SDC of each mode at each grade and the
-spare table (``marsabit_shb_spares.csv``).
+netlist, a SPEF for each corner, the SDC of each mode at each grade, the
+spare table (``marsabit_shb_spares.csv``) and the test hand-off below.
 ``make handoff-check`` reads them back, holds them to the RTL's ports and
 holds the port arcs to the budgets at both grades. Points for the chip's
 timing:
@@ -251,8 +251,8 @@ timing:
   and ``core_rst_n`` appear as ordinary paths.
 * The SDCs of the modes count port budgets from the mean clock arrival
   through a helper of the sign-off tool. Resolved copies
-  (``marsabit_shb_func_118mhz_resolved.sdc``, ``_func_130mhz_resolved.sdc``
-  and ``_shift_resolved.sdc``) name the reference pin of every budget, taken
+  (``marsabit_shb_func_118mhz_resolved.sdc``, ``_func_130mhz_resolved.sdc``,
+  ``_shift_resolved.sdc`` and ``_capture_resolved.sdc``) name the reference pin of every budget, taken
   at the slow corner, and need no helper.
 
 Metal-only changes
@@ -298,3 +298,61 @@ writes it as a script on the released database that reconnects spares and
 the revision bits, signs it off in its own configuration against the
 release's limits with the base layers held, and returns the changed GDS,
 LEF (unchanged), netlist, SPEF and timing views.
+
+Manufacturing test
+------------------
+
+The block is full scan with eight chains, and ``make handoff`` delivers its
+stuck-at patterns and what the tester needs to apply them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``marsabit_shb_patterns.stil``
+     - the patterns in STIL (IEEE 1450), with the chains, the timing, the
+       test_setup macro and the load_unload and capture procedures
+   * - ``marsabit_shb_scan_chains.rst``
+     - each chain's ports, clock, length and cells in order from
+       ``scan_in``, with inversions
+   * - ``marsabit_shb_coverage.rpt``
+     - the faults by class, the test and fault coverage for the block, each
+       clock domain and each unit, the pattern count and the test time
+   * - ``marsabit_shb_faults.txt``
+     - every collapsed fault with its class and, for a detected fault, the
+       pattern and the bit that detects it
+   * - ``marsabit_shb_capture.sdc``
+     - the capture mode's constraints, beside the functional and shift SDCs
+
+``make handoff-check`` reads the STIL back with the project's own reader and
+holds its chains to the hand-off netlist, its pattern count and test time to
+the coverage report, and every load, input, expected output and unload to
+the generator's patterns.
+
+The chip drives the block's test ports directly from its test controller:
+
+- ``test_mode`` high and ``fabric_rst_n`` high through the whole test, from
+  the test_setup vector on.
+- ``scan_en`` high in load_unload and low in capture, changed at 0 ns of a
+  vector, one settle vector before the first pulse of either.
+- ``core_clk`` and ``fabric_clk`` from the tester on one time base, both
+  pulsing in every shift vector and only the pattern's clock in a capture
+  (``core_clk`` in each vector of a memory capture), high from 20 to 30 ns
+  of the 40 ns vector. The chip's functional clock
+  sources and any clock gating of the chip must be bypassed in test.
+- ``scan_in[7:0]`` changed at 0 ns, ``scan_out[7:0]`` and every output
+  strobed at 15 ns. ``core_rst_n`` and every functional input are driven
+  from the patterns in capture.
+
+The patterns write and read the SRAMs in their memory captures only to
+observe the logic in front of them, so the SRAMs themselves are not tested
+by these patterns. The chip's memory test is open:
+the host reaches ``u_map``, ``u_matrix`` and ``u_equalizer`` over AHB, and
+``u_spec_a``, ``u_spec_b``, ``u_coef_0`` and ``u_coef_1`` have no path for
+it in this layout. The patterns are slow stuck-at patterns at 25 MHz, with
+no transition-fault or at-speed test. The chip team can count on the test
+coverage of the coverage report: 97.87% of the collapsed and 98.14% of the
+uncollapsed stuck-at faults, with the chain test and 1,136 capture patterns
+in 29.473 ms at 25 MHz (runs R20 and R21). The report gives the figure of each clock
+domain and unit, and the fault list names the faults that are left.

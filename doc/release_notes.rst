@@ -9,6 +9,10 @@ Release notes
      - commit
      - run
      - grades signed off
+   * - 1.4
+     - the commit that README names
+     - R21 (test figures R20)
+     - 118 MHz and 130 MHz, release 1.3's layout with its manufacturing test
    * - 1.3
      - 59343da
      - R18 (record R17)
@@ -25,6 +29,157 @@ Release notes
      - 925477a
      - R9 (record R8)
      - 118 MHz
+
+Release 1.4
+===========
+
+Release 1.4 is release 1.3's layout with its manufacturing test. No layer,
+cell or wire changed: the final DEF hashes as release run R18's did, and
+``ID`` still reads 0x53484202. What is new is the test that a chip team
+needs to take a full-scan block into production, and the sign-off of the
+mode in which it captures.
+
+What changed since release 1.3, and why
+---------------------------------------
+
+* **Test procedure.** The specification's Test section now gives the whole
+  procedure: ``test_mode`` and ``fabric_rst_n`` high throughout, 40 ns
+  vectors with inputs at 0 ns, strobes at 15 ns and pulses from 20 to 30 ns,
+  a settle vector before every shift and capture, one clock per capture so
+  that no path between the clocks races, the clock gates by their enables,
+  and the SRAMs as black boxes except in memory captures, where two to four
+  ``core_clk`` pulses write a word, read it back and capture it.
+* **Capture mode in sign-off.** ``constraints/capture.sdc`` joins both
+  configurations beside ``func`` and ``shift``, with the tester timing of
+  the procedure. Its only exception is the hold check between the clocks,
+  since one clock pulses per capture. ``core_rst_n`` is timed against both
+  clocks there, because with ``test_mode`` high it reaches the fabric side's
+  synchronizer too. The shift SDC took the same tester timing (scan inputs
+  20 ns after an edge, outputs 5 ns before the next).
+* **Pattern generator.** ``atpg/`` reads the final netlist and the kit's
+  Liberty functions, traces the chains, lists and collapses the stuck-at
+  faults of every cell pin and port, simulates the chain test in shift
+  through the clock network, and generates capture patterns by random
+  simulation and a SAT solver, with fault dropping and compaction. An
+  untestable class needs a proof: a tie constant, a structural trace or the
+  solver's unsatisfiable result. Its self-tests on small netlists run in CI.
+* **Checks outside the generator.** The gate-level simulation of the final
+  netlist applies every pattern with the scan cells loaded and unloaded
+  directly, 27 patterns through the chains at the test timing, and forces a
+  sample of detected faults at the bit that the generator names. The STIL
+  is read back by the project's own reader. ``scan_en``'s tree is timed by a
+  project script, and the final DEF is held to release 1.3's hash.
+* **Hand-off.** ``make handoff`` adds ``marsabit_shb_patterns.stil``,
+  ``marsabit_shb_scan_chains.rst``, ``marsabit_shb_coverage.rpt``,
+  ``marsabit_shb_faults.txt`` and ``marsabit_shb_capture.sdc`` with its
+  resolved copy. The integration notes say how the chip drives the test
+  ports.
+* **Review.** The test plan was reviewed before the patterns were made. The
+  ten findings (T-1 to T-10) and what followed are in the design review.
+
+Coverage attempts
+-----------------
+
+Each row is a run of the pattern generator on release 1.3's final netlist,
+recorded in run R20.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - test coverage, collapsed and uncollapsed
+     - what it added
+   * - single-pulse captures, random and SAT patterns, chain test from an
+       all-unknown start
+     - 90.04%, 90.71%
+     - the first complete run; stuck clocks stayed unknown in the chain test
+   * - unknowns named by their start value in the chain test
+     - 96.37%, 96.39%
+     - every clock-network fault detected by the constant-unload argument
+   * - memory captures of two to four pulses through the SRAM model
+     - 97.87%, 98.14%
+     - 2,789 faults in front of the SRAMs
+   * - the chain test's unload with pattern 1's load shifted in, as the
+       tester does, in place of unknowns
+     - 98.04%, 98.29%
+     - 308 faults of the scan enables and their tree
+
+Figures
+-------
+
+The test figures are from run R20 (the pattern generator, the pattern checks
+and the hand-off in the working tree on release 1.3's layout), which the
+release run R21 repeats. The timing of the capture mode is from sign-off's
+timing checks of both grades at commit 44f25be.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 118 MHz
+     - 130 MHz
+   * - capture mode, setup and hold
+     - setup +13.421 ns (slow), hold +0.372 ns (slow), +0.141 ns (fast)
+     - the same
+   * - setup slack of every mode, hold slack (fast)
+     - +1.233 ns, +0.141 ns
+     - +0.451 ns, +0.141 ns
+   * - ``scan_en`` tree to 4,739 ``SCE`` pins (project's script, slow)
+     - +11.837 ns before the next pulse
+     - the same
+   * - test coverage, collapsed and uncollapsed
+     - 98.04%, 98.29%
+     - the same patterns
+   * - fault coverage, collapsed and uncollapsed
+     - 92.10%, 92.97%
+     - the same
+   * - test coverage by domain (collapsed)
+     - ``core_clk`` 98.06%, ``fabric_clk`` 95.78%, both 96.57%
+     - the same
+   * - collapsed faults by class
+     - DS 143,610, DC 38,614, UT 9,684, UU 2,089, UR 215, AU 3,649, PD 0,
+       ND 2, of 197,863 (262,726 uncollapsed)
+     - the same
+   * - patterns
+     - the chain test, 881 single-pulse ``core_clk`` and 65 ``fabric_clk``
+       captures, 33 memory captures of three pulses and 157 of four
+     - the same
+   * - test time at 25 MHz
+     - 1,138 load_unload operations and 2,809 capture vectors, 29.473 ms
+     - the same
+   * - patterns in gate-level simulation
+     - 4,959,582 bits of 1,137 patterns loaded directly and 121,195 bits of
+       27 patterns through the chains, 0 mismatches; 52 of 52 sampled
+       detections and 8 of 8 chain-test detections confirmed
+     - the same
+   * - pattern generator's run time
+     - 487 s at four threads, the same outputs byte for byte in each run
+     - the same
+
+Open items
+----------
+
+* The coverage of some parts stays below the block's: ``fabric_clk``
+  95.78%, the logic in front of each SRAM 45% to 63%, the ``scan_en`` tree
+  and the scan path's hold buffers 89.10%. Of the 3,649 ATPG-untestable
+  faults, 1,820 are stuck-at-0 on a flop's ``SCE``, which acts in shift
+  only and which the chain test leaves unknown, and 1,744 lie in front of
+  the SRAMs (945 proved to have no memory capture of two to four pulses). A
+  test-mode path around the SRAMs in a later base would recover most of
+  those.
+* The SRAMs are not tested by the patterns. The chip's memory test is open,
+  and four of the seven SRAMs have no path for one in this layout (design
+  review T-2).
+* No transition-fault or at-speed patterns. The 130 MHz grade is screened
+  with slow stuck-at patterns only.
+* ``fabric_rst_n`` and ``test_mode`` are held high in test, which leaves 85
+  faults ATPG-untestable.
+* 11,785 chain-test detections rest on the generator's constant-unload
+  argument, which the gate-level check confirms on a sample only. The
+  gate-level samples are small (52 detected and 8 chain-test faults), and the
+  patterns are simulated without delays.
+* The open items of release 1.3 stand, except that the two bench cases that
+  release 1.3's bench lacked are part of this release's.
 
 Release 1.3
 ===========

@@ -697,14 +697,28 @@ logic that only feeds SRAM inputs is AU, not UU.
 Test coverage is DS plus DC over all faults less UT, UU and UR, as test tools
 report it, so AU and PD faults stay in its denominator. Fault coverage is DS
 plus DC over all faults. Both are given on the collapsed and the uncollapsed
-list, for the block, for each clock domain and for each unit. Most cells of
-the flat netlist carry no module path in their names, so a site takes its
-domain and unit from the flops and SRAMs that it reaches. A site that reaches
-flops of both clocks is counted under both, one that reaches only outputs
-under none, and the clock trees, the ``scan_en`` tree, the ports and the
-unused spares have units of their own. The target is a stuck-at test
+list, for the block, for each clock domain and for each unit. A site takes
+its domain from the flops that it reaches, through the SRAMs too. A site
+that reaches flops of both clocks is counted under both, and one that
+reaches only outputs or nothing under none. Its unit is the module path of
+its instance name. Most cells of the flat netlist carry no path in their
+names, and such a cell takes the unit that most of the cells it drives
+belong to. The clock trees, the ``scan_en`` tree, the ports and the unused
+spares have units of their own. The rows by domain and by unit add up to
+the block's totals. The target is a stuck-at test
 coverage of at least 98% for the block, on the collapsed and on the
 uncollapsed list.
+
+The chain test's simulation starts from unknown flops and shifts in the
+flush and then, during its unload, pattern 1's load, as the tester does. It
+names each unknown start value and follows it while it is only copied. A fault that stops every pulse at some flops is
+therefore detected: such a flop never changes, every bit of its chain
+passes through it in the load and the unload, and the whole unload is one
+constant against a sequence that holds both values. A stuck-at-0 on a
+flop's ``SCE`` acts in shift alone. Where the chain test leaves it unknown,
+because the flop then takes a D that depends on an SRAM or on its own
+unknown value, it is ATPG-untestable (blocked by ``scan_en`` low in
+capture).
 
 A fault counts as untestable only with a proof: a constant traced from tie
 cells (UT), a structural trace (UU), or the solver's unsatisfiable result

@@ -235,3 +235,12 @@ standard-cell area over the L-shaped core.
      - 0
      - 0
      - as R17; final DEF equal to R18's
+   * - `R20 <r20-test-patterns.rst>`_
+     - 9e2aeb1
+     - test patterns of release 1.3's final netlist, pattern checks and test hand-off in the working tree; capture mode timed at both grades
+     - capture +13.421 (slow)
+     - 0
+     - capture +0.141 (fast)
+     - 0
+     - 0
+     - as R17; test coverage 98.04% / 98.29%, 1,136 capture patterns

@@ -1,11 +1,13 @@
 # Marsabit-SHB
 
-**Release 1.3** (commit 59343da, run R18) is the current release: release
-1.2's base layers with new metal (a sticky missed-map status bit built from
-spare cells, and revision 0x02), signed off at 118 MHz and 130 MHz. Release
-1.2 is commit 373f67b (run R16), release 1.1 is commit 56784eb (run R12) and
-release 1.0 is commit 925477a (run R9). The repository carries no tags: each
-release is named by its commit.
+**Release 1.4** is the current release: release 1.3's layout, unchanged,
+with its manufacturing test. It adds the capture mode to sign-off at both
+grades and hands off stuck-at patterns in STIL with their coverage, the scan
+chain description and the capture SDC. The release run R21 signs it off at
+the release commit, and the record names that commit. Release 1.3 is commit
+59343da (run R18), release 1.2 is commit 373f67b (run R16), release 1.1 is
+commit 56784eb (run R12) and release 1.0 is commit 925477a (run R9). The
+repository carries no tags: each release is named by its commit.
 
 Marsabit-SHB is the spherical-harmonic beamformer of the acoustic-camera SoC.
 It takes the 32 microphone spectra of each frame from the FFT, projects up to
@@ -17,7 +19,9 @@ of logic, a core clock of 118 MHz or, in the faster speed grade, 130 MHz, and
 a 50 MHz AHB clock. From release 1.2 the layout carries 53 groups of spare
 cells and a revision field in `ID` bits 7:0, so that a later logic fix needs
 new metal and via masks only. Release 1.3 is the first such fix: it adds
-`IRQ_STATUS.MISSED` and reads revision 0x02.
+`IRQ_STATUS.MISSED` and reads revision 0x02. Release 1.4 adds the block's
+production test: the chain test and 1,136 stuck-at capture patterns through the eight scan chains
+with a test coverage of 98.04% (collapsed faults) and 98.29% (uncollapsed).
 
 ![Routed layout](doc/layout.png)
 
@@ -26,29 +30,30 @@ it): the L-shaped outline with the FFT's notch at the top right, the two
 spectra SRAMs at the top left, the equalizer below them, the matrix in the
 hub, the map to its right and the two coefficient banks along the bottom
 under the lanes. The spare groups are small blocks spread over the logic. It
-looks as release 1.2 does, since only 30 nets changed.
+looks as release 1.2 does, since only 30 nets changed, and release 1.4 has the
+same layout.
 
-**Status: release 1.3** (commit 59343da, release run R18). The layout is
-release 1.2's base layers with new metal: `make signoff` rebuilds release
-1.2 from its commit, holds its final DEF to release run R16's SHA-256, and
-runs the metal-only change on it (eco/). Sign-off compares the result with
-release 1.2's DEF and keeps its base layers, pins, pin order and outline.
-`make signoff SIGNOFF_FLAGS=--release` in a fresh clone at commit 59343da
-gave `SIGNOFF PASS marsabit_shb: 32 passed` (118 MHz) and `SIGNOFF PASS
-marsabit_shb_130mhz: 32 passed` (130 MHz), the project's own checks passed,
-17 of 17 (`19 passed, 0 failed` with the two sign-off runs), and `make
-handoff` and `make handoff-check` passed (R18, 72 minutes). The record run
-R17 at commit 53ad105 gave the same figures with the kit's extra DRC rules.
-Commit d11de7a, after the release, adds two bench cases and changes no
-design file; `make signoff` at d982762 passed with them (R19, in the R18
-record), with the same figures and the same final DEF. What the change does not
-cover is listed under Open below and in the release notes
-(doc/release_notes.rst).
+**Status: release 1.4**, signed off in the release run R21 at the release
+commit (runs/). The layout is release 1.3's: `make signoff` rebuilds release
+1.2 from its commit, holds its final DEF to release run R16's SHA-256, runs
+release 1.3's metal-only change on it (eco/) and holds the result to release
+run R18's SHA-256. On that layout `make signoff` times the new capture mode
+at both corners and grades, runs the project's pattern generator (atpg/) on
+the final netlist, and checks its patterns in the gate-level simulation:
+every pattern loaded and unloaded directly, 27 of them through the chains,
+and a sample of the detections forced as faults (run R20 in the working tree,
+repeated in R21). `make handoff` adds the STIL patterns, the chain
+description, the coverage report and the fault list, and `make
+handoff-check` reads them back. The test coverage meets the 98% target on
+both lists; what it leaves, and what the release does not cover, is listed
+under Open below and in the release notes (doc/release_notes.rst).
 
 ## Targets and results
 
-All figures are from run R17 at commit 53ad105, which the release run R18 at
-commit 59343da repeated unchanged, unless another run is named.
+The layout's figures are from run R17 at commit 53ad105, which the release
+runs R18 (release 1.3) and R21 (release 1.4) repeated unchanged. The test
+figures are from run R20, which R21 repeated. Another run is named where one
+applies.
 The two grades are one layout; they differ only in the functional `core_clk`
 period. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and the
 locked uncertainties.
@@ -57,7 +62,7 @@ locked uncertainties.
 |---|---|---|---|
 | core clock, setup, every mode at the slow corner | slack >= 0 | +1.233 ns | +0.451 ns |
 | hold at the slow and fast corners | slack >= 0 | +0.372 ns (slow), +0.141 ns (fast) | the same |
-| fabric clock, scan shift at 25 MHz | 20 ns, 40 ns | met (func and shift modes) | met |
+| fabric clock, scan shift at 25 MHz | 20 ns, 40 ns | met (func, shift and capture modes) | met |
 | frame time, four lanes, 16 bins, host polling the map | under 42,000 cycles | 36,802 cycles, 311.9 us | 36,620 cycles, 281.7 us |
 | frame time, two lanes | under 84,000 cycles | 73,446 cycles (project's bench) | 73,082 cycles (project's bench) |
 | power at the sustained workload, typical corner | | 28.4 mW | 30.8 mW (spares 1.2 mW against release 1.1) |
@@ -72,6 +77,12 @@ locked uncertainties.
 | pins | release 1.0's layer, edge and position | release 1.2's, which equal release 1.0's (pin table) | the same |
 | utilization of the L-shaped core (project's script) | 52% at the freeze | 56.02% routed without fill (55.13% without spares) | the same |
 | scan | full scan, eight chains, clock gating | chain 0: 122 `fabric_clk` flops, the used spare flop among them, chains 1 to 7: 644 `core_clk` flops each, every chain shifts | the same |
+| capture mode (one clock per capture, 40 ns) | slack >= 0 at the slow and fast corners | setup +13.421 ns (slow), hold +0.372 ns (slow), +0.141 ns (fast) | the same |
+| `scan_en` tree (project's script, slow) | at every SCE pin before the next pulse | +11.837 ns, 4,739 pins | the same |
+| stuck-at test coverage (project's pattern generator) | at least 98% | 98.04% of collapsed faults, 98.29% of uncollapsed; `core_clk` 98.06%, `fabric_clk` 95.78% | the same patterns |
+| stuck-at fault coverage | | 92.10% collapsed, 92.97% uncollapsed | the same |
+| patterns, test time at 25 MHz | | the chain test and 1,136 capture patterns (190 memory captures), 29.473 ms | the same |
+| patterns in gate-level simulation (project's check) | no mismatch | 4,959,582 bits of every pattern loaded directly and 27 patterns through the chains: 0 mismatches; 52 of 52 sampled detections and 8 of 8 chain-test detections confirmed | the same |
 | clock skew and insertion (project's script, slow) | | core_clk 0.181 and 1.625 ns, fabric_clk 0.034 and 0.863 ns | the same |
 | signal layers, supply layers | Metal1 to Metal5, Metal5 and TopMetal1 | as required (sign-off routing check) | the same |
 | DRC with the kit's extra rules, LVS, antennas, router | clean | clean | clean |
@@ -91,8 +102,8 @@ both grades in `runs/signoff.csv`.
 * `MISSED` is one sticky bit. It counts no periods, and a write of 1 to
   `FRAME` that meets the event exactly sets it although no map was lost.
   The bench cases that aim an event into the three `fabric_clk` cycles after
-  a fabric reset and at a write of 0x4 with `FRAME` clear came after the
-  release (commit d11de7a, R18 record); release 1.3's own bench lacks them.
+  a fabric reset and at a write of 0x4 with `FRAME` clear came after
+  release 1.3 (commit d11de7a) and are part of release 1.4's bench.
 * The spares cost 1.2 mW at 130 MHz against release 1.1 (29.6 to 30.8 mW) and
   1.1 mW at 118 MHz, almost all of it the clock pins of the 106 spare flops
   and their share of the tree; the spare cells themselves take 0.58 mW. A
@@ -122,20 +133,49 @@ both grades in `runs/signoff.csv`.
   below Metal1.
 * The trial SoC floorplan uses a stand-in FFT abstract and the same router
   that wrote our LEF, with no chip power grid and no timing.
-* Gate-level simulation runs without cell delays, and scan capture mode is
-  not simulated.
+* Gate-level simulation runs without cell delays. The test patterns are
+  simulated on the final netlist without timing; the test modes' timing
+  comes from sign-off's timing of the shift and capture modes.
 * Hold margin at the fast corner is 0.141 ns, on the map port's write
   data into the matrix SRAM; setup margin at 130 MHz is +0.451 ns.
+
+* The block's test coverage meets 98%, but not every part's: `fabric_clk`
+  95.78%, sites that reach both clocks 96.57%, the logic in front of each
+  SRAM 45% to 63%, the `scan_en` tree and the scan path's hold buffers 89.10%, `u_ahb`
+  94.50% (collapsed). Of the 3,649 ATPG-untestable faults, 1,820 are
+  stuck-at-0 on a flop's `SCE` that acts in shift only and that the chain
+  test leaves unknown, 1,744 lie in front of the SRAMs (945 of them proved
+  to have no memory capture of two to four pulses), 74 in the fabric reset
+  tree and 11 on `test_mode`. A test-mode path around the SRAMs in a later
+  base would recover most of the SRAM share.
+* The SRAMs are not tested by the patterns, and the chip's memory test is
+  open. The host reaches `u_map`, `u_matrix` and `u_equalizer` over AHB, but
+  `u_spec_a`, `u_spec_b`, `u_coef_0` and `u_coef_1` have no path for a memory
+  test in this layout (design review T-2). A later base could bring out a
+  BIST port or gate the SRAM enables with `scan_en`.
+* The patterns are slow stuck-at patterns. No transition-fault or at-speed
+  patterns screen the 130 MHz grade (design review T-10).
+* `fabric_rst_n` and `test_mode` are held high in test, so the fabric
+  reset tree stuck high (74 faults) and the functional reset select (11) are
+  ATPG-untestable; a reset pulse procedure and a capture with `test_mode`
+  low could test them.
+* The chain test classifies 11,785 faults (mostly on clock nets) by the
+  constant-unload argument of the generator's own unknown tracking, which the
+  gate-level check confirms on a sample from X and from all-0 and all-1
+  register states only. The gate-level samples are 52 detected and 8
+  chain-test faults of about 182,000.
 
 ## Build and test
 
 The test command is `make ci`, which CI runs through `.ci/run`. It runs the
-model's self-tests, the check of the 130 MHz grade's generated files, the
+model's self-tests, the pattern generator's self-tests, the check of the 130 MHz grade's generated files, the
 lock, design, bench, mutant and coverage checks of `signoff` at 118 MHz and
 its design and bench checks at 130 MHz, the flow through placement with its floorplan, grid and
 constraint checks, the equivalence of the placed netlist with the RTL, the
 four-state checks with their negative runs, the bench with the clock-gating
-rules and the early sign-off run on the placed DEF.
+rules and the early sign-off run on the placed DEF. The pattern generator's
+run and the pattern checks need the final netlist, which CI does not build,
+and take about 12 minutes more, so they run in `make signoff` only.
 
 `make signoff` rebuilds everything from the sources: release 1.2's layout
 from its commit in `build/release_1.2` (held to release run R16's DEF hash),
@@ -147,8 +187,9 @@ the sign-off command once for each grade on the changed layout
 folder) and then the project's own checks. `make release-boundary-check`
 rebuilds release 1.0 from its commit and holds the committed boundary view to
 it. `make handoff` writes the views for chip integration into
-`build/handoff`, with the functional SDC of each grade, the spare table and
-the mask change list.
+`build/handoff`, with the functional SDC of each grade, the shift and capture
+SDCs, the spare table, the mask change list and the test hand-off (STIL
+patterns, scan chain description, coverage report and fault list).
 
 ```
 make synth             # synthesis at the slow corner
@@ -166,7 +207,11 @@ make framing-seeds     # the framing run at seeds 1 to 12, both lane counts and 
 make spare-check       # spare groups, used cells, reach and the spare table on the final DEF
 make base-layers-check # every GDS layer below Metal1 against release 1.2's
 make eco-patch-check   # release 1.2's RTL with eco/missed_map.patch equals this RTL
-make handoff-check     # hand-off views, L-shaped abstract and the trial chip
+make handoff-check     # hand-off views, L-shaped abstract, the trial chip, the STIL read back
+make atpg              # test patterns, fault list and coverage of the final netlist (build/atpg)
+make atpg-selftest     # the pattern generator's self-tests on small netlists, with negative cases
+make pattern-check     # the patterns and a sample of detections in gate-level simulation
+make scan-en-timing    # scan_en's tree to every SCE pin at the slow corner
 ```
 
 `build/` holds every result. Make it a link to a folder with room, for example
@@ -176,7 +221,7 @@ make handoff-check     # hand-off views, L-shaped abstract and the trial chip
 
 The flow needs the `signoff` command (the project's sign-off), the team's
 synthesis, place-and-route, simulation and equivalence tools, OpenROAD for the
-layout picture, Verilator, Python 3 with numpy, and the IHP SG13G2 kit in
+layout picture, Verilator, Python 3 with numpy and python-sat, a C compiler, and the IHP SG13G2 kit in
 `$PDK_ROOT`. [tools/README.rst](tools/README.rst) names the tools, their
 versions and which one runs each step.
 
@@ -190,7 +235,8 @@ versions and which one runs each step.
 | `constraints/` | the SDC of each mode |
 | `flow/` | one script per stage of the layout flow |
 | `eco/` | the metal-only change of release 1.3: its script, make rules, the RTL patch and release 1.2's DEF hash |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks, the STIL writer and reader and the pattern checks |
+| `atpg/` | the project's pattern generator and fault simulator |
 | `tools/` | the tool layer: command lines and the synthesis script |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, integration notes, design review |
