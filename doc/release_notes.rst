@@ -10,7 +10,7 @@ Release notes
      - run
      - grades signed off
    * - 1.4
-     - the commit that README names
+     - 23e5354
      - R21 (test figures R20)
      - 118 MHz and 130 MHz, release 1.3's layout with its manufacturing test
    * - 1.3

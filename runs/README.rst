@@ -244,3 +244,12 @@ standard-cell area over the L-shaped core.
      - 0
      - 0
      - as R17; test coverage 98.04% / 98.29%, 1,136 capture patterns
+   * - `R21 <r21-release-1.4.rst>`_
+     - 23e5354
+     - release 1.4, fresh clone, --release at both grades with the capture mode, 21 of 21 own checks, hand-off
+     - +1.233 (118 MHz), +0.451 (130 MHz)
+     - 0
+     - +0.141
+     - 0
+     - 0
+     - as R17; final DEF equal to R18's; test figures equal to R20's

@@ -1,10 +1,9 @@
 # Marsabit-SHB
 
-**Release 1.4** is the current release: release 1.3's layout, unchanged,
+**Release 1.4** (commit 23e5354, run R21) is the current release: release 1.3's layout, unchanged,
 with its manufacturing test. It adds the capture mode to sign-off at both
 grades and hands off stuck-at patterns in STIL with their coverage, the scan
-chain description and the capture SDC. The release run R21 signs it off at
-the release commit, and the record names that commit. Release 1.3 is commit
+chain description and the capture SDC. Release 1.3 is commit
 59343da (run R18), release 1.2 is commit 373f67b (run R16), release 1.1 is
 commit 56784eb (run R12) and release 1.0 is commit 925477a (run R9). The
 repository carries no tags: each release is named by its commit.
@@ -33,8 +32,11 @@ under the lanes. The spare groups are small blocks spread over the logic. It
 looks as release 1.2 does, since only 30 nets changed, and release 1.4 has the
 same layout.
 
-**Status: release 1.4**, signed off in the release run R21 at the release
-commit (runs/). The layout is release 1.3's: `make signoff` rebuilds release
+**Status: release 1.4** (commit 23e5354, release run R21). `make signoff
+SIGNOFF_FLAGS=--release` in a fresh clone gave `SIGNOFF PASS marsabit_shb:
+32 passed` and `SIGNOFF PASS marsabit_shb_130mhz: 32 passed` with the
+capture mode in, and `23 passed, 0 failed` with the project's 21 own checks
+and the hand-off (86 minutes). The layout is release 1.3's: `make signoff` rebuilds release
 1.2 from its commit, holds its final DEF to release run R16's SHA-256, runs
 release 1.3's metal-only change on it (eco/) and holds the result to release
 run R18's SHA-256. On that layout `make signoff` times the new capture mode
