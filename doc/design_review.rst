@@ -477,3 +477,121 @@ its enable in capture; SRAM outputs reach only register D pins, so their
 unknowns stay in those bits; no latch besides the clock gates and no
 combinational loop; capture hold met at every corner (worst +0.14 ns into
 ``u_matrix``'s ``A_DIN[13]``); and chain 0's padding of 522 vectors.
+
+Memory test
+-----------
+
+The memory test of release 2.0 (the specification's Memory test section and
+the interface's registers, procedure, collisions and resets) was reviewed
+before the RTL by a reviewer with no part in it, who had the requirements,
+the specification, the interface and the kit's SRAM views. The reviewer
+recounted the schedule, the access and hold times from the slow and fast
+Liberty, the wire lengths from the floorplan, the chain lengths and the
+macros' access energies, and worked the cases of the plan through. No RTL
+or testbench had run then. Severity is major where the block fails or a
+sign-off check fails, and minor where a stated behaviour or figure is wrong
+or unclear.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M-1
+     - ``BUSY`` clears at stage 8 of the last operation, but the low enable
+       then still has two stages to pass, and the test's clock gates were
+       to close with ``BUSY``. ``A_BIST_EN`` stays high, so the reload of
+       the matrix and equalizer after the test is answered OKAY and not
+       written.
+     - major
+     - The enable leaves the command two cycles after the last operation,
+       so each collar lowers ``A_BIST_EN`` one edge after the macro's last
+       access and five edges before ``BUSY`` falls. The gates stay open
+       through the end. The schedule is given edge by edge.
+     - bench run ``mbist`` (matrix and equalizer reloaded and read back, a
+       frame after the test)
+   * - M-2
+     - A host SRAM access in the first cycles after ``BUSY`` falls meets a
+       macro that still takes its BIST port: a write is lost and a read
+       returns the last test word.
+     - major
+     - The M-1 schedule. A collision row states the outcome.
+     - bench run ``mbist`` (host access right after ``DONE``)
+   * - M-3
+     - ``A_BIST_EN`` comes from a scan flop, so in capture it can turn about
+       1 ns after a macro's edge, inside the 0.85 to 1.38 ns hold time of
+       the pins that it selects, and no timing run sees it. The stated
+       memory-capture model also ignored the select.
+     - major
+     - With ``test_mode`` high the collar's enable register holds at every
+       capture pulse, so ``A_BIST_EN`` changes only with ``scan_en`` in a
+       settle vector. The memory-capture model takes the selected port.
+     - pattern checks in gate-level simulation; the pattern generator's
+       memory captures
+   * - M-4
+     - The length was given as 2 + 38,912 + 8 without the edges that it
+       counts, and read as 38,921 by the reviewer.
+     - minor
+     - The specification gives the edges of the entry, every operation, the
+       enable's fall and ``DONE`` from the START edge: 38,922 cycles.
+     - bench run ``mbist`` (length measured)
+   * - M-5
+     - The test procedure's 644 shift vectors, 522 padding vectors and
+       122-vector compare window are release 1.1's chains, without the
+       memory test's flops (about 1,100).
+     - minor
+     - The chain lengths are restated from release 2.0's netlist.
+     - the scan chain report and the STIL read-back of release 2.0
+   * - M-6
+     - The test draws about 24 mW in the macros at 130 MHz against about
+       8 mW in the workload, 53 mW/mm2 over ``u_spec_a``, and the static IR
+       drop was checked at the workload only.
+     - minor
+     - The plan gives the estimate, and power and IR drop are run at the
+       test's activity at both grades.
+     - sign-off power and IR runs on the memory-test run
+   * - M-7
+     - The map does not read the test's word until a period has ended, since
+       the first frame writes word ``d`` about 2,200 + 16 d cycles in.
+     - minor
+     - Text corrected in both documents.
+     - bench run ``mbist`` (map read after the test)
+   * - M-8
+     - With ``HOLD_EN`` set, a held map and a frame waiting for
+       ``MAP_RELEASE``, the host procedure polls ``BUSY`` for ever.
+     - minor
+     - The procedure writes ``MAP_RELEASE`` when ``HELD`` is 1.
+     - the integration notes' sequence
+   * - M-9
+     - The reset table said that a START in the first cycle after a core
+       reset starts a test, while the fabric side answers ERROR for two to
+       three ``fabric_clk`` cycles after the release.
+     - minor
+     - The first START that the fabric side passes to the core after it has
+       seen the release starts a test.
+     - bench run ``reset_core``
+   * - M-10
+     - The Test section still said that shift accesses the SRAMs at random.
+     - minor
+     - Text corrected: the SRAMs are idle in shift and unknown at the start
+       of a capture.
+     - scan shift run (no macro enabled in shift)
+   * - M-11
+     - A ``spec_last`` word and a write that sets ``ENABLE`` in the cycle in
+       which the test ends had no stated outcome.
+     - minor
+     - Both rows added, the order free.
+     - bench run ``mbist_collide``
+
+The reviewer found sound: one clock net on both macro clock pins, so the
+read is timed by the ``A_CLK`` arc and the select cannot glitch the clock;
+the entry; no access in shift; the wire lengths (about 1,334 um from the hub
+to ``u_spec_a``'s control pins, two stages of at most 750 um); the read and
+compare at 130 MHz (about 0.8 ns left after a 6.4 to 6.6 ns access); the
+operation counts; the fault claims and exclusions of the algorithm; the
+final contents and 0x4F2AAAAB; the refusal conditions and that no stall can
+happen during the test; the resets in mid-test; and the register fields.

@@ -183,8 +183,8 @@ in the core domain.
    * - 0x000
      - ``ID``
      - RO
-     - 0x53484202
-     - ``BLOCK`` 31:8 (0x534842), ``REVISION`` 7:0 (0x02, set by metal
+     - 0x53484220
+     - ``BLOCK`` 31:8 (0x534842), ``REVISION`` 7:0 (0x20, set by metal
        wiring)
    * - 0x004
      - ``CTRL``
@@ -230,6 +230,24 @@ in the core domain.
      - RW
      - k
      - bits 4:0, the bin of selected slot ``k``
+   * - 0x0C0
+     - ``MBIST_CTRL``
+     - WO
+     -
+     - bit 0 ``START``, a write of 1 starts the memory test. Reads give zero
+   * - 0x0C4
+     - ``MBIST_STATUS``
+     - RO
+     - 0
+     - bit 0 ``BUSY`` (the test runs), bit 1 ``DONE`` (the last test has
+       ended), ``FAIL`` 14:8 (bit ``8 + k``: SRAM ``k`` failed), ``FIRST``
+       18:16 (the SRAM that failed first)
+   * - 0x0E0 + 4k
+     - ``MBIST_RESULT[k]``, k = 0..6
+     - RO
+     - 0
+     - first failing read of SRAM ``k``: ``WORD`` 8:0, ``BACKGROUND``
+       14:12, ``BIT`` 21:16 (the lowest failing bit), ``ELEMENT`` 26:24
    * - 0x080
      - ``IRQ_STATUS`` (fabric)
      - RW1C
@@ -245,6 +263,10 @@ in the core domain.
 A write with a field value outside the stated range gets ERROR and changes
 nothing. The range is checked after the reserved bits are dropped. Writes to
 read-only registers get OKAY and change nothing.
+SRAM ``k`` is numbered as in the specification's memory test: 0
+``u_spec_a``, 1 ``u_spec_b``, 2 ``u_matrix``, 3 ``u_equalizer``, 4
+``u_coef_0``, 5 ``u_coef_1`` and 6 ``u_map``. ``FAIL``, ``FIRST`` and the
+results clear when a test starts and hold their values after it ends.
 ``irq_frame`` is ``IRQ_STATUS.FRAME & IRQ_ENABLE[0]``, registered, and
 ``irq_error`` likewise. ``MISSED`` raises no interrupt, and ``IRQ_ENABLE``
 bit 2 stays reserved.
@@ -291,6 +313,37 @@ core. The four-phase handshake keeps host accesses at least 9 core cycles
 apart, and back-to-back transfers reach the core once every 18 core cycles at
 best.
 
+Memory test
+-----------
+
+The memory test writes and reads every word of the seven SRAMs with a March
+C- test over seven data backgrounds and a test of the bit-write mask (see
+the specification). The host runs it as follows:
+
+#. Write ``CTRL`` with ``ENABLE`` 0. If ``STATUS.HELD`` is 1, write
+   ``MAP_RELEASE``, since a frame may wait for it. Read ``STATUS`` until
+   ``BUSY`` is 0.
+#. Write 1 to ``MBIST_CTRL``. An ERROR response means that a frame was still
+   in progress or held, and nothing was started.
+#. Read ``MBIST_STATUS`` until ``DONE`` is 1. ``BUSY`` is high for exactly
+   38,922 ``core_clk`` cycles (329.8 us at 118 MHz, 299.4 us at 130 MHz).
+#. ``FAIL`` 0 passes every SRAM. Otherwise ``FIRST`` names the SRAM that
+   failed first and ``MBIST_RESULT[k]`` gives each failing SRAM's first
+   failing word and bit.
+#. Load the matrix and the equalizer again, then set ``CTRL.ENABLE``.
+
+The test leaves 0x55555555AAAAAAAA in every word of the 64-bit SRAMs,
+0xAAAAAAAA in the map and 0xAAAA in the matrix, so a map word reads
+0xAAAAAAAA converted to binary32 (0x4F2AAAAB) until the first frame after
+the test writes it. The
+test releases a held map and starts the period count again, so the first
+frame after it starts a new period.
+
+While the test runs, the stream input accepts every word and discards it
+(``spec_ready`` as with ``ENABLE`` low), and after the test it discards
+words up to and including the next ``spec_last``, as after a core reset.
+Discarded words are not framing errors.
+
 Collisions
 ----------
 
@@ -335,6 +388,32 @@ Collisions
      - not accepted (``spec_ready`` low)
    * - host access and pipeline access to one SRAM in the same cycle
      - the host's is made first (the stall), the pipeline's one cycle later
+   * - write of 1 to ``MBIST_CTRL`` while ``CTRL.ENABLE`` is 1, a frame is
+       being processed or held in a spectra half, or a test runs
+     - ERROR, nothing changes
+   * - host read or write of the map, matrix or equalizer while the test
+       runs
+     - ERROR, nothing changes
+   * - write to ``CTRL`` with ``ENABLE`` 1 while the test runs
+     - ERROR, nothing changes. A write with ``ENABLE`` 0 is taken
+   * - any other register access while the test runs
+     - as at any other time. ``MAP_RELEASE`` has no effect, since the start
+       released the map
+   * - stream words while the test runs
+     - accepted and discarded, and so are the words up to and including the
+       next ``spec_last`` after it
+   * - read of ``MBIST_STATUS`` in the cycle in which the test ends
+     - the order is free: ``BUSY`` 1 and ``DONE`` 0, or ``BUSY`` 0 and
+       ``DONE`` 1 with the final ``FAIL`` and ``FIRST``
+   * - stream word with ``spec_last`` in the cycle in which the test ends
+     - the order is free: the word ends the discard, or it is discarded and
+       so are the words up to the next ``spec_last``. No frame that began
+       during the test is kept either way
+   * - write to ``CTRL`` with ``ENABLE`` 1 in the cycle in which the test ends
+     - the order is free: ERROR with nothing changed, or taken
+   * - host access to the map, matrix or equalizer in the first cycle after
+       the test ends
+     - made on the functional port as at any other time
 
 The map is not double-buffered. After the frame-done event the next period
 overwrites word ``d`` about ``2,200 + 16 * d`` core cycles later with four
@@ -366,7 +445,11 @@ Resets
        next ``spec_last``. No interrupt is raised. The fabric registers,
        ``MISSED`` among them, keep their values, and no frame-done event
        reaches them from the dropped frame. A fabric access in the first
-       cycle after release is answered as before.
+       cycle after release is answered as before. A memory test in progress
+       stops at the first reset edge, every SRAM takes its functional port
+       again, the test registers read 0 and the SRAM contents are unknown.
+       The first write of 1 to ``MBIST_CTRL`` that the fabric side passes
+       to the core after it has seen the release starts a test.
    * - ``fabric_rst_n`` alone
      - The slave returns to idle and the fabric registers (``IRQ_STATUS``
        with ``MISSED``, ``IRQ_ENABLE``) and interrupt outputs clear. The core completes any
@@ -376,14 +459,17 @@ Resets
        ``IRQ_STATUS`` there returns 0. For three ``fabric_clk`` cycles after
        release the crossing realigns its event toggles without an event, so
        a frame-done or framing-error event that reaches the fabric side then
-       is dropped, and that period sets no ``FRAME``.
+       is dropped, and that period sets no ``FRAME``. A memory test in
+       progress runs on, and its result can be read after the release.
    * - both
      - both of the above.
 
 Each reset's minimum length is four ``fabric_clk`` cycles (80 ns) with both
 clocks running. That covers the core reset synchronizer (three ``core_clk``
 cycles), the crossing of the core's reset state to the fabric side (two
-``fabric_clk`` cycles) and the return of the handshake.
+``fabric_clk`` cycles) and the return of the handshake. The memory test's
+registers are cleared within the first ``core_clk`` cycle of the
+synchronized reset.
 
 Frame time
 ----------

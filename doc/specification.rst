@@ -535,8 +535,9 @@ Memories
      - word ``d = e * 32 + a``, unsigned power
 
 Each macro sits in a wrapper (``shb_sram_512x64``, ``shb_sram_512x16``,
-``shb_sram_64x64``, ``shb_sram_512x32``) that ties the BIST inputs inactive and
-``A_DLY`` high, and asserts that an enabled access has its address in range.
+``shb_sram_64x64``, ``shb_sram_512x32``) that ties ``A_DLY`` high, passes
+the memory test's collar to the BIST port (see Memory test), and asserts that
+an enabled access has its address in range.
 The read access time at the slow corner is 6.4 ns for the 512-word macros and
 5.2 ns for the 64x64 of the 8.474 ns period, so every read-data register sits
 at the macro's pin edge with no logic before it. The SRAM clocks are
@@ -627,17 +628,22 @@ In capture the rest of the block behaves functionally:
 - The clock gates follow their enables. A gated flop takes D at the pulse
   only where its gate's enable (``GATE`` or ``SCE``) was high before the
   pulse, and keeps its loaded value otherwise.
-- Shift writes and reads the SRAMs at random, so their contents and read
-  data are unknown when a capture starts. In a single-pulse capture they are
+- The SRAMs are idle in shift (the memory test's collar selects their BIST
+  port with its enable low), but their contents and read data are treated
+  as unknown when a capture starts. In a single-pulse capture they are
   black boxes: every flop that captures read data is expected as X (not
   compared), and the SRAM inputs reach no compared point. In a memory
-  capture they act as the kit's behavioral model says (a write where
-  ``A_MEN`` and ``A_WEN`` are high, a read where ``A_MEN`` and ``A_REN`` are
-  high, the output held otherwise), so a word written in the capture is
-  known when it is read back, and everything else stays unknown. The logic
-  in front of the SRAMs (address, write data, mask and enable terms) is
-  observed only through such a write and read. Its faults are counted in
-  the coverage, not left out.
+  capture they act as the kit's behavioral model says. ``A_BIST_EN``
+  selects the ``A_BIST_*`` pins where it is high, which in capture is where
+  the collar's enable register holds 1, and the functional pins where it is
+  low. The selected port writes where its ``MEN`` and ``WEN`` are high and
+  reads where its ``MEN`` and ``REN`` are high, and the output holds
+  otherwise. A word written in the capture is thus known when it is read
+  back, and everything else stays unknown, as does every word of a macro
+  whose ``A_BIST_EN`` is unknown. The logic in front of the SRAMs (address,
+  write data, mask and enable terms of both ports, and the collar's select)
+  is observed only through such a write and read. Its faults are counted
+  in the coverage, not left out.
 - The spare cells stay as placed. The unused spare flops sit on the chains
   with D tied, and the unused spare gates drive nothing. Release 1.3 uses
   nine cells of ``spare_fabric_01`` in the ``MISSED`` logic, which is tested
@@ -725,7 +731,322 @@ cells (UT), a structural trace (UU), or the solver's unsatisfiable result
 (UR, AU). A time-out is never a proof. Patterns are generated with a fixed
 seed and applied to the final netlist in the gate-level simulation as well
 as in the fault simulator. Neither at-speed testing nor transition faults are
-part of this test, and the SRAMs are left to the chip's memory test.
+part of this test. The SRAMs are tested by the memory test below.
+
+Memory test
+-----------
+
+A built-in self-test (MBIST) checks all seven SRAMs at the functional clock.
+The host starts it over AHB-Lite and reads back a pass or fail for each SRAM
+and the place of each SRAM's first failure. It runs one March test on every
+SRAM at once, from one controller in the hub that drives a pipeline to a
+collar beside each macro. Each collar drives the macro's own BIST port,
+captures the read data at the pin edge and compares it there with the value
+that it expects.
+
+SRAM numbers
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - number
+     - instance
+     - words x bits
+     - backgrounds that differ
+   * - 0
+     - ``u_spec_a``
+     - 512 x 64
+     - 7
+   * - 1
+     - ``u_spec_b``
+     - 512 x 64
+     - 7
+   * - 2
+     - ``u_matrix``
+     - 512 x 16
+     - 5
+   * - 3
+     - ``u_equalizer``
+     - 64 x 64
+     - 7
+   * - 4
+     - ``u_coef_0``
+     - 64 x 64
+     - 7
+   * - 5
+     - ``u_coef_1``
+     - 64 x 64
+     - 7
+   * - 6
+     - ``u_map``
+     - 512 x 32
+     - 6
+
+Algorithm
+~~~~~~~~~
+
+The test runs March C- once for each of seven data backgrounds and ends
+with one element that tests the bit-write mask. Background ``b`` gives bit
+``i`` of a word the value 0 for ``b = 0`` and bit ``b - 1`` of ``i`` for
+``b = 1..6``, so background 1 is 0xAAAA..., background 2 is 0xCCCC... and
+background 6 is 0xFFFFFFFF00000000 in a 64-bit word. Any two bits of a word
+are equal in background 0 and differ in at least one other background, which
+is what the coupling faults inside a word need. A 32-bit word sees background
+6 as background 0 again, and a 16-bit word sees backgrounds 5 and 6 so.
+
+With ``D`` the background and ``~D`` its inverse, the elements of one
+background are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - element
+     - order
+     - operations at each word
+   * - 0
+     - up
+     - write ``D``
+   * - 1
+     - up
+     - read ``D``, write ``~D``
+   * - 2
+     - up
+     - read ``~D``, write ``D``
+   * - 3
+     - down
+     - read ``D``, write ``~D``
+   * - 4
+     - down
+     - read ``~D``, write ``D``
+   * - 5
+     - up
+     - read ``D``
+
+After background 6 every word holds ``C``, background 6 cut to the word's
+width. The mask element (element 6, up) then takes the mask ``K``
+(background 1) and makes six operations at each word: write ``~C`` under
+mask ``K``, read ``C ^ K``, write ``~C`` under mask ``~K``, read ``~C``,
+write ``C`` under mask ``~K``, read ``C ^ K``. Each mask bit thus lets a
+changed bit through once and holds back a changed bit once. Every other
+write has the mask all ones. Reads and writes of one word follow each other
+in consecutive cycles.
+
+One address counter serves every SRAM. It steps through words 0 to 511, so
+the 64-word SRAMs take their operations at words 0 to 63 and stay idle for
+the rest of each element. The order of their operations is the same March
+test, with idle cycles between them.
+
+.. list-table:: Length
+   :header-rows: 1
+
+   * - item
+     - cycles
+     - 118 MHz
+     - 130 MHz
+   * - operations on a 512-word SRAM (7 x 10 + 6 per word)
+     - 38,912
+     -
+     -
+   * - operations on a 64-word SRAM
+     - 4,864
+     -
+     -
+   * - ``BUSY`` high (the whole test, every SRAM at once)
+     - 38,922
+     - 329.8 us
+     - 299.4 us
+
+With ``S`` the edge at which ``BUSY`` rises, one edge after the START write
+is taken, the controller's command register holds the enable alone at ``S``
+and ``S + 1``, operation ``i`` (0 to 38,911) at ``S + 2 + i`` and the enable
+alone again at ``S + 38,914``. From ``S + 38,915`` the enable is low. The
+last failure record loads at ``S + 38,921``, and ``BUSY`` falls and ``DONE``
+rises at ``S + 38,922``.
+
+Faults
+~~~~~~
+
+The test detects, in every SRAM:
+
+- a cell stuck at 0 or at 1,
+- a cell that fails a rising or a falling transition,
+- address decoder faults (an address that reaches no word, another word, or
+  more than one word, and a word reached by more than one address), because
+  March C- has elements in both orders that read and then write the
+  inverse,
+- unlinked inversion, idempotent and state coupling faults between two cells
+  of different words, which background 0 tests as in a memory of one bit
+  per word,
+- state coupling faults between two bits of one word, and idempotent
+  coupling faults between two bits of one word where the forced value
+  differs from the value that the same write gives the victim, through the
+  backgrounds,
+- a bit-write mask bit stuck at 1 (a masked bit is written) or at 0 (an
+  enabled bit is not written), through the mask element,
+- a read or write that fails at the functional clock on the BIST port.
+
+It does not detect:
+
+- data retention faults, since no element pauses,
+- read disturb faults that only a second read shows (deceptive read
+  destructive faults), since every read is followed by a write or by the
+  next word,
+- linked coupling faults whose effects cancel, neighbourhood pattern
+  sensitive faults beyond two cells, and stuck-open faults in general,
+- intra-word coupling faults where one write sets both aggressor and victim
+  to the forced value, since such a write hides the fault,
+- faults of the macros' functional port and its selection in the macro
+  (``A_ADDR``, ``A_DIN``, ``A_BM``, ``A_MEN``, ``A_WEN``, ``A_REN``), which
+  the scan test's memory captures reach for the SRAMs that it can write.
+
+Reaching the macros
+~~~~~~~~~~~~~~~~~~~
+
+Each macro has a second set of inputs (``A_BIST_*``), which it takes in place
+of ``A_ADDR``, ``A_DIN``, ``A_BM``, ``A_MEN``, ``A_WEN``, ``A_REN`` and
+``A_CLK`` while ``A_BIST_EN`` is high. The collar drives that port, and the
+wrapper ties ``A_BIST_CLK`` to the macro's clock net, so the macro has one
+clock in both modes. We use this port rather than a select in the wrapper for
+two reasons:
+
+- The functional address, data, mask and enable paths keep their timing. A
+  select in front of every one of about 800 macro pins would lie on the paths
+  that ``stall_q`` takes to every SRAM enable and that the broadcast operand
+  takes from the matrix, and both have little slack at 130 MHz.
+- The stall net's reach is unchanged, since it drives no new load.
+
+The price is that the macros' timing model has no read arc from
+``A_BIST_CLK`` and none at all on ``A_BIST_EN``. Both clock pins are on one
+net, so the read during the test is timed by the ``A_CLK`` arc, and
+``A_BIST_EN`` changes only where neither port is enabled. The collar's
+enable register rises two edges before the first operation reaches the
+macro's pins and falls one edge after the macro has taken the last, five
+edges before ``BUSY`` falls, so a host access after the test always meets
+the functional port. ``A_BIST_EN`` is ``enable | scan_en``, and
+``A_BIST_MEN`` is low while ``scan_en`` is high, so in shift every macro
+takes its BIST port with the enable low and is never accessed, whatever the
+functional enables do. With ``test_mode`` high the collar's enable register
+keeps its value at every capture pulse, so in test ``A_BIST_EN`` changes
+only with ``scan_en`` in a settle vector, where no clock pulses. Without
+this a capture pulse could turn the select about 1 ns after a macro's
+edge, inside the 0.85 to 1.38 ns hold time of the pins that it selects.
+
+Pipeline
+~~~~~~~~
+
+.. list-table:: One operation (cycle 0: the controller's command register loads)
+   :header-rows: 1
+
+   * - cycle
+     - register
+     - where
+   * - 0
+     - command: enable, read, write, word, background, inverse, mask select,
+       element
+     - controller, hub
+   * - 1
+     - repeater stage of that SRAM
+     - between the hub and the macro
+   * - 2
+     - collar command register, driving ``A_BIST_*``
+     - at the macro's pin edge
+   * - 3
+     - the macro takes the operation
+     -
+   * - 4
+     - collar capture register takes ``A_DOUT`` (reads only)
+     - at the macro's pin edge
+   * - 5
+     - collar result: fail flag and the lowest failing bit
+     - at the macro's pin edge
+   * - 6
+     - repeater stage of the result
+     - between the macro and the hub
+   * - 7
+     - controller result register
+     - hub
+   * - 8
+     - failure records and ``FAIL``. ``DONE`` follows one edge after the last
+       operation's record
+     - hub
+
+Every SRAM has exactly one repeater stage each way, so every result comes back
+at the same cycle and the controller keeps the word, element and background
+of each operation in a seven-stage delay line to record them. The farthest
+macro (``u_spec_a``, about 1,500 um from the hub, Manhattan) is thus split
+into two segments of about 750 um, each with a whole 7.692 ns cycle. The
+collar builds the write data, the mask and the expected value from the
+background number, the inverse flag and the mask select, so only about 20
+command wires and 7 result wires cross the die for each SRAM. The collar's
+capture register sits on ``A_DOUT`` with no logic in front of it, like the
+functional read-data registers, since the 512-word macros' access time is
+6.4 ns of the 7.692 ns period at the slow corner.
+
+Control
+~~~~~~~
+
+A host write of 1 to ``MBIST_CTRL.START`` starts the test if ``CTRL.ENABLE``
+is 0, no frame is being processed (``STATUS.BUSY`` 0), no spectra half holds
+a kept frame and no test is running. Otherwise it is answered with ERROR and
+changes nothing. At the start the failure records clear, ``MBIST_STATUS.BUSY``
+is set and ``DONE`` cleared, the map's hold (``STATUS.HELD``) is released
+and the period count starts again, so the first frame after the test starts
+a new period. While the test runs:
+
+- host reads and writes of the map, matrix and equalizer are answered with
+  ERROR and change nothing, so the test never meets a stall,
+- a write that sets ``CTRL.ENABLE`` and a write of 1 to ``START`` are
+  answered with ERROR and change nothing, and every other register access
+  behaves as usual,
+- the stream input accepts every word and discards it, and after the test it
+  discards words up to and including the next ``spec_last``, as after a core
+  reset, so that no frame that began during the test is kept.
+
+At the end ``BUSY`` clears and ``DONE`` is set in the same cycle. ``DONE``
+stays set until the next start or a core reset. The test logic sits behind
+clock gates that open only from the start to the end of a test (through
+``S + 38,922``, after every collar has loaded the low enable) and in reset.
+
+A core reset in the middle of the test stops it at once: the test registers
+clear, every macro takes its functional port again from the first reset
+edge, and the SRAM contents are unknown. A fabric reset alone does not stop
+the test. Every test register is cleared by the synchronized core reset
+within its first cycle, so the reset lengths of the interface still apply.
+
+Power
+~~~~~
+
+The test accesses each 512-word macro in every cycle and each 64x64 in one
+cycle of eight. From the macros' slow-corner access energies (66.3 pJ write
+and 55.9 pJ read for the 512x64, 19.4 and 15.8 for the 512x16, 35.0 and
+29.2 for the 512x32, 41.6 and 33.0 for the 64x64) the macros alone take
+about 24 mW at 130 MHz, against about 8 mW in the sustained workload. The
+two spectra macros take about 16 mW of it, 32 times their workload share,
+at about 53 mW/mm2 over ``u_spec_a``. The static IR drop is therefore
+checked at the test's power too, from the activity of a test run on the
+final netlist, by the same analysis as the workload's.
+
+Contents after the test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A passing test leaves ``C ^ K`` in every word: 0x55555555AAAAAAAA in the
+64-bit SRAMs, 0xAAAAAAAA in the map and 0xAAAA in the matrix. The host must
+load the matrix and the equalizer again before it sets ``CTRL.ENABLE``. A
+map word reads that value, converted to binary32, until the first frame
+after the test writes it. The
+spectra and coefficient SRAMs need nothing, since a frame writes every word
+before reading it.
+
+Failure records
+~~~~~~~~~~~~~~~
+
+A read fails where the read word differs from the expected word in any bit.
+For each SRAM the first failing read is recorded: its word, the lowest
+failing bit, and the element and background in which it was made. Later
+failures of that SRAM only keep its ``FAIL`` bit set. ``MBIST_STATUS.FIRST``
+names the SRAM whose first failure came earliest, and of SRAMs that failed
+first in the same cycle the one with the lowest number.
 
 Revision field
 --------------
@@ -734,9 +1055,10 @@ Revision field
 revision bit comes from a driver cell of ``shb_revision``, whose input is
 wired to one of two tie cells that stand beside it. A change of metal and via
 layers alone can set the bit to either value, so a metal-only revision of the
-chip reads back its own number. Release 1.2 reads 0x01. Release 1.3 is a
-metal-only change of release 1.2 and reads 0x02, and the RTL, testbench and
-equivalence see 0x53484202.
+chip reads back its own number. Release 1.2 reads 0x01 and its metal-only
+change, release 1.3, reads 0x02. Release 2.0 is a new base with the memory
+test and starts again from 0x20, so the RTL, testbench and equivalence see
+0x53484220, and a metal-only change of it counts up from there.
 
 .. list-table::
    :header-rows: 1
