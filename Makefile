@@ -254,15 +254,8 @@ ci:
 		"equivalence after placement" "$(MAKE) --no-print-directory equivalence-place" \
 		"signoff early" "$(CI_SIGNOFF) --early $(BUILD)/place/placed.def --out $(BUILD)/signoff/ci_early"
 
-# RELEASE 1.2 BASE
-# The final layout is release 1.2's with new metal, and eco/eco.mk rebuilds that release in this tree
-RELEASE_1_2 = 373f67b
-RELEASE_1_2_TREE = $(BUILD)/release_1.2
-BASE = $(RELEASE_1_2_TREE)/build
-
 # CLOCK TREE, ROUTING, FINISHING AND GDS
 include flow/backend.mk
-include eco/eco.mk
 
 # HAND-OFF VIEWS
 include flow/handoff.mk
@@ -308,12 +301,10 @@ power-sources: $(BUILD)/final/$(DESIGN).odb scripts/power_sources.tcl
 # SIGN-OFF
 # Every result from the sources, then the sign-off command for each grade on the one layout, and the
 # project's own checks. The own checks run even when the command fails, and each failure is printed.
-# The final layout no longer comes from this tree's synthesis, so the netlist that equivalence takes
-# is built here.
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
 
-signoff: backend power-sources synth
+signoff: backend power-sources
 	@bash scripts/ci_steps.sh \
 		"signoff at 118 MHz" "signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT)/$(DESIGN) $(SIGNOFF_FLAGS)" \
 		"signoff at 130 MHz" "signoff run signoff/$(DESIGN)_130mhz.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$(DESIGN)_130mhz $(SIGNOFF_FLAGS)" \
@@ -321,12 +312,9 @@ signoff: backend power-sources synth
 		"floorplan and scan targets of the full flow" "$(MAKE) --no-print-directory check-floorplan check-floorplan-negative" \
 		"clock figures" "$(MAKE) --no-print-directory clock-report && cat $(BUILD)/final/clocks.rpt" \
 		"spare cells" "$(MAKE) --no-print-directory spare-check spare-check-negative" \
-		"base layers of release 1.2" "$(MAKE) --no-print-directory base-layers-check base-layers-check-negative" \
-		"RTL patch on release 1.2" "$(MAKE) --no-print-directory eco-patch-check" \
 		"spare power at 130 MHz" "$(MAKE) --no-print-directory spare-power" \
 		"scan shift" "$(MAKE) --no-print-directory scan-shift scan-shift-negative" \
 		"scan enable timing" "$(MAKE) --no-print-directory scan-en-timing scan-en-timing-negative" \
-		"final DEF of release 1.3" "$(MAKE) --no-print-directory release-1.3-check release-1.3-check-negative" \
 		"test patterns and their self-tests" "$(MAKE) --no-print-directory atpg atpg-selftest" \
 		"pattern checks in gate-level simulation" "$(MAKE) --no-print-directory pattern-check" \
 		"equivalence after placement" "$(MAKE) --no-print-directory equivalence-place" \

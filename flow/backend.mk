@@ -1,7 +1,6 @@
 
 BACKEND_COMMON = flow/config.tcl flow/corners.tcl flow/measure.tcl $(FUNC_SDC) $(PNR_SETTINGS)
-# The final layout's chains are those that release 1.2's placement stitched
-SCAN_CHAIN_REPORT = $(BASE)/place/scan_chains.rpt
+SCAN_CHAIN_REPORT = $(BUILD)/place/scan_chains.rpt
 CUT_CHAIN = 3
 
 .PHONY: cts global-route route finish final-check gds clock-report scan-shift scan-shift-negative backend
@@ -56,17 +55,15 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
 route: $(BUILD)/route/$(DESIGN).odb
 
 # FILL, CHECKS, NETLIST AND TIMING
-# The full flow from this RTL ends in its own folder. The final layout is the metal-only change of
-# release 1.2, which eco/eco.mk builds.
-$(eval $(call backend_stamp,$(BUILD)/finish/inputs.sha,$(BUILD)/route/$(DESIGN).odb flow/finish.tcl flow/final_report.tcl $(BACKEND_COMMON),$(call backend_run,flow/finish.tcl,LOG)))
+$(eval $(call backend_stamp,$(BUILD)/final/inputs.sha,$(BUILD)/route/$(DESIGN).odb flow/finish.tcl flow/final_report.tcl $(BACKEND_COMMON),$(call backend_run,flow/finish.tcl,LOG)))
 
-$(BUILD)/finish/$(DESIGN).odb: $(BUILD)/finish/inputs.sha
+$(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
 	@mkdir -p $(@D)
 	$(call backend_run,flow/finish.tcl,$(@D)/finish.log) || { tail -20 $(@D)/finish.log; exit 1; }
 	@cat $(@D)/summary.rpt
 	@touch $@
 
-finish: $(BUILD)/finish/$(DESIGN).odb
+finish: $(BUILD)/final/$(DESIGN).odb
 
 # Every count must be 0 and every worst slack at least 0; a figure missing from the summary fails too
 FINAL_COUNTS = placement_failed antenna_violations router_violations electrical_violations_slow \
@@ -132,18 +129,18 @@ scan-en-timing-negative: $(BUILD)/final/$(DESIGN).odb scripts/scan_en_timing.tcl
 	grep -h "^FAIL scan_en misses" $(BUILD)/scan_en/late.log
 
 # SPARE CELLS
-# The spare check reads a DEF and writes the spare table. On the final layout it takes release 1.2's
-# groups and the cells that the metal-only change used, and requires the revision of the RTL. Its
-# negative run removes the group that most registers rely on alone, and must fail on reach.
+# The spare check reads a DEF and writes the spare table. On the final layout it requires the revision
+# of the RTL. Its negative run removes the group that most registers rely on alone, and must fail on
+# reach.
 SPARES = $(BUILD)/spares
-SPARE_FINAL = SPARE_GROUPS=$(BASE)/place/spare_groups.txt SPARE_USED=$(BUILD)/final/changes.txt
+REVISION = $(shell sed -n "s/.*ID_VALUE = 32'h[0-9A-Fa-f]\{6\}\([0-9A-Fa-f]\{2\}\);.*/0x\1/p" rtl/shb_regs.sv)
 
 # spare_run DEF, LOG, SETTINGS
 spare_run = SPARE_DEF=$(1) SPARE_GROUPS=$(BUILD)/place/spare_groups.txt $(3) $(call pnr_run,scripts/spare_report.tcl,$(2))
 
 $(SPARES)/spares.csv: $(BUILD)/final/$(DESIGN).odb scripts/spare_report.tcl flow/config.tcl
 	@mkdir -p $(@D)
-	$(call spare_run,$(BUILD)/final/$(DESIGN).def,$(SPARES)/report.log,$(SPARE_FINAL) SPARE_TABLE=$@ SPARE_SOLE=$(SPARES)/sole.txt) \
+	$(call spare_run,$(BUILD)/final/$(DESIGN).def,$(SPARES)/report.log,SPARE_TABLE=$@ SPARE_SOLE=$(SPARES)/sole.txt) \
 		|| { grep -h "^FAIL\|^Error" $(SPARES)/report.log | head -20; rm -f $@; exit 1; }
 	@grep -q "^FIGURE revision $(REVISION)$$" $(SPARES)/report.log \
 		|| { grep -h "^FIGURE revision" $(SPARES)/report.log; echo "FAIL the layout does not read revision $(REVISION)"; rm -f $@; exit 1; }
@@ -152,16 +149,15 @@ $(SPARES)/spares.csv: $(BUILD)/final/$(DESIGN).odb scripts/spare_report.tcl flow
 
 spare-check: $(SPARES)/spares.csv
 	@grep -h "^FIGURE\|^spare_report" $(SPARES)/report.log
-	@grep -h ",used$$" $<
 
 # The first run removes the group that most registers rely on alone and must fail on reach too. The
 # second removes the group that the fewest rely on, and must fail on the missing group alone.
 spare-check-negative: $(SPARES)/spares.csv
 	@most=$$(head -1 $(SPARES)/sole.txt | cut -d' ' -f1); \
-	least=$$(awk 'NR == FNR { relied[$$1] = 1; next } !($$1 in relied) { print $$1; exit }' $(SPARES)/sole.txt $(BASE)/place/spare_groups.txt); \
+	least=$$(awk 'NR == FNR { relied[$$1] = 1; next } !($$1 in relied) { print $$1; exit }' $(SPARES)/sole.txt $(BUILD)/place/spare_groups.txt); \
 	[ -n "$$least" ] || least=$$(tail -1 $(SPARES)/sole.txt | cut -d' ' -f1); \
 	for group in $$most $$least; do \
-		if $(call spare_run,$(BUILD)/final/$(DESIGN).def,$(SPARES)/negative_$$group.log,$(SPARE_FINAL) SPARE_REMOVE_GROUP=$$group); then \
+		if $(call spare_run,$(BUILD)/final/$(DESIGN).def,$(SPARES)/negative_$$group.log,SPARE_REMOVE_GROUP=$$group); then \
 			echo "FAIL the spare check passed with $$group removed"; exit 1; fi; \
 		grep -h "^removed\|registers lie beyond\|missing from the layout\|^spare_report" $(SPARES)/negative_$$group.log; \
 		grep -q "$$group, placed with .* is missing from the layout" $(SPARES)/negative_$$group.log || exit 1; \
@@ -179,25 +175,3 @@ SPARE_POWER_RUN ?= $(SIGNOFF_OUT)/$(DESIGN)_130mhz
 
 spare-power:
 	awk -F'\t' -f scripts/spare_power.awk $(SPARE_POWER_RUN)/power/instances.tsv
-
-# BASE LAYERS
-# Every GDS layer below Metal1 of the final layout must equal release 1.2's, and the table of layers
-# goes into the change list of the hand-off. The negative run moves one unused spare cell by a site
-# in a copy of the final DEF, which the comparison must find.
-BASE_LAYERS = $(BUILD)/base_layers
-
-.PHONY: base-layers-check base-layers-check-negative
-
-$(BASE_LAYERS)/layers.csv: $(BUILD)/final/$(DESIGN).gds $(BASE)/final/$(DESIGN).gds scripts/base_layers.py
-	@mkdir -p $(@D)
-	$(PYTHON_EXE) scripts/base_layers.py $(BASE)/final/$(DESIGN).gds $< $@ > $(@D)/compare.log 2>&1; status=$$?; \
-		cat $(@D)/compare.log; [ $$status -eq 0 ] || { rm -f $@; exit 1; }
-
-base-layers-check: $(BASE_LAYERS)/layers.csv
-
-base-layers-check-negative: $(BUILD)/final/$(DESIGN).gds $(BASE)/final/$(DESIGN).gds scripts/base_layers.py scripts/move_cell.awk
-	@mkdir -p $(BASE_LAYERS)
-	awk -v cell=spare_core_00_nand2_0 -v dx=480 -f scripts/move_cell.awk $(BUILD)/final/$(DESIGN).def > $(BASE_LAYERS)/moved.def
-	$(PYTHON_EXE) flow/gds.py $(BASE_LAYERS)/moved.def $(BASE_LAYERS)/moved.gds > $(BASE_LAYERS)/moved_gds.log 2>&1
-	! $(PYTHON_EXE) scripts/base_layers.py $(BASE)/final/$(DESIGN).gds $(BASE_LAYERS)/moved.gds > $(BASE_LAYERS)/moved.log 2>&1
-	grep -h "^FAIL layers below the metal stack differ" $(BASE_LAYERS)/moved.log

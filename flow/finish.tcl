@@ -5,7 +5,7 @@ read_db $build/route/$design.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
-set final $build/finish
+set final $build/final
 file mkdir $final
 
 # FILL

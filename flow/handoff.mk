@@ -5,8 +5,7 @@ HANDOFF_CHECK = $(HANDOFF)/check
 HANDOFF_CORNERS = slow_1p08V_125C fast_1p32V_m40C
 HANDOFF_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
 HANDOFF_COPIES = $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).v \
-	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef) $(HANDOFF)/$(DESIGN)_spares.csv \
-	$(HANDOFF)/$(DESIGN)_mask_changes.txt
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef) $(HANDOFF)/$(DESIGN)_spares.csv
 
 # SPEED GRADES
 # One layout is signed off at both grades, which differ only in the functional core_clk period. Each
@@ -52,12 +51,6 @@ $(HANDOFF)/$(DESIGN).v: $(BUILD)/final/$(DESIGN).odb
 $(HANDOFF)/$(DESIGN)_spares.csv: $(SPARES)/spares.csv
 	@mkdir -p $(@D)
 	cp $< $@
-
-# The change list for the mask order of a metal-only release
-$(HANDOFF)/$(DESIGN)_mask_changes.txt: $(BASE_LAYERS)/layers.csv $(BUILD)/final/$(DESIGN).odb scripts/mask_changes.py
-	@mkdir -p $(@D)
-	python3 scripts/mask_changes.py $< $(BUILD)/final/changes.txt $(BASE)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).def \
-		--release 1.3 --base "1.2 ($(RELEASE_1_2))" > $@
 
 $(HANDOFF)/$(DESIGN)_%.spef: $(HANDOFF_SPEF) scripts/scale_spef.awk
 	@mkdir -p $(@D)
