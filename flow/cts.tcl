@@ -15,7 +15,7 @@ set clock_ports {core_clk fabric_clk}
 set fanout_limit 8
 set max_skew 0.15
 set sram_advance 0.5               ;# ns, SRAM clock pins ahead of the register mean
-set sram_advance_window {0.35 0.65}
+set sram_advance_window {0.3 0.7}   ;# the tree's levels near a macro can lie 0.34 ns apart
 set sram_clock_pin A_CLK
 set sram_clock_buffer sg13g2_buf_4
 set tree_buffer sg13g2_buf_4
@@ -25,7 +25,8 @@ set electrical_margin 10           ;# percent
 # Rising-edge arrival at a pin, midway between early and late, or empty where the edge is inverted
 proc rise_arrival {pin clock corner} {
     with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
-    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    # An inverted stage prints dashes for the rising edge
+    if {[regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
         return [expr {($early + $late) / 2.0}]
     }
     return ""
@@ -187,10 +188,16 @@ set added [dict create]            ;# ns of buffer delay at the start of the wir
 set wire_delay 0.0003              ;# ns per um, first guess
 set source [dict create]
 set advance_of [dict create]
+set closest [dict create]          ;# per macro: miss, tap net and buffer place of its best pass
 foreach inst $macros {
     set name [lindex [split [$inst getName] .] 0]
     set buffer [insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins [$inst getName]/$sram_clock_pin] \
         -buffer_name sram_clock_$name -net_name sram_clock_$name]
+    # The memory test's clock pin joins A_CLK on the macro's own net, since its port is timed by A_CLK's arcs.
+    # The tree builder may have put it on another leaf.
+    set bist_clock [$inst findITerm A_BIST_CLK]
+    $bist_clock disconnect
+    $bist_clock connect [[$inst findITerm $sram_clock_pin] getNet]
     dict set buffer_of $inst [$block findInst [get_name $buffer]]
     dict set added $inst 0.12
 }
@@ -223,20 +230,50 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         $input connect $net
         $buffer setPlacementStatus PLACED
         $buffer setLocation [expr {round([$block micronsToDbu $x])}] [expr {round([$block micronsToDbu $y])}]
-        dict set source $inst [list $net $time $distance]
+        dict set source $inst [list $net $time $distance $x $y]
     }
     detailed_placement
     estimate_parasitics -placement
 
     set register_mean [mean_arrival [flop_clock_pins core_clk] core_clk slow]
     foreach inst $macros {
-        lassign [dict get $source $inst] net time distance
+        lassign [dict get $source $inst] net time distance x y
         set time [rise_arrival [driver_pin $net] core_clk slow]
         set arrival [rise_arrival [get_pins [$inst getName]/$sram_clock_pin] core_clk slow]
         dict set added $inst [expr {max(0.0, $arrival - $time - $wire_delay * $distance)}]
-        dict set advance_of $inst [expr {$register_mean - $arrival}]
+        set advance [expr {$register_mean - $arrival}]
+        dict set advance_of $inst $advance
+        set miss [expr {abs($advance - $sram_advance)}]
+        if {![dict exists $closest $inst] || $miss < [lindex [dict get $closest $inst] 0]} {
+            dict set closest $inst [list $miss $net $x $y]
+        }
         puts [format "Pass %d: SRAM clock of %-20s from %-26s %4.0f um, advance %.3f ns" $pass [$inst getName] \
-            [$net getName] $distance [expr {$register_mean - $arrival}]]
+            [$net getName] $distance $advance]
+    }
+}
+
+# The choice of a pin can swing between two taps from pass to pass, so each pin goes back to the tap that
+# came nearest to the advance
+set moved 0
+foreach inst $macros {
+    lassign [dict get $closest $inst] miss net x y
+    set buffer [dict get $buffer_of $inst]
+    set input [$buffer findITerm A]
+    if {[$input getNet] eq $net} continue
+    $input disconnect
+    $input connect $net
+    $buffer setLocation [expr {round([$block micronsToDbu $x])}] [expr {round([$block micronsToDbu $y])}]
+    incr moved
+}
+if {$moved > 0} {
+    detailed_placement
+    estimate_parasitics -placement
+    set register_mean [mean_arrival [flop_clock_pins core_clk] core_clk slow]
+    foreach inst $macros {
+        set arrival [rise_arrival [get_pins [$inst getName]/$sram_clock_pin] core_clk slow]
+        dict set advance_of $inst [expr {$register_mean - $arrival}]
+        puts [format "Closest: SRAM clock of %-20s from %-26s advance %.3f ns" [$inst getName] \
+            [[[[dict get $buffer_of $inst] findITerm A] getNet] getName] [dict get $advance_of $inst]]
     }
 }
 set_dont_touch [lmap buffer [dict values $buffer_of] { get_cells [$buffer getName] }]

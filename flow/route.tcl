@@ -18,7 +18,9 @@ set block [ord::get_db_block]
 set setup_margin 0.7
 set hold_margin 0.1
 set electrical_margin 25           ;# percent, on global routes
-set routed_margin 15               ;# percent, on extracted wires
+# Sign-off read 0.62 ns of slew on a 260 um wire into an SRAM's BIST enable that this extraction put at
+# 0.44 ns, so the margin on extracted wires covers that gap
+set routed_margin 30               ;# percent, on extracted wires
 set routed_setup_margin 0.1        ;# ns, on extracted wires
 
 if {$step eq "global"} {

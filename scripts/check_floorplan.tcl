@@ -164,10 +164,10 @@ foreach inst $macros {
     if {$stage eq "placed"} {
         set sum 0.0
         set count 0
-        # The clock pin is left out: its net reaches every clock gate and the spare flops
+        # The clock pins are left out: their net reaches every clock gate and the spare flops
         foreach iterm [$inst getITerms] {
             if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
-            if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "A_CLK"} continue
+            if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {A_CLK A_BIST_CLK}} continue
             set net [$iterm getNet]
             if {$net eq "NULL"} continue
             foreach other [$net getITerms] {
