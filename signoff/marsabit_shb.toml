@@ -5,3 +5,7 @@ patience = 3
 
 [vars]
 core_period_ns = "8.474"
+
+# The sustained workload's activity gives power
+[power]
+workload = "test=workload"

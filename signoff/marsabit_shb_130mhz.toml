@@ -6,3 +6,7 @@ patience = 3
 
 [vars]
 core_period_ns = "7.692"
+
+# The sustained workload's activity gives power
+[power]
+workload = "test=workload"
