@@ -20,6 +20,9 @@
     "rtl/shb_ahb_slave.sv",
     "rtl/shb_cdc.sv",
     "rtl/shb_regs.sv",
+    "rtl/shb_mbist_collar.sv",
+    "rtl/shb_mbist_repeater.sv",
+    "rtl/shb_mbist_controller.sv",
     "rtl/marsabit_shb.sv"
   ],
   "inc": [],

@@ -151,42 +151,141 @@ module marsabit_shb #(
   logic        status_busy;
   logic        status_held;
   logic        status_full;
+  logic        status_kept;
   logic        frame_end;
+  logic        test_start;
+  logic        test_busy;
+  logic        test_done;
+  logic [6:0]  test_fail;
+  logic [2:0]  test_first;
+  logic [62:0] record_word;
+  logic [20:0] record_background;
+  logic [41:0] record_bit;
+  logic [20:0] record_element;
 
   shb_regs u_regs (
-    .clk             (core_clk),
-    .rst             (rst),
-    .core_request    (core_request),
-    .core_write      (core_write),
-    .core_address    (core_address),
-    .core_write_data (core_write_data),
-    .core_done       (core_done),
-    .core_read_data  (core_read_data),
-    .core_error      (core_error),
-    .host_request    (host_request),
-    .host_target     (host_target),
-    .host_index      (host_index),
-    .host_write      (host_write),
-    .host_write_data (host_write_data),
-    .host_done       (host_done),
-    .host_read_data  (host_read_data),
-    .cfg_enable      (cfg_enable),
-    .cfg_hold_en     (cfg_hold_en),
-    .cfg_bin_count   (cfg_bin_count),
-    .cfg_bins        (cfg_bins),
-    .cfg_proj_shift  (cfg_proj_shift),
-    .cfg_eq_shift    (cfg_eq_shift),
-    .cfg_steer_shift (cfg_steer_shift),
-    .cfg_power_shift (cfg_power_shift),
-    .cfg_period      (cfg_period),
-    .map_release     (map_release),
-    .status_busy     (status_busy),
-    .status_held     (status_held),
-    .status_full     (status_full),
-    .frame_done      (frame_end),
-    .frame_error     (frame_error),
-    .scan_en         (scan_en)
+    .clk               (core_clk),
+    .rst               (rst),
+    .core_request      (core_request),
+    .core_write        (core_write),
+    .core_address      (core_address),
+    .core_write_data   (core_write_data),
+    .core_done         (core_done),
+    .core_read_data    (core_read_data),
+    .core_error        (core_error),
+    .host_request      (host_request),
+    .host_target       (host_target),
+    .host_index        (host_index),
+    .host_write        (host_write),
+    .host_write_data   (host_write_data),
+    .host_done         (host_done),
+    .host_read_data    (host_read_data),
+    .cfg_enable        (cfg_enable),
+    .cfg_hold_en       (cfg_hold_en),
+    .cfg_bin_count     (cfg_bin_count),
+    .cfg_bins          (cfg_bins),
+    .cfg_proj_shift    (cfg_proj_shift),
+    .cfg_eq_shift      (cfg_eq_shift),
+    .cfg_steer_shift   (cfg_steer_shift),
+    .cfg_power_shift   (cfg_power_shift),
+    .cfg_period        (cfg_period),
+    .map_release       (map_release),
+    .status_busy       (status_busy),
+    .status_held       (status_held),
+    .status_full       (status_full),
+    .status_kept       (status_kept),
+    .frame_done        (frame_end),
+    .frame_error       (frame_error),
+    .test_start        (test_start),
+    .test_busy         (test_busy),
+    .test_done         (test_done),
+    .test_fail         (test_fail),
+    .test_first        (test_first),
+    .record_word       (record_word),
+    .record_background (record_background),
+    .record_bit        (record_bit),
+    .record_element    (record_element),
+    .scan_en           (scan_en)
   );
+
+  // MEMORY TEST
+  // One command register in the hub feeds a repeater for each SRAM, numbered 0 u_spec_a,
+  // 1 u_spec_b, 2 u_matrix, 3 u_equalizer, 4 u_coef_0, 5 u_coef_1 and 6 u_map.
+  localparam int SRAMS = 7;
+
+  logic               test_enable;
+  logic               test_read;
+  logic               test_write;
+  logic [8:0]         test_word;
+  logic [2:0]         test_background;
+  logic               test_inverse;
+  logic               test_mask_element;
+  logic               test_mask_select;
+  logic [SRAMS-1:0]   repeater_fail;
+  logic [6*SRAMS-1:0] repeater_bit;
+  logic [SRAMS-1:0]   collar_enable;
+  logic [SRAMS-1:0]   collar_read;
+  logic [SRAMS-1:0]   collar_write;
+  logic [8:0]         collar_word [SRAMS];
+  logic [2:0]         collar_background [SRAMS];
+  logic [SRAMS-1:0]   collar_inverse;
+  logic [SRAMS-1:0]   collar_mask_element;
+  logic [SRAMS-1:0]   collar_mask_select;
+  logic [SRAMS-1:0]   collar_fail;
+  logic [5:0]         collar_bit [SRAMS];
+
+  shb_mbist_controller #(.SRAMS(SRAMS)) u_mbist (
+    .clk                  (core_clk),
+    .rst                  (rst),
+    .scan_en              (scan_en),
+    .start                (test_start),
+    .busy                 (test_busy),
+    .done                 (test_done),
+    .fail                 (test_fail),
+    .first                (test_first),
+    .record_word          (record_word),
+    .record_background    (record_background),
+    .record_bit           (record_bit),
+    .record_element       (record_element),
+    .command_enable       (test_enable),
+    .command_read         (test_read),
+    .command_write        (test_write),
+    .command_word         (test_word),
+    .command_background   (test_background),
+    .command_inverse      (test_inverse),
+    .command_mask_element (test_mask_element),
+    .command_mask_select  (test_mask_select),
+    .result_fail          (repeater_fail),
+    .result_bit           (repeater_bit)
+  );
+
+  for (genvar sram = 0; sram < SRAMS; sram++) begin : g_repeater
+    shb_mbist_repeater u_repeater (
+      .clk                  (core_clk),
+      .rst                  (rst),
+      .scan_en              (scan_en),
+      .command_enable       (test_enable),
+      .command_read         (test_read),
+      .command_write        (test_write),
+      .command_word         (test_word),
+      .command_background   (test_background),
+      .command_inverse      (test_inverse),
+      .command_mask_element (test_mask_element),
+      .command_mask_select  (test_mask_select),
+      .result_fail          (repeater_fail[sram]),
+      .result_bit           (repeater_bit[6 * sram +: 6]),
+      .collar_enable        (collar_enable[sram]),
+      .collar_read          (collar_read[sram]),
+      .collar_write         (collar_write[sram]),
+      .collar_word          (collar_word[sram]),
+      .collar_background    (collar_background[sram]),
+      .collar_inverse       (collar_inverse[sram]),
+      .collar_mask_element  (collar_mask_element[sram]),
+      .collar_mask_select   (collar_mask_select[sram]),
+      .collar_fail          (collar_fail[sram]),
+      .collar_bit           (collar_bit[sram])
+    );
+  end
 
   // SPECTRA BUFFER
   logic        stall;
@@ -219,8 +318,11 @@ module marsabit_shb #(
     .spec_ready       (spec_ready),
     .enable           (cfg_enable),
     .frame_error      (frame_error),
+    .test_start       (test_start),
+    .test_busy        (test_busy),
     .frame_available  (frame_available),
     .full             (status_full),
+    .kept             (status_kept),
     .take             (take),
     .release_half     (release_half),
     .read             (spectra_read),
@@ -239,23 +341,49 @@ module marsabit_shb #(
   );
 
   shb_sram_512x64 u_spec_a (
-    .clk        (core_clk),
-    .select     (spec_a_select),
-    .write      (spec_a_write),
-    .address    (spec_a_address),
-    .write_data (spec_write_data),
-    .write_mask ({64{1'b1}}),
-    .read_data  (spec_a_read_data)
+    .clk               (core_clk),
+    .rst               (rst),
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
+    .select            (spec_a_select),
+    .write             (spec_a_write),
+    .address           (spec_a_address),
+    .write_data        (spec_write_data),
+    .write_mask        ({64{1'b1}}),
+    .read_data         (spec_a_read_data),
+    .test_enable       (collar_enable[0]),
+    .test_read         (collar_read[0]),
+    .test_write        (collar_write[0]),
+    .test_word         (collar_word[0]),
+    .test_background   (collar_background[0]),
+    .test_inverse      (collar_inverse[0]),
+    .test_mask_element (collar_mask_element[0]),
+    .test_mask_select  (collar_mask_select[0]),
+    .test_fail         (collar_fail[0]),
+    .test_bit          (collar_bit[0])
   );
 
   shb_sram_512x64 u_spec_b (
-    .clk        (core_clk),
-    .select     (spec_b_select),
-    .write      (spec_b_write),
-    .address    (spec_b_address),
-    .write_data (spec_write_data),
-    .write_mask ({64{1'b1}}),
-    .read_data  (spec_b_read_data)
+    .clk               (core_clk),
+    .rst               (rst),
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
+    .select            (spec_b_select),
+    .write             (spec_b_write),
+    .address           (spec_b_address),
+    .write_data        (spec_write_data),
+    .write_mask        ({64{1'b1}}),
+    .read_data         (spec_b_read_data),
+    .test_enable       (collar_enable[1]),
+    .test_read         (collar_read[1]),
+    .test_write        (collar_write[1]),
+    .test_word         (collar_word[1]),
+    .test_background   (collar_background[1]),
+    .test_inverse      (collar_inverse[1]),
+    .test_mask_element (collar_mask_element[1]),
+    .test_mask_select  (collar_mask_select[1]),
+    .test_fail         (collar_fail[1]),
+    .test_bit          (collar_bit[1])
   );
 
   // SEQUENCER
@@ -311,6 +439,7 @@ module marsabit_shb #(
     .cfg_power_shift   (cfg_power_shift),
     .cfg_period        (cfg_period),
     .map_release       (map_release),
+    .period_restart    (test_start),
     .status_busy       (status_busy),
     .status_held       (status_held),
     .frame_end         (frame_end),
@@ -417,23 +546,49 @@ module marsabit_shb #(
   end
 
   shb_sram_64x64 u_coef_0 (
-    .clk        (core_clk),
-    .select     (coef_select[0]),
-    .write      (coef_write),
-    .address    (coef_address),
-    .write_data (bank_write_data[0]),
-    .write_mask (coef_write_mask),
-    .read_data  (bank_read_data[0])
+    .clk               (core_clk),
+    .rst               (rst),
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
+    .select            (coef_select[0]),
+    .write             (coef_write),
+    .address           (coef_address),
+    .write_data        (bank_write_data[0]),
+    .write_mask        (coef_write_mask),
+    .read_data         (bank_read_data[0]),
+    .test_enable       (collar_enable[4]),
+    .test_read         (collar_read[4]),
+    .test_write        (collar_write[4]),
+    .test_word         (collar_word[4]),
+    .test_background   (collar_background[4]),
+    .test_inverse      (collar_inverse[4]),
+    .test_mask_element (collar_mask_element[4]),
+    .test_mask_select  (collar_mask_select[4]),
+    .test_fail         (collar_fail[4]),
+    .test_bit          (collar_bit[4])
   );
 
   shb_sram_64x64 u_coef_1 (
-    .clk        (core_clk),
-    .select     (coef_select[1]),
-    .write      (coef_write),
-    .address    (coef_address),
-    .write_data (bank_write_data[1]),
-    .write_mask (coef_write_mask),
-    .read_data  (bank_read_data[1])
+    .clk               (core_clk),
+    .rst               (rst),
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
+    .select            (coef_select[1]),
+    .write             (coef_write),
+    .address           (coef_address),
+    .write_data        (bank_write_data[1]),
+    .write_mask        (coef_write_mask),
+    .read_data         (bank_read_data[1]),
+    .test_enable       (collar_enable[5]),
+    .test_read         (collar_read[5]),
+    .test_write        (collar_write[5]),
+    .test_word         (collar_word[5]),
+    .test_background   (collar_background[5]),
+    .test_inverse      (collar_inverse[5]),
+    .test_mask_element (collar_mask_element[5]),
+    .test_mask_select  (collar_mask_select[5]),
+    .test_fail         (collar_fail[5]),
+    .test_bit          (collar_bit[5])
   );
 
   // POST UNIT
@@ -529,33 +684,72 @@ module marsabit_shb #(
   );
 
   shb_sram_512x32 u_map (
-    .clk        (core_clk),
-    .select     (map_sram_select),
-    .write      (map_sram_write),
-    .address    (map_sram_address),
-    .write_data (map_sram_write_data),
-    .write_mask ({32{1'b1}}),
-    .read_data  (map_sram_read_data)
+    .clk               (core_clk),
+    .rst               (rst),
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
+    .select            (map_sram_select),
+    .write             (map_sram_write),
+    .address           (map_sram_address),
+    .write_data        (map_sram_write_data),
+    .write_mask        ({32{1'b1}}),
+    .read_data         (map_sram_read_data),
+    .test_enable       (collar_enable[6]),
+    .test_read         (collar_read[6]),
+    .test_write        (collar_write[6]),
+    .test_word         (collar_word[6]),
+    .test_background   (collar_background[6]),
+    .test_inverse      (collar_inverse[6]),
+    .test_mask_element (collar_mask_element[6]),
+    .test_mask_select  (collar_mask_select[6]),
+    .test_fail         (collar_fail[6]),
+    .test_bit          (collar_bit[6])
   );
 
   shb_sram_512x16 u_matrix (
-    .clk        (core_clk),
-    .select     (matrix_sram_select),
-    .write      (matrix_sram_write),
-    .address    (matrix_sram_address),
-    .write_data (matrix_sram_write_data),
-    .write_mask ({16{1'b1}}),
-    .read_data  (matrix_sram_read_data)
+    .clk               (core_clk),
+    .rst               (rst),
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
+    .select            (matrix_sram_select),
+    .write             (matrix_sram_write),
+    .address           (matrix_sram_address),
+    .write_data        (matrix_sram_write_data),
+    .write_mask        ({16{1'b1}}),
+    .read_data         (matrix_sram_read_data),
+    .test_enable       (collar_enable[2]),
+    .test_read         (collar_read[2]),
+    .test_write        (collar_write[2]),
+    .test_word         (collar_word[2]),
+    .test_background   (collar_background[2]),
+    .test_inverse      (collar_inverse[2]),
+    .test_mask_element (collar_mask_element[2]),
+    .test_mask_select  (collar_mask_select[2]),
+    .test_fail         (collar_fail[2]),
+    .test_bit          (collar_bit[2])
   );
 
   shb_sram_64x64 u_equalizer (
-    .clk        (core_clk),
-    .select     (equalizer_sram_select),
-    .write      (equalizer_sram_write),
-    .address    (equalizer_sram_address),
-    .write_data (equalizer_sram_write_data),
-    .write_mask (equalizer_sram_write_mask),
-    .read_data  (equalizer_sram_read_data)
+    .clk               (core_clk),
+    .rst               (rst),
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
+    .select            (equalizer_sram_select),
+    .write             (equalizer_sram_write),
+    .address           (equalizer_sram_address),
+    .write_data        (equalizer_sram_write_data),
+    .write_mask        (equalizer_sram_write_mask),
+    .read_data         (equalizer_sram_read_data),
+    .test_enable       (collar_enable[3]),
+    .test_read         (collar_read[3]),
+    .test_write        (collar_write[3]),
+    .test_word         (collar_word[3]),
+    .test_background   (collar_background[3]),
+    .test_inverse      (collar_inverse[3]),
+    .test_mask_element (collar_mask_element[3]),
+    .test_mask_select  (collar_mask_select[3]),
+    .test_fail         (collar_fail[3]),
+    .test_bit          (collar_bit[3])
   );
 
 endmodule

@@ -52,7 +52,8 @@ module shb_ahb_slave (
   assign address_phase = ahb_sel & ahb_ready & ahb_trans[1];
   assign word_access = (ahb_size == 3'd2) & (ahb_addr[1:0] == 2'b00);
   assign register_region = ahb_addr[13:8] == 6'd0;
-  assign core_register = register_region & ((ahb_addr[7:5] == 3'b000) | (ahb_addr[7:6] == 2'b01));
+  assign core_register = register_region
+                       & ((ahb_addr[7:5] == 3'b000) | (ahb_addr[7:6] == 2'b01) | (ahb_addr[7:6] == 2'b11));
   assign fabric_register = register_region & (ahb_addr[7:3] == 5'b10000);
   assign map_region = ahb_addr[13:11] == 3'b001;
   assign memory_region = (ahb_addr[13:11] == 3'b010) | (ahb_addr[13:9] == 5'b01100);

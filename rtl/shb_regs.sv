@@ -37,8 +37,20 @@ module shb_regs (
   input  logic        status_busy,
   input  logic        status_held,
   input  logic        status_full,
+  input  logic        status_kept,      // a spectra half holds a kept frame
   input  logic        frame_done,
   input  logic        frame_error,
+
+  // MEMORY TEST
+  output logic        test_start,
+  input  logic        test_busy,
+  input  logic        test_done,
+  input  logic [6:0]  test_fail,
+  input  logic [2:0]  test_first,
+  input  logic [62:0] record_word,
+  input  logic [20:0] record_background,
+  input  logic [41:0] record_bit,
+  input  logic [20:0] record_element,
 
   // TEST
   input  logic        scan_en
@@ -48,33 +60,43 @@ module shb_regs (
   localparam logic [1:0] TARGET_MATRIX    = 2'd1;
   localparam logic [1:0] TARGET_EQUALIZER = 2'd2;
 
-  localparam logic [5:0] OFFSET_ID          = 6'h00;
-  localparam logic [5:0] OFFSET_CTRL        = 6'h01;
-  localparam logic [5:0] OFFSET_STATUS      = 6'h02;
-  localparam logic [5:0] OFFSET_BIN_COUNT   = 6'h03;
-  localparam logic [5:0] OFFSET_SHIFTS      = 6'h04;
-  localparam logic [5:0] OFFSET_PERIOD      = 6'h05;
-  localparam logic [5:0] OFFSET_MAP_RELEASE = 6'h06;
-  localparam logic [5:0] OFFSET_FRAME_COUNT = 6'h07;
+  localparam logic [5:0] OFFSET_ID           = 6'h00;
+  localparam logic [5:0] OFFSET_CTRL         = 6'h01;
+  localparam logic [5:0] OFFSET_STATUS       = 6'h02;
+  localparam logic [5:0] OFFSET_BIN_COUNT    = 6'h03;
+  localparam logic [5:0] OFFSET_SHIFTS       = 6'h04;
+  localparam logic [5:0] OFFSET_PERIOD       = 6'h05;
+  localparam logic [5:0] OFFSET_MAP_RELEASE  = 6'h06;
+  localparam logic [5:0] OFFSET_FRAME_COUNT  = 6'h07;
+  localparam logic [5:0] OFFSET_MBIST_CTRL   = 6'h30;
+  localparam logic [5:0] OFFSET_MBIST_STATUS = 6'h31;
 
-  localparam logic [31:0] ID_VALUE = 32'h53484202;  // bits 7:0 come from the revision cells
+  localparam logic [31:0] ID_VALUE = 32'h53484220;  // bits 7:0 come from the revision cells
 
   // DECODE
   logic [5:0] offset;
   logic       register_region;
   logic       bin_register;
+  logic       result_register;
   logic       map_region;
   logic       matrix_region;
   logic       equalizer_region;
   logic       sram_access;
+  logic       testing;
+  logic       host_access;
 
   assign offset = core_address[7:2];
   assign register_region = core_address[13:8] == 6'd0;
   assign bin_register = offset[5:4] == 2'b01;
+  assign result_register = (offset[5:3] == 3'b111) & (offset[2:0] != 3'd7);
   assign map_region = core_address[13:11] == 3'b001;
   assign matrix_region = core_address[13:11] == 3'b010;
   assign equalizer_region = core_address[13:9] == 5'b01100;
   assign sram_access = (map_region & ~core_write) | matrix_region | equalizer_region;
+
+  // The shared SRAMs are refused while the memory test runs, so the test never meets a stall
+  assign testing = test_start | test_busy;
+  assign host_access = sram_access & ~testing;
 
   // RANGE CHECKS
   logic [4:0] write_bin_count;
@@ -84,6 +106,7 @@ module shb_regs (
   logic [4:0] write_power_shift;
   logic [8:0] write_period;
   logic       shifts_valid;
+  logic       start_allowed;
   logic       value_valid;
   logic       known_register;
   logic       register_error;
@@ -100,16 +123,22 @@ module shb_regs (
                       & (write_steer_shift >= 5'd8) & (write_steer_shift <= 5'd23)
                       & (write_power_shift <= 5'd15);
 
+  // The test starts only with no frame in progress or kept, and ENABLE stays low while it runs
+  assign start_allowed = ~cfg_enable & ~status_busy & ~status_kept & ~testing;
+
   always_comb begin
     case (offset)
-      OFFSET_BIN_COUNT: value_valid = (write_bin_count >= 5'd1) & (write_bin_count <= 5'd16);
-      OFFSET_SHIFTS:    value_valid = shifts_valid;
-      OFFSET_PERIOD:    value_valid = (write_period >= 9'd1) & (write_period <= 9'd256);
-      default:          value_valid = 1'b1;
+      OFFSET_CTRL:        value_valid = ~(core_write_data[0] & testing);
+      OFFSET_BIN_COUNT:   value_valid = (write_bin_count >= 5'd1) & (write_bin_count <= 5'd16);
+      OFFSET_SHIFTS:      value_valid = shifts_valid;
+      OFFSET_PERIOD:      value_valid = (write_period >= 9'd1) & (write_period <= 9'd256);
+      OFFSET_MBIST_CTRL:  value_valid = ~core_write_data[0] | start_allowed;
+      default:            value_valid = 1'b1;
     endcase
   end
 
-  assign known_register = register_region & ((offset[5:3] == 3'b000) | bin_register);
+  assign known_register = register_region & ((offset[5:3] == 3'b000) | bin_register | result_register
+                                             | (offset == OFFSET_MBIST_CTRL) | (offset == OFFSET_MBIST_STATUS));
   assign register_error = ~known_register | (core_write & ~value_valid);
 
   // SETTINGS
@@ -163,11 +192,18 @@ module shb_regs (
     end
   end
 
+  // A test start releases a held map as a MAP_RELEASE write does
+  logic start_write;
+
+  assign start_write = settings_write & (offset == OFFSET_MBIST_CTRL) & core_write_data[0];
+
   always_ff @(posedge clk) begin
     if (rst) begin
       map_release <= 1'b0;
+      test_start <= 1'b0;
     end else begin
-      map_release <= settings_write & (offset == OFFSET_MAP_RELEASE);
+      map_release <= (settings_write & (offset == OFFSET_MAP_RELEASE)) | start_write;
+      test_start <= start_write;
     end
   end
 
@@ -208,17 +244,29 @@ module shb_regs (
 
   // REGISTER READ
   logic [31:0] register_value;
+  logic [31:0] result_value [8];
+
+  for (genvar sram = 0; sram < 8; sram++) begin : g_result
+    if (sram < 7) begin : g_sram
+      assign result_value[sram] = {5'd0, record_element[3 * sram +: 3], 2'd0, record_bit[6 * sram +: 6],
+                                   1'b0, record_background[3 * sram +: 3], 3'd0, record_word[9 * sram +: 9]};
+    end else begin : g_none
+      assign result_value[sram] = 32'd0;
+    end
+  end
 
   always_comb begin
     case (offset)
-      OFFSET_ID:          register_value = {ID_VALUE[31:8], revision};
-      OFFSET_CTRL:        register_value = {30'd0, cfg_hold_en, cfg_enable};
-      OFFSET_STATUS:      register_value = {29'd0, status_full, status_held, status_busy};
-      OFFSET_BIN_COUNT:   register_value = {27'd0, cfg_bin_count};
-      OFFSET_SHIFTS:      register_value = {4'd0, cfg_power_shift, 3'd0, cfg_steer_shift, 3'd0, cfg_eq_shift, 3'd0, cfg_proj_shift};
-      OFFSET_PERIOD:      register_value = {23'd0, cfg_period};
-      OFFSET_FRAME_COUNT: register_value = {error_count, frame_count};
-      default:            register_value = bin_register ? {27'd0, cfg_bins[5 * offset[3:0] +: 5]} : 32'd0;
+      OFFSET_ID:           register_value = {ID_VALUE[31:8], revision};
+      OFFSET_CTRL:         register_value = {30'd0, cfg_hold_en, cfg_enable};
+      OFFSET_STATUS:       register_value = {29'd0, status_full, status_held, status_busy};
+      OFFSET_BIN_COUNT:    register_value = {27'd0, cfg_bin_count};
+      OFFSET_SHIFTS:       register_value = {4'd0, cfg_power_shift, 3'd0, cfg_steer_shift, 3'd0, cfg_eq_shift, 3'd0, cfg_proj_shift};
+      OFFSET_PERIOD:       register_value = {23'd0, cfg_period};
+      OFFSET_FRAME_COUNT:  register_value = {error_count, frame_count};
+      OFFSET_MBIST_STATUS: register_value = {13'd0, test_first, 1'b0, test_fail, 6'd0, test_done, test_busy};
+      default:             register_value = bin_register ? {27'd0, cfg_bins[5 * offset[3:0] +: 5]}
+                                            : result_register ? result_value[offset[2:0]] : 32'd0;
     endcase
   end
 
@@ -230,7 +278,7 @@ module shb_regs (
 
   shb_clock_gate u_response_gate (
     .clk       (clk),
-    .enable    ((core_request & ~sram_access) | rst),
+    .enable    ((core_request & ~host_access) | rst),
     .scan_en   (scan_en),
     .gated_clk (response_clk)
   );
@@ -249,7 +297,7 @@ module shb_regs (
     if (rst) begin
       register_done <= 1'b0;
     end else begin
-      register_done <= core_request & ~sram_access;
+      register_done <= core_request & ~host_access;
     end
   end
 
@@ -258,7 +306,7 @@ module shb_regs (
   logic sram_request;
   logic host_pending;
 
-  assign sram_request = core_request & sram_access;
+  assign sram_request = core_request & host_access;
 
   shb_clock_gate u_sram_gate (
     .clk       (clk),

@@ -1,6 +1,6 @@
 // Revision field on cells that a change of metal and via layers alone can rewire.
 module shb_revision #(
-  parameter logic [7:0] VALUE = 8'h01
+  parameter logic [7:0] VALUE = 8'h20
 ) (
   output logic [7:0] revision
 );

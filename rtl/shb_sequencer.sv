@@ -17,6 +17,7 @@ module shb_sequencer #(
   input  logic [3:0]         cfg_power_shift,
   input  logic [8:0]         cfg_period,
   input  logic               map_release,
+  input  logic               period_restart,   // the memory test starts
   output logic               status_busy,
   output logic               status_held,
   output logic               frame_end,        // a frame is complete
@@ -269,6 +270,11 @@ module shb_sequencer #(
           end
         end
       endcase
+
+      // A test starts only while the sequencer is idle, so this never meets a frame's count
+      if (period_restart) begin
+        frame_index <= '0;
+      end
     end
   end
 

@@ -13,10 +13,13 @@ module shb_stream_in (
   output logic        spec_ready,
   input  logic        enable,
   output logic        frame_error,
+  input  logic        test_start,
+  input  logic        test_busy,
 
   // FRAME HAND-OFF
   output logic        frame_available,
   output logic        full,
+  output logic        kept,           // a half holds a frame
   input  logic        take,
   input  logic        release_half,
 
@@ -67,6 +70,7 @@ module shb_stream_in (
 
   assign frame_available = filled[project_half] & ~projecting;
   assign full = filled[0] & filled[1];
+  assign kept = filled[0] | filled[1];
 
   // CLOCK GATES
   logic state_clk;
@@ -134,6 +138,15 @@ module shb_stream_in (
       projecting <= 1'b0;
       write <= 1'b0;
       read_done <= 1'b0;
+    end else if (test_start || test_busy) begin
+      // Words are dropped from the start pulse on, as after a reset. The last write of the stream
+      // then reaches its macro two edges before the collar raises A_BIST_EN.
+      ready <= ~(filled_next[0] & filled_next[1]);
+      discarding <= 1'b1;
+      word <= '0;
+      filled <= filled_next;
+      write <= 1'b0;
+      read_done <= read;
     end else begin
       ready <= ~(filled_next[0] & filled_next[1]);
       filled <= filled_next;
