@@ -18,7 +18,7 @@ ACCUMULATOR_BITS = 37
 GROUP_POWER_BITS = 34
 U32_MAX = 0xFFFFFFFF
 
-ID_VALUE = 0x53484202
+ID_VALUE = 0x53484220
 SHIFTS_RESET = 0x080F0C0F
 
 IRQ_FRAME = 1
@@ -330,6 +330,271 @@ def frames_from_stream(stream):
     return kept, errors
 
 
+# MEMORY TEST
+
+MBIST_CTRL = 0x0C0
+MBIST_STATUS = 0x0C4
+MBIST_RESULT = 0x0E0
+MBIST_CYCLES = 38922
+ENTRY_CYCLES = 2
+COUNTER_WORDS = 512
+BACKGROUNDS = 7
+MASK_ELEMENT = 6
+
+# SRAM k: instance, words, bits
+SRAMS = (("u_spec_a", 512, 64), ("u_spec_b", 512, 64), ("u_matrix", 512, 16),
+         ("u_equalizer", 64, 64), ("u_coef_0", 64, 64), ("u_coef_1", 64, 64),
+         ("u_map", 512, 32))
+
+U64 = (1 << 64) - 1
+
+
+def background(number, width):
+    if number == 0:
+        return 0
+    return sum(((i >> (number - 1)) & 1) << i for i in range(width))
+
+
+# Elements as (background, element, down, operations), an operation being (write, data, mask)
+# with the mask None for a read, whose data is the expected word.
+@functools.lru_cache(maxsize=None)
+def march_elements(width):
+    full = (1 << width) - 1
+    elements = []
+    for number in range(BACKGROUNDS):
+        d = background(number, width)
+        inverse = d ^ full
+        elements += [
+            (number, 0, False, ((True, d, full),)),
+            (number, 1, False, ((False, d, None), (True, inverse, full))),
+            (number, 2, False, ((False, inverse, None), (True, d, full))),
+            (number, 3, True, ((False, d, None), (True, inverse, full))),
+            (number, 4, True, ((False, inverse, None), (True, d, full))),
+            (number, 5, False, ((False, d, None),)),
+        ]
+    c = background(6, width)
+    k = background(1, width)
+    elements.append((BACKGROUNDS - 1, MASK_ELEMENT, False, (
+        (True, c ^ full, k), (False, c ^ k, None),
+        (True, c ^ full, k ^ full), (False, c ^ full, None),
+        (True, c, k ^ full), (False, c ^ k, None))))
+    return tuple(elements)
+
+
+def operation_cycles():
+    return sum(COUNTER_WORDS * len(operations) for _, _, _, operations in march_elements(1))
+
+
+def final_word(width):
+    return background(6, width) ^ background(1, width)
+
+
+def splitmix64(x):
+    z = (x + 0x9E3779B97F4A7C15) & U64
+    z = ((z ^ (z >> 30)) * 0xBF58476D1CE4E5B9) & U64
+    z = ((z ^ (z >> 27)) * 0x94D049BB133111EB) & U64
+    return z ^ (z >> 31)
+
+
+def seeded_contents(seed, words, width):
+    full = (1 << width) - 1
+    return [splitmix64((seed + word) & U64) & full for word in range(words)]
+
+
+def contents_digest(cells):
+    digest = 0
+    for cell in cells:
+        digest = splitmix64(digest ^ cell)
+    return digest
+
+
+# SRAM FAULTS
+# A fault names a cell (word, bit) and, for coupling and decoder faults, a second cell or word
+# (other_word, other_bit). The start contents are the given words with the fault's state rule
+# applied (stuck cells and forced victims). Every write applies the mask, then the cell rule of
+# the fault to each selected word, then its coupling rule, then its state rule.
+#
+#   SA0, SA1        cell (word, bit) holds 0 (1) from the start and after every write
+#   TF_RISE         a write that would take cell (word, bit) from 0 to 1 leaves it at 0
+#   TF_FALL         a write that would take cell (word, bit) from 1 to 0 leaves it at 1
+#   AF_OTHER        address word selects word other_word in place of its own, which keeps its
+#                   start value
+#   AF_TWO          address word selects words word and other_word: a write writes both, a read
+#                   returns the AND of both
+#   CF_INV          a write that takes aggressor (word, bit) to state (1 rising, 0 falling)
+#                   inverts victim (other_word, other_bit), other_word != word
+#   CF_ID           as CF_INV, but the victim is set to value
+#   CF_ST           while the aggressor holds state the victim holds value: it is set to value
+#                   at the start and after every write that leaves the aggressor at state,
+#                   other_word != word
+#   CF_ST_WORD      as CF_ST with aggressor and victim in one word
+#   MASK_SA0        bit-write mask bit `bit` is 0 in every write, so bit `bit` of every word
+#                   keeps its start value
+#   MASK_SA1        mask bit `bit` is 1 in every write, so a masked bit is written
+#   DRDF            a read of word `word` while cell (word, bit) holds value returns the stored
+#                   word and leaves the cell at the other value (deceptive read destructive)
+FAULT_KINDS = ("NONE", "SA0", "SA1", "TF_RISE", "TF_FALL", "AF_OTHER", "AF_TWO", "CF_INV",
+               "CF_ID", "CF_ST", "CF_ST_WORD", "MASK_SA0", "MASK_SA1", "DRDF")
+CLAIMED_KINDS = FAULT_KINDS[1:13]
+
+
+class Fault:
+    def __init__(self, kind, word=0, bit=0, other_word=0, other_bit=0, state=0, value=0):
+        if kind not in FAULT_KINDS:
+            raise ValueError(f"no fault kind {kind}")
+        self.kind = kind
+        self.word = word
+        self.bit = bit
+        self.other_word = other_word
+        self.other_bit = other_bit
+        self.state = state
+        self.value = value
+
+    @property
+    def code(self):
+        return FAULT_KINDS.index(self.kind)
+
+    def fields(self):
+        return [self.code, self.word, self.bit, self.other_word, self.other_bit, self.state,
+                self.value]
+
+    def __repr__(self):
+        return (f"Fault({self.kind}, word {self.word}, bit {self.bit}, other {self.other_word}:"
+                f"{self.other_bit}, state {self.state}, value {self.value})")
+
+
+class Memory:
+    def __init__(self, words, width, contents=None, fault=None):
+        self.words = words
+        self.width = width
+        self.full = (1 << width) - 1
+        self.cells = [0] * words if contents is None else [word & self.full for word in contents]
+        if len(self.cells) != words:
+            raise ValueError(f"{words} words of contents, got {len(self.cells)}")
+        self.fault = fault or Fault("NONE")
+        self._settle()
+
+    def _bit(self, word, bit):
+        return (self.cells[word] >> bit) & 1
+
+    def _set(self, word, bit, value):
+        self.cells[word] = (self.cells[word] & ~(1 << bit)) | (value << bit)
+
+    def _select(self, address):
+        fault = self.fault
+        if address == fault.word and fault.kind == "AF_OTHER":
+            return (fault.other_word,)
+        if address == fault.word and fault.kind == "AF_TWO":
+            return (fault.word, fault.other_word)
+        return (address,)
+
+    def _settle(self):
+        fault = self.fault
+        if fault.kind in ("SA0", "SA1"):
+            self._set(fault.word, fault.bit, int(fault.kind == "SA1"))
+        elif fault.kind in ("CF_ST", "CF_ST_WORD"):
+            if self._bit(fault.word, fault.bit) == fault.state:
+                self._set(fault.other_word, fault.other_bit, fault.value)
+
+    def write(self, address, data, mask):
+        fault = self.fault
+        if fault.kind == "MASK_SA0":
+            mask &= ~(1 << fault.bit)
+        elif fault.kind == "MASK_SA1":
+            mask |= 1 << fault.bit
+        for word in self._select(address):
+            old = self.cells[word]
+            new = ((old & ~mask) | (data & mask)) & self.full
+            if word == fault.word:
+                before = (old >> fault.bit) & 1
+                after = (new >> fault.bit) & 1
+                if fault.kind == "TF_RISE" and before == 0 and after == 1:
+                    new &= ~(1 << fault.bit)
+                elif fault.kind == "TF_FALL" and before == 1 and after == 0:
+                    new |= 1 << fault.bit
+            self.cells[word] = new
+            if word == fault.word and fault.kind in ("CF_INV", "CF_ID"):
+                before = (old >> fault.bit) & 1
+                after = (new >> fault.bit) & 1
+                if before != after and after == fault.state:
+                    victim = self._bit(fault.other_word, fault.other_bit)
+                    forced = victim ^ 1 if fault.kind == "CF_INV" else fault.value
+                    self._set(fault.other_word, fault.other_bit, forced)
+        self._settle()
+
+    def read(self, address):
+        value = self.full
+        for word in self._select(address):
+            value &= self.cells[word]
+        fault = self.fault
+        if fault.kind == "DRDF" and address == fault.word:
+            if self._bit(fault.word, fault.bit) == fault.value:
+                self._set(fault.word, fault.bit, fault.value ^ 1)
+        return value
+
+
+class TestRecord:
+    def __init__(self, cycle, word, background_number, bit, element):
+        self.cycle = cycle
+        self.word = word
+        self.background = background_number
+        self.bit = bit
+        self.element = element
+
+    @property
+    def result(self):
+        return self.word | (self.background << 12) | (self.bit << 16) | (self.element << 24)
+
+
+def lowest_bit(value):
+    return (value & -value).bit_length() - 1
+
+
+# One SRAM through the whole test. Cycles count operation slots of the shared word counter, so
+# they compare across SRAMs. Returns the first failing read or None.
+def test_memory(memory, elements=None):
+    first = None
+    cycle = 0
+    for number, element, down, operations in elements or march_elements(memory.width):
+        for position in range(COUNTER_WORDS):
+            word = COUNTER_WORDS - 1 - position if down else position
+            for write, data, mask in operations:
+                if word < memory.words:
+                    if write:
+                        memory.write(word, data, mask)
+                    else:
+                        difference = memory.read(word) ^ data
+                        if difference and first is None:
+                            first = TestRecord(cycle, word, number, lowest_bit(difference), element)
+                cycle += 1
+    return first
+
+
+class TestOutcome:
+    def __init__(self, records, memories):
+        self.records = records
+        self.memories = memories
+        self.fail = sum(1 << k for k, record in enumerate(records) if record is not None)
+        failed = [(record.cycle, k) for k, record in enumerate(records) if record is not None]
+        self.first = min(failed)[1] if failed else 0
+
+    @property
+    def status(self):
+        return 0x2 | (self.fail << 8) | (self.first << 16)
+
+    @property
+    def results(self):
+        return [0 if record is None else record.result for record in self.records]
+
+
+def memory_test(memories, elements_for=None):
+    records = []
+    for memory in memories:
+        elements = elements_for(memory.width) if elements_for else None
+        records.append(test_memory(memory, elements))
+    return TestOutcome(records, memories)
+
+
 # BLOCK
 
 class Beamformer:
@@ -340,11 +605,29 @@ class Beamformer:
         self.matrix = [0] * (HARMONICS * CHANNELS)
         self.equalizer = [(4096, 0)] * EQUALIZER_ENTRIES
         self.map = [0] * DIRECTIONS
+        self.spectra = [[0] * 512, [0] * 512]
+        self.coefficients = [[0] * 64, [0] * 64]
+        self.sram_faults = [None] * len(SRAMS)
         self.irq_status = 0
         self.irq_enable = 0
+        self.testing = False
         self.reset()
 
+    # A core reset stops a test in progress and leaves every SRAM unknown (None)
     def reset(self):
+        if self.testing:
+            self.map = [None] * DIRECTIONS
+            self.matrix = [None] * (HARMONICS * CHANNELS)
+            self.equalizer = [None] * EQUALIZER_ENTRIES
+            self.spectra = [[None] * 512, [None] * 512]
+            self.coefficients = [[None] * 64, [None] * 64]
+        self.testing = False
+        self.test_done = False
+        self.test_elapsed = 0
+        self.test_outcome = None
+        self.processing = False
+        self.kept_halves = 0
+        self.held = False
         self.enable = False
         self.hold_enable = False
         self.bin_count = 16
@@ -409,6 +692,8 @@ class Beamformer:
     def receive(self, stream):
         results = []
         for data, last in stream:
+            if self.testing:
+                continue
             frame, error = self.framer.push(data, last, self.enable)
             if error:
                 self.errors = (self.errors + 1) & 0xFFFF
@@ -422,8 +707,17 @@ class Beamformer:
     def host_read(self, address):
         if address & 3:
             return False, 0
+        if self.testing and 0x0800 <= address < 0x1A00:
+            return False, 0
         if 0x0800 <= address < 0x1000:
-            return True, to_float(self.map[(address - 0x0800) >> 2])
+            word = self.map[(address - 0x0800) >> 2]
+            return True, None if word is None else to_float(word)
+        if 0x1000 <= address < 0x1800 and self.matrix[(address - 0x1000) >> 2] is None:
+            return True, None
+        if 0x1800 <= address < 0x1A00 and self.equalizer[(address - 0x1800) >> 2] is None:
+            return True, None
+        if MBIST_RESULT <= address < MBIST_RESULT + 4 * len(SRAMS):
+            return True, self.test_results()[(address - MBIST_RESULT) >> 2]
         if 0x1000 <= address < 0x1800:
             return True, self.matrix[(address - 0x1000) >> 2] & 0xFFFF
         if 0x1800 <= address < 0x1A00:
@@ -441,6 +735,8 @@ class Beamformer:
             0x01C: self.frames | (self.errors << 16),
             0x080: self.irq_status,
             0x084: self.irq_enable,
+            MBIST_CTRL: 0,
+            MBIST_STATUS: self.test_status(),
         }
         if address in registers:
             return True, registers[address]
@@ -450,6 +746,15 @@ class Beamformer:
         data &= U32_MAX
         if address & 3:
             return False
+        if self.testing and 0x0800 <= address < 0x1A00:
+            return False
+        if address == MBIST_CTRL:
+            return self.start_memory_test() if data & 1 else True
+        if address == 0x004 and self.testing and data & 1:
+            return False
+        if address == 0x018:
+            self.held = False
+            return True
         if 0x1000 <= address < 0x1800:
             self.matrix[(address - 0x1000) >> 2] = signed16(data)
             return True
@@ -481,4 +786,82 @@ class Beamformer:
         if address == 0x084:
             self.irq_enable = data & 3
             return True
-        return address in (0x000, 0x008, 0x018, 0x01C)
+        return address in (0x000, 0x008, 0x01C, MBIST_STATUS) or (
+            MBIST_RESULT <= address < MBIST_RESULT + 4 * len(SRAMS))
+
+    # MEMORY TEST REGISTERS
+
+    def sram_contents(self, k):
+        if k in (0, 1):
+            words = self.spectra[k]
+        elif k == 2:
+            words = [None if word is None else word & 0xFFFF for word in self.matrix]
+        elif k == 3:
+            words = []
+            for word in range(64):
+                low, high = self.equalizer[2 * word], self.equalizer[2 * word + 1]
+                if low is None or high is None:
+                    words.append(None)
+                else:
+                    words.append(pack_complex(*low) | (pack_complex(*high) << 32))
+        elif k in (4, 5):
+            words = self.coefficients[k - 4]
+        else:
+            words = self.map
+        return [0 if word is None else word for word in words]
+
+    def store_sram(self, k, cells):
+        if k in (0, 1):
+            self.spectra[k] = list(cells)
+        elif k == 2:
+            self.matrix = [signed16(cell) for cell in cells]
+        elif k == 3:
+            self.equalizer = [unpack_complex(cells[entry // 2] >> (32 * (entry % 2)))
+                              for entry in range(EQUALIZER_ENTRIES)]
+        elif k in (4, 5):
+            self.coefficients[k - 4] = list(cells)
+        else:
+            self.map = list(cells)
+
+    def start_memory_test(self):
+        if self.enable or self.processing or self.kept_halves or self.testing:
+            return False
+        memories = [Memory(words, width, self.sram_contents(k), self.sram_faults[k])
+                    for k, (_, words, width) in enumerate(SRAMS)]
+        self.test_outcome = memory_test(memories)
+        self.testing = True
+        self.test_done = False
+        self.test_elapsed = 0
+        self.held = False
+        self.frame_index = 0
+        self.framer = StreamFramer()
+        return True
+
+    # The read in operation slot t has its result recorded t + 10 cycles after the start, the
+    # last one in the test's last cycle.
+    def core_cycles(self, count):
+        if not self.testing:
+            return
+        self.test_elapsed += count
+        if self.test_elapsed >= MBIST_CYCLES:
+            self.testing = False
+            self.test_done = True
+            for k, memory in enumerate(self.test_outcome.memories):
+                self.store_sram(k, memory.cells)
+
+    def visible_records(self):
+        if self.test_outcome is None:
+            return [None] * len(SRAMS)
+        horizon = self.test_elapsed - (MBIST_CYCLES - operation_cycles())
+        return [record if record is not None and (self.test_done or record.cycle < horizon)
+                else None for record in self.test_outcome.records]
+
+    def test_status(self):
+        records = self.visible_records()
+        failed = [(record.cycle, k) for k, record in enumerate(records) if record is not None]
+        fail = sum(1 << k for _, k in failed)
+        first = min(failed)[1] if failed else 0
+        return int(self.testing) | (int(self.test_done) << 1) | (fail << 8) | (first << 16)
+
+    def test_results(self):
+        return [0 if record is None else record.result for record in self.visible_records()]

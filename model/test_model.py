@@ -273,7 +273,7 @@ def test_framing_after_reset():
 
 def test_registers():
     block = Beamformer()
-    assert block.host_read(0x000) == (True, 0x53484202)
+    assert block.host_read(0x000) == (True, 0x53484220)
     assert block.host_read(0x010) == (True, 0x080F0C0F)
     assert block.host_read(0x044) == (True, 1)
     assert not block.host_write(0x00C, 0)
@@ -355,6 +355,263 @@ def test_missed_resets():
     assert block.host_read(0x080) == (True, 0x5)
     block.fabric_reset()
     assert block.host_read(0x080) == (True, 0x0)
+
+
+# MEMORY TEST
+
+def place_fault(generator, kind, words, width):
+    word = generator.randrange(words)
+    other_word = generator.randrange(words - 1)
+    other_word += other_word >= word
+    bit = generator.randrange(width)
+    other_bit = generator.randrange(width)
+    if kind == "CF_ST_WORD":
+        other_word = word
+        other_bit = generator.randrange(width - 1)
+        other_bit += other_bit >= bit
+    return shb_model.Fault(kind, word, bit, other_word, other_bit, generator.randrange(2),
+                           generator.randrange(2))
+
+
+# claimed faults that a test misses, over placements drawn from a fixed seed in every SRAM
+def missed_faults(elements_for=None, placements=6):
+    generator = random.Random(24)
+    missed = []
+    for _, words, width in shb_model.SRAMS:
+        for kind in shb_model.CLAIMED_KINDS:
+            for _ in range(placements):
+                fault = place_fault(generator, kind, words, width)
+                contents = shb_model.seeded_contents(generator.getrandbits(64), words, width)
+                memory = shb_model.Memory(words, width, contents, fault)
+                elements = elements_for(width) if elements_for else None
+                if shb_model.test_memory(memory, elements) is None:
+                    missed.append((words, width, fault))
+    return missed
+
+
+def single_fault(k, fault, contents=None):
+    memories = []
+    for number, (_, words, width) in enumerate(shb_model.SRAMS):
+        memories.append(shb_model.Memory(words, width, contents if number == k else None,
+                                         fault if number == k else None))
+    return shb_model.memory_test(memories)
+
+
+def test_backgrounds():
+    assert shb_model.background(0, 64) == 0
+    assert shb_model.background(1, 64) == 0xAAAAAAAAAAAAAAAA
+    assert shb_model.background(2, 64) == 0xCCCCCCCCCCCCCCCC
+    assert shb_model.background(6, 64) == 0xFFFFFFFF00000000
+    assert shb_model.background(6, 32) == 0 and shb_model.background(5, 16) == 0
+    for first in range(64):
+        for second in range(first + 1, 64):
+            assert any((shb_model.background(b, 64) >> first ^ shb_model.background(b, 64) >> second)
+                       & 1 for b in range(1, 7))
+
+
+def test_memory_test_length():
+    assert shb_model.operation_cycles() == 38912
+    assert shb_model.MBIST_CYCLES == 38912 + 2 + 8
+    small = shb_model.Memory(64, 64)
+    operations = 0
+    original_read, original_write = small.read, small.write
+
+    def count_read(address):
+        nonlocal operations
+        operations += 1
+        return original_read(address)
+
+    def count_write(address, data, mask):
+        nonlocal operations
+        operations += 1
+        original_write(address, data, mask)
+
+    small.read, small.write = count_read, count_write
+    shb_model.test_memory(small)
+    assert operations == 4864
+
+
+def test_memory_test_fault_free():
+    memories = [shb_model.Memory(words, width, shb_model.seeded_contents(k, words, width))
+                for k, (_, words, width) in enumerate(shb_model.SRAMS)]
+    outcome = shb_model.memory_test(memories)
+    assert outcome.status == 0x2 and outcome.results == [0] * 7
+    assert memories[0].cells == [0x55555555AAAAAAAA] * 512
+    assert memories[3].cells == [0x55555555AAAAAAAA] * 64
+    assert memories[2].cells == [0xAAAA] * 512
+    assert memories[6].cells == [0xAAAAAAAA] * 512
+    assert to_float(0xAAAAAAAA) == 0x4F2AAAAB
+
+
+def test_claimed_faults_detected():
+    missed = missed_faults()
+    assert not missed, missed[:5]
+
+
+def test_broken_algorithm_is_caught():
+    # every element up and no mask element
+    def broken(width):
+        return tuple((number, element, False, operations)
+                     for number, element, _, operations in shb_model.march_elements(width)
+                     if element != shb_model.MASK_ELEMENT)
+
+    missed = missed_faults(broken)
+    kinds = {fault.kind for _, _, fault in missed}
+    print(f"broken algorithm misses {len(missed)} faults of {sorted(kinds)}")
+    assert "MASK_SA1" in kinds and any(kind.startswith("AF") or kind.startswith("CF") for kind in kinds)
+
+
+def test_first_failures():
+    # a stuck-at-0 cell is first read wrong in element 2 of background 0
+    outcome = single_fault(6, shb_model.Fault("SA0", 5, 3))
+    assert outcome.status == 0x2 | (1 << 14) | (6 << 16)
+    assert outcome.results[6] == 5 | (0 << 12) | (3 << 16) | (2 << 24)
+
+    # a stuck-at-1 cell in element 1
+    assert single_fault(2, shb_model.Fault("SA1", 9, 15)).results[2] == 9 | (15 << 16) | (1 << 24)
+
+    # a rising transition fails at the first write of ones, a falling one from a start value of 1
+    assert single_fault(0, shb_model.Fault("TF_RISE", 7, 40)).results[0] == 7 | (40 << 16) | (2 << 24)
+    ones = [0xFFFFFFFFFFFFFFFF] * 64
+    assert single_fault(3, shb_model.Fault("TF_FALL", 7, 2), ones).results[3] == 7 | (2 << 16) | (1 << 24)
+    assert single_fault(3, shb_model.Fault("TF_FALL", 7, 2)).results[3] == 7 | (2 << 16) | (3 << 24)
+
+    # address 10 writes word 20, which is read wrong when the counter reaches it
+    assert single_fault(6, shb_model.Fault("AF_OTHER", 10, 0, 20)).results[6] == 20 | (1 << 24)
+
+    # a mask bit stuck at 0 keeps the start value, so the start contents decide the first failure
+    assert single_fault(4, shb_model.Fault("MASK_SA0", bit=9)).results[4] == 9 << 16 | (2 << 24)
+    assert single_fault(4, shb_model.Fault("MASK_SA0", bit=9), ones).results[4] == 9 << 16 | (1 << 24)
+
+    # a mask bit stuck at 1 shows in the mask element only
+    result = single_fault(1, shb_model.Fault("MASK_SA1", bit=0)).results[1]
+    assert result == (6 << 12) | (0 << 16) | (6 << 24)
+    result = single_fault(1, shb_model.Fault("MASK_SA1", bit=33)).results[1]
+    assert result == (6 << 12) | (33 << 16) | (6 << 24)
+
+    # a victim forced to 1 while its neighbour in the word holds 0
+    result = single_fault(5, shb_model.Fault("CF_ST_WORD", 4, 0, 4, 1, state=0, value=1)).results[5]
+    assert result == 4 | (1 << 16) | (1 << 24)
+
+
+def test_first_sram():
+    # the same fault at word 3 fails in the same cycle in a 512-word and a 64-word SRAM
+    fault = shb_model.Fault("SA1", 3, 0)
+    memories = [shb_model.Memory(words, width, None, fault if k in (3, 6) else None)
+                for k, (_, words, width) in enumerate(shb_model.SRAMS)]
+    outcome = shb_model.memory_test(memories)
+    assert outcome.fail == 0x48 and outcome.first == 3
+
+    # an earlier failure in SRAM 6 comes first
+    memories = [shb_model.Memory(words, width, None,
+                                 shb_model.Fault("SA1", 2, 0) if k == 6 else
+                                 shb_model.Fault("SA1", 3, 0) if k == 0 else None)
+                for k, (_, words, width) in enumerate(shb_model.SRAMS)]
+    assert shb_model.memory_test(memories).first == 6
+
+
+def test_read_destructive_fault():
+    # Not claimed. A read that flips the cell is caught where the next write to the word masks
+    # the cell, which the mask element does for the bits whose disturbed value is that of C ^ K.
+    for _, words, width in shb_model.SRAMS:
+        final = shb_model.final_word(width)
+        for bit in range(width):
+            for value in (0, 1):
+                memory = shb_model.Memory(words, width, None, shb_model.Fault("DRDF", 1, bit, value=value))
+                record = shb_model.test_memory(memory)
+                if value == (final >> bit) & 1:
+                    assert record.result == 1 | (6 << 12) | (bit << 16) | (6 << 24), (k, bit, value)
+                else:
+                    assert record is None, (k, bit, value)
+
+
+def test_memory_test_registers():
+    block = Beamformer()
+    block.map = [5] * 512
+    block.period = 2
+    block.frame_index = 1
+    block.held = True
+    assert block.host_read(shb_model.MBIST_STATUS) == (True, 0)
+    assert block.host_read(shb_model.MBIST_CTRL) == (True, 0)
+
+    # refusals
+    block.enable = True
+    assert not block.host_write(shb_model.MBIST_CTRL, 1)
+    block.enable = False
+    block.processing = True
+    assert not block.host_write(shb_model.MBIST_CTRL, 1)
+    block.processing = False
+    block.kept_halves = 1
+    assert not block.host_write(shb_model.MBIST_CTRL, 1)
+    block.kept_halves = 0
+    assert block.host_write(shb_model.MBIST_CTRL, 0) and not block.testing
+
+    # the test runs for exactly 38,922 cycles
+    block.sram_faults[6] = shb_model.Fault("SA0", 511, 31)
+    assert block.host_write(shb_model.MBIST_CTRL, 1)
+    assert block.testing and not block.held and block.frame_index == 0
+    assert block.host_read(shb_model.MBIST_STATUS) == (True, 0x1)
+    assert not block.host_write(shb_model.MBIST_CTRL, 1)
+    assert block.host_read(0x0800) == (False, 0)
+    assert not block.host_write(0x1000, 1) and not block.host_write(0x1800, 1)
+    assert not block.host_write(0x004, 1)
+    assert block.host_write(0x004, 2) and block.host_read(0x004) == (True, 2)
+    assert block.host_write(0x018, 0) and block.host_write(0x00C, 3)
+    block.core_cycles(shb_model.MBIST_CYCLES - 1)
+    assert block.host_read(shb_model.MBIST_STATUS)[1] & 3 == 0x1
+    block.core_cycles(1)
+    status = block.host_read(shb_model.MBIST_STATUS)[1]
+    assert status == 0x2 | (1 << 14) | (6 << 16)
+    assert block.host_read(shb_model.MBIST_RESULT + 24) == (True, 511 | (31 << 16) | (2 << 24))
+    assert block.map[0] == 0xAAAAAAAA and block.map[511] == 0xAAAAAAAA & ~(1 << 31)
+    assert block.host_read(0x0800) == (True, 0x4F2AAAAB)
+    assert block.host_read(0x1000) == (True, 0xAAAA)
+    assert block.host_read(0x1800) == (True, 0xAAAAAAAA)
+    assert block.host_read(0x1804) == (True, 0x55555555)
+
+    # the next start clears the records
+    block.sram_faults[6] = None
+    assert block.host_write(shb_model.MBIST_CTRL, 1)
+    assert block.host_read(shb_model.MBIST_STATUS) == (True, 0x1)
+    assert block.host_read(shb_model.MBIST_RESULT + 24) == (True, 0)
+    block.core_cycles(shb_model.MBIST_CYCLES)
+    assert block.host_read(shb_model.MBIST_STATUS) == (True, 0x2)
+
+
+def test_memory_test_stream():
+    frame = list(range(1024))
+    block = Beamformer()
+    block.host_write(0x014, 2)
+    assert block.receive([(0, 1)] + [(w, int(i == 1023)) for i, w in enumerate(frame)]) == []
+    block.enable = True
+    first = block.receive([(w, int(i == 1023)) for i, w in enumerate(frame)])
+    assert len(first) == 1 and not first[0][1]
+    block.enable = False
+    assert block.host_write(shb_model.MBIST_CTRL, 1)
+
+    # words during the test and up to the next spec_last after it are dropped without errors
+    assert block.receive([(w, int(i == 99)) for i, w in enumerate(frame[:300])]) == []
+    block.core_cycles(shb_model.MBIST_CYCLES)
+    block.host_write(0x004, 1)
+    assert block.receive([(w, 0) for w in frame[:500]] + [(1, 1)]) == []
+    assert block.errors == 0
+
+    # the first frame after the test starts a new period
+    block.matrix = [0] * 512
+    result = block.receive([(w, int(i == 1023)) for i, w in enumerate(frame)])
+    assert len(result) == 1 and not result[0][1] and block.frames == 2
+
+
+def test_memory_test_resets():
+    block = Beamformer()
+    assert block.host_write(shb_model.MBIST_CTRL, 1)
+    block.core_cycles(1000)
+    block.fabric_reset()
+    assert block.testing
+    block.reset()
+    assert not block.testing and block.host_read(shb_model.MBIST_STATUS) == (True, 0)
+    assert block.map[0] is None and block.host_read(0x0800) == (True, None)
+    assert block.host_write(shb_model.MBIST_CTRL, 1)
 
 
 if __name__ == "__main__":

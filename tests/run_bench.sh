@@ -42,8 +42,7 @@ endmodule
 EOF
 
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-models="$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-  $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+macros="$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v
   $sram/RM_IHPSG13_1P_512x16_c2_bm_bist.v
   $sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v
   $sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v
@@ -62,45 +61,106 @@ if [ "$lanes" = 2 ]; then
   rtl=${rtl/rtl\/marsabit_shb.sv/$build/src/marsabit_shb.sv}
 fi
 
-verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  -Wno-TIMESCALEMOD -Wno-MODDUP -DFUNCTIONAL -j 4 --Mdir "$build/obj" \
-  --top-module marsabit_shb_tb -o marsabit_shb_tb \
-  $models $rtl tb/marsabit_shb_tb.sv tb/marsabit_shb_rules.sv > "$build/build.log" 2>&1
-if [ $? -ne 0 ]; then
-  tail -20 "$build/build.log"
-  echo "bench does not build"
-  exit 1
-fi
+# build OBJ, CORE: the bench on the given SRAM core model, with tracing for activity files.
+# The bench's initial process becomes one function of several megabytes in the largest file,
+# which the compiler takes over half an hour to optimize, so that file alone is compiled without
+# optimization and without the precompiled header, which holds only for the default flags.
+build_bench() {
+  local model largest
+  model=$1/Vmarsabit_shb_tb.mk
+  verilator --cc --exe --main --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    -Wno-TIMESCALEMOD -Wno-MODDUP -DFUNCTIONAL --Mdir "$1" \
+    --top-module marsabit_shb_tb -o marsabit_shb_tb \
+    $2 $macros $rtl tb/marsabit_shb_mbist.sv tb/marsabit_shb_tb.sv tb/marsabit_shb_rules.sv \
+    > "$1.log" 2>&1 \
+  && largest=$(ls -S "$1"/*.cpp | head -1) \
+  && make -C "$1" -f "$(basename "$model")" Vmarsabit_shb_tb__pch.h.fast.gch >> "$1.log" 2>&1 \
+  && make -C "$1" -f "$(basename "$model")" OPT_FAST=-O0 VK_PCH_I_FAST="-include Vmarsabit_shb_tb__pch.h" \
+    "$(basename "${largest%.cpp}").o" >> "$1.log" 2>&1 \
+  && make -C "$1" -f "$(basename "$model")" -j 4 >> "$1.log" 2>&1
+  if [ $? -ne 0 ]; then
+    tail -20 "$1.log"
+    echo "bench does not build in $1"
+    exit 1
+  fi
+}
 
-runs=${BENCH_RUNS:-"workload bins planewave saturation framing collide hold reset_core reset_fabric reset_sweep irq xcheck"}
+# verdict LOG, STATUS: the last line before the simulator's own closing lines
+verdict() {
+  local line
+  line=$(sed '/^- .*Verilog \$finish/,$d' "$1" | tail -1)
+  if [ "$2" -ne 0 ] || [ "$line" != "BENCH PASS" ] || grep -q "BENCH FAIL" "$1"; then
+    echo "FAIL (exit $2, last line: $line)"
+  else
+    echo "BENCH PASS"
+  fi
+}
+
+runs=${BENCH_RUNS:-"workload bins planewave saturation framing collide hold reset_core reset_fabric reset_sweep irq xcheck mbist_collide mbist_reset mbist_power"}
+fault_runs=${BENCH_FAULT_RUNS-"mbist_faults"}
 first_seed=${seeds%% *}
 failed=0
 count=0
-for run in $runs; do
-  for seed in $seeds; do
-    log="$build/$run.log"
-    name=$run
-    if [ "$seed" != "$first_seed" ]; then
-      log="$build/$run.seed$seed.log"
-      name="$run/$seed"
-    fi
-    count=$((count + 1))
-    start=$(date +%s.%N)
-    "$build/obj/marsabit_shb_tb" +test="$run" +seed="$seed" +period_ns=$period +cases=$cases +lanes=$lanes > "$log" 2>&1
-    status=$?
-    seconds=$(echo "$(date +%s.%N) - $start" | bc)
 
-    # the simulator's own closing lines follow $finish
-    verdict=$(sed '/^- .*Verilog \$finish/,$d' "$log" | tail -1)
-    if [ $status -ne 0 ] || [ "$verdict" != "BENCH PASS" ] || grep -q "BENCH FAIL" "$log"; then
-      verdict="FAIL (exit $status, last line: $verdict)"
-      failed=$((failed + 1))
-    fi
-    printf '%-14s %6.1f s  %s\n' "$name" "$seconds" "$verdict"
-    grep -h "CHECK FAILED" "$log" | head -3
-    grep -h "^FIGURE" "$log"
+# bench_runs OBJ, RUNS
+bench_runs() {
+  local run seed log name start status seconds result
+  for run in $2; do
+    for seed in $seeds; do
+      log="$build/$run.log"
+      name=$run
+      if [ "$seed" != "$first_seed" ]; then
+        log="$build/$run.seed$seed.log"
+        name="$run/$seed"
+      fi
+      count=$((count + 1))
+      start=$(date +%s.%N)
+      "$1/marsabit_shb_tb" +test="$run" +seed="$seed" +period_ns=$period +cases=$cases +lanes=$lanes +pins > "$log" 2>&1
+      status=$?
+      seconds=$(echo "$(date +%s.%N) - $start" | bc)
+      result=$(verdict "$log" $status)
+      [ "$result" = "BENCH PASS" ] || failed=$((failed + 1))
+      printf '%-14s %6.1f s  %s\n' "$name" "$seconds" "$result"
+      grep -h "CHECK FAILED" "$log" | head -3
+      grep -h "^FIGURE" "$log"
+    done
   done
-done
+}
+
+if [ -n "$runs" ]; then
+  build_bench "$build/obj" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+  bench_runs "$build/obj" "$runs"
+fi
+
+# FAULT RUNS
+# A second build takes the fault model in place of the kit's SRAM core. The fault run must also
+# fail on a case with a wrong prediction and on one with a fault that the prediction leaves out.
+if [ -n "$fault_runs" ]; then
+  build_bench "$build/fault" tb/marsabit_shb_sram_fault.sv
+  bench_runs "$build/fault" "$fault_runs"
+
+  negative=$build/negative
+  rm -rf "$negative"
+  python3 tests/make_cases.py --negative "$negative"
+  for case_name in wrong_prediction unpredicted_fault; do
+    log="$build/mbist_faults.$case_name.log"
+    count=$((count + 1))
+    "$build/fault/marsabit_shb_tb" +test=mbist_faults +seed=1 +period_ns=$period +cases="$negative/$case_name" \
+      +lanes=$lanes +pins > "$log" 2>&1
+    status=$?
+    case $case_name in
+      wrong_prediction)  expected="MBIST_RESULT\[6\] (u_map) 0x[0-9a-f]*, predicted" ;;
+      unpredicted_fault) expected="MBIST_STATUS 0x[0-9a-f]* at DONE, predicted" ;;
+    esac
+    if [ "$(verdict "$log" $status)" = "BENCH PASS" ] || ! grep -q "CHECK FAILED: .*$expected" "$log"; then
+      printf '%-14s %s\n' "$case_name" "PASSED, but must fail on: $expected"
+      failed=$((failed + 1))
+    else
+      printf '%-14s %s\n' "$case_name" "failed as it must"
+      grep -h "CHECK FAILED: .*$expected" "$log" | head -1
+    fi
+  done
+fi
 
 if [ $failed -ne 0 ]; then
   echo "$failed of $count runs failed"
