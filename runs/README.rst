@@ -253,3 +253,12 @@ standard-cell area over the L-shaped core.
      - 0
      - 0
      - as R17; final DEF equal to R18's; test figures equal to R20's
+   * - `R22 <r22-new-base-trial.rst>`_
+     - 221f7a4 (RTL before its last fix)
+     - trial of the new base with the memory test: routed, sign-off's layout and timing checks at both grades
+     - +1.078 (118 MHz), +0.296 (130 MHz)
+     - 0
+     - +0.133
+     - 0
+     - 0
+     - 43,425 cells and macros, 62.2%

@@ -36,7 +36,7 @@ same layout.
 SIGNOFF_FLAGS=--release` in a fresh clone gave `SIGNOFF PASS marsabit_shb:
 32 passed` and `SIGNOFF PASS marsabit_shb_130mhz: 32 passed` with the
 capture mode in, and `23 passed, 0 failed` with the project's 21 own checks
-and the hand-off (86 minutes). The layout is release 1.3's: `make signoff` rebuilds release
+and the hand-off (86 minutes). The layout is release 1.3's: at that commit `make signoff` rebuilds release
 1.2 from its commit, holds its final DEF to release run R16's SHA-256, runs
 release 1.3's metal-only change on it (eco/) and holds the result to release
 run R18's SHA-256. On that layout `make signoff` times the new capture mode
@@ -49,6 +49,16 @@ description, the coverage report and the fault list, and `make
 handoff-check` reads them back. The test coverage meets the 98% target on
 both lists; what it leaves, and what the release does not cover, is listed
 under Open below and in the release notes (doc/release_notes.rst).
+
+**Work towards release 2.0 on main.** From commit fd7a6b6 on, main holds the
+next base: the memory built-in self-test of all seven SRAMs (specification,
+Memory test), on a new layout inside release 1.0's outline and pins. Its RTL,
+testbench runs and fault model are in, and `make signoff` on main builds the
+new base from this tree's synthesis, no longer release 1.3's layout. Trial run
+R22 (runs/r22-new-base-trial.rst) took it to a routed layout with DRC, LVS,
+timing and electrical checks passing at 130 MHz; release 2.0 itself, its scan
+patterns and its power during the test are not done yet. The tables below are
+release 1.4's.
 
 ## Targets and results
 
@@ -179,36 +189,33 @@ rules and the early sign-off run on the placed DEF. The pattern generator's
 run and the pattern checks need the final netlist, which CI does not build,
 and take about 12 minutes more, so they run in `make signoff` only.
 
-`make signoff` rebuilds everything from the sources: release 1.2's layout
-from its commit in `build/release_1.2` (held to release run R16's DEF hash),
-the metal-only change on it, the netlist synthesized from this tree's RTL,
-and the full flow of this RTL through placement for its own checks. It runs
-the sign-off command once for each grade on the changed layout
-(`signoff/marsabit_shb.toml` at 118 MHz and
-`signoff/marsabit_shb_130mhz.toml` at 130 MHz, each with its own output
-folder) and then the project's own checks. `make release-boundary-check`
+`make signoff` rebuilds everything from the sources: synthesis, floorplan,
+power grid, placement with the spare cells and scan chains, clock tree,
+routing, finishing and GDS of this tree's RTL. It runs the sign-off command
+once for each grade on that layout (`signoff/marsabit_shb.toml` at 118 MHz
+and `signoff/marsabit_shb_130mhz.toml` at 130 MHz, each with its own output
+folder) and then the project's own checks. Release 1.4's layout (release
+1.3's metal-only change of release 1.2) is rebuilt from its commit, 23e5354.
+`signoff/marsabit_shb_memtest.toml` and `signoff/marsabit_shb_130mhz_memtest.toml`
+take power and IR drop from the memory-test run (`--only power,ir`). `make release-boundary-check`
 rebuilds release 1.0 from its commit and holds the committed boundary view to
 it. `make handoff` writes the views for chip integration into
 `build/handoff`, with the functional SDC of each grade, the shift and capture
-SDCs, the spare table, the mask change list and the test hand-off (STIL
+SDCs, the spare table and the test hand-off (STIL
 patterns, scan chain description, coverage report and fault list).
 
 ```
 make synth             # synthesis at the slow corner
 make place             # floorplan, power grid, scan, placement of this RTL
 make check-floorplan   # outline, utilization, keep-outs, pins, chains
-make finish            # the full flow of this RTL to its own finished layout (build/finish)
-make base              # release 1.2 rebuilt from its commit, DEF hash checked
-make eco               # the metal-only change of release 1.2 (build/final)
-make backend           # GDS of the changed layout, clock figures, scan shift, final checks
+make finish            # clock tree, routing and finishing (build/final)
+make backend           # GDS, clock figures, scan shift, final checks
 make synth-lanes2      # cell counts at four and two lanes
-tests/run_bench.sh     # every bench run on the RTL, LANES=2 for two lanes, PERIOD_NS=7.692 at 130 MHz
+tests/run_bench.sh     # every bench run on the RTL and the memory-test fault runs, LANES=2 for two lanes, PERIOD_NS=7.692 at 130 MHz
 make xcheck            # the short four-state check
 make xcheck-data       # the four-state run with three frames
 make framing-seeds     # the framing run at seeds 1 to 12, both lane counts and grades
 make spare-check       # spare groups, used cells, reach and the spare table on the final DEF
-make base-layers-check # every GDS layer below Metal1 against release 1.2's
-make eco-patch-check   # release 1.2's RTL with eco/missed_map.patch equals this RTL
 make handoff-check     # hand-off views, L-shaped abstract, the trial chip, the STIL read back
 make atpg              # test patterns, fault list and coverage of the final netlist (build/atpg)
 make atpg-selftest     # the pattern generator's self-tests on small netlists, with negative cases
@@ -236,7 +243,6 @@ versions and which one runs each step.
 | `model/` | the bit-exact reference model and the table generator |
 | `constraints/` | the SDC of each mode |
 | `flow/` | one script per stage of the layout flow |
-| `eco/` | the metal-only change of release 1.3: its script, make rules, the RTL patch and release 1.2's DEF hash |
 | `scripts/` | the project's own checks, the STIL writer and reader and the pattern checks |
 | `atpg/` | the project's pattern generator and fault simulator |
 | `tools/` | the tool layer: command lines and the synthesis script |
