@@ -530,8 +530,8 @@ or unclear.
      - With ``test_mode`` high the collar's enable register holds at every
        capture pulse, so ``A_BIST_EN`` changes only with ``scan_en`` in a
        settle vector. The memory-capture model takes the selected port.
-     - pattern checks in gate-level simulation; the pattern generator's
-       memory captures
+     - not yet run: the pattern generator's memory captures and the
+       pattern checks in gate-level simulation on the new netlist
    * - M-4
      - The length was given as 2 + 38,912 + 8 without the edges that it
        counts, and read as 38,921 by the reviewer.
@@ -545,7 +545,8 @@ or unclear.
        memory test's flops (about 1,100).
      - minor
      - The chain lengths are restated from release 2.0's netlist.
-     - the scan chain report and the STIL read-back of release 2.0
+     - not yet run: the STIL read-back of release 2.0 (chains of 121 and
+       837 or 838 flops in trial R22)
    * - M-6
      - The test draws about 24 mW in the macros at 130 MHz against about
        8 mW in the workload, 53 mW/mm2 over ``u_spec_a``, and the static IR
@@ -553,7 +554,8 @@ or unclear.
      - minor
      - The plan gives the estimate, and power and IR drop are run at the
        test's activity at both grades.
-     - sign-off power and IR runs on the memory-test run
+     - not yet run: sign-off's power and IR checks on the memory-test run
+       (configurations in signoff/)
    * - M-7
      - The map does not read the test's word until a period has ended, since
        the first frame writes word ``d`` about 2,200 + 16 d cycles in.
@@ -573,13 +575,14 @@ or unclear.
      - minor
      - The first START that the fabric side passes to the core after it has
        seen the release starts a test.
-     - bench run ``reset_core``
+     - bench run ``mbist_reset``
    * - M-10
      - The Test section still said that shift accesses the SRAMs at random.
      - minor
      - Text corrected: the SRAMs are idle in shift and unknown at the start
        of a capture.
-     - scan shift run (no macro enabled in shift)
+     - a simulation of the RTL with ``scan_en`` high (no macro enabled);
+       the scan shift run on the new netlist is not yet run
    * - M-11
      - A ``spec_last`` word and a write that sets ``ENABLE`` in the cycle in
        which the test ends had no stated outcome.
