@@ -581,8 +581,8 @@ or unclear.
      - minor
      - Text corrected: the SRAMs are idle in shift and unknown at the start
        of a capture.
-     - a simulation of the RTL with ``scan_en`` high (no macro enabled);
-       the scan shift run on the new netlist is not yet run
+     - not yet in the project's checks: the scan shift run on the new
+       netlist has not run
    * - M-11
      - A ``spec_last`` word and a write that sets ``ENABLE`` in the cycle in
        which the test ends had no stated outcome.
