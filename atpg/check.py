@@ -2,6 +2,7 @@ import random
 
 from .errors import AtpgError
 from .faults import evaluate3
+from .memory import PORTS
 from .model import INPUT, CONST0, CONST1, XSRC, CLOCK
 
 # A plain scalar evaluator of the capture model, kept apart from the C simulator so that each checks the other
@@ -65,22 +66,31 @@ def and3(values):
 
 
 def sram_pulse(macro, memory, value):
-    """The kit's write, read and write-through at one clock edge, with unknowns made pessimistic."""
+    """The kit's port select, write, read and write-through at one clock edge, with unknowns made pessimistic."""
     def get(node):
         return value[node] if node >= 0 else None
 
     width = macro.width
-    pulse = and3([get(node) for node in macro.pulse])
+    select = get(macro.select)
+    pulses = {prefix: and3([get(node) for node in macro.pulses[prefix]]) for prefix in PORTS}
+    if select is None:
+        if set(pulses.values()) == {0}:
+            return
+        memory['poisoned'] = True
+        memory['dout'] = [None] * width
+        return
+    port = macro.port(PORTS[select])
+    pulse = pulses[PORTS[select]]
     if pulse == 0:
         return
-    bist, men, wen, ren = [get(node) for node in macro.control()]
-    if pulse is None or bist != 0 or men is None or (men == 1 and wen is None):
+    men, wen, ren = [get(node) for node in port['enables']]
+    if pulse is None or men is None or (men == 1 and wen is None):
         memory['poisoned'] = True
         memory['dout'] = [None] * width
         return
     if men == 0:
         return
-    address = [get(node) for node in macro.bus('A_ADDR', macro.address_bits)]
+    address = [get(node) for node in port['address']]
     if None in address:
         if wen == 1:
             memory['poisoned'] = True
@@ -90,8 +100,8 @@ def sram_pulse(macro, memory, value):
     key = sum(bit << index for index, bit in enumerate(address))
     old = [None] * width if memory['poisoned'] else memory['words'].get(key, [None] * width)
     if wen == 1:
-        din = [get(node) for node in macro.bus('A_DIN', width)]
-        mask = [get(node) for node in macro.bus('A_BM', width)]
+        din = [get(node) for node in port['din']]
+        mask = [get(node) for node in port['bm']]
         word = []
         for data, keep, previous in zip(din, mask, old):
             if keep == 1:

@@ -828,9 +828,15 @@ void chain_test(void *handle, int vectors, int inputs, const int *input_node, co
 #define MAX_MACROS 16
 
 typedef struct {
-    int width, address_bits, pulses;
-    const int *pulse, *address, *din, *bm, *dout;
-    int control[4];  /* BIST enable, A_MEN, A_WEN, A_REN */
+    int pulses;
+    const int *pulse, *address, *din, *bm;
+    int enable[3];  /* MEN, WEN, REN */
+} Port;
+
+typedef struct {
+    int width, address_bits, select;
+    Port port[2];  /* functional, BIST */
+    const int *dout;
 } Macro;
 
 typedef struct {
@@ -856,21 +862,27 @@ static int read_macros(Macros *macros, int count, const int *layout)
         Macro *macro = &macros->macro[index];
         macro->width = *at++;
         macro->address_bits = *at++;
-        macro->pulses = *at++;
-        macro->pulse = at;
-        at += macro->pulses;
-        for (int index = 0; index < 4; index++)
-            macro->control[index] = *at++;
-        macro->address = at;
-        at += macro->address_bits;
-        macro->din = at;
-        at += macro->width;
-        macro->bm = at;
-        at += macro->width;
-        macro->dout = at;
-        at += macro->width;
+        macro->select = *at++;
         if (macro->width > 64 || macro->address_bits > 30)
             return -1;
+        for (int side = 0; side < 2; side++) {
+            Port *port = &macro->port[side];
+            port->pulses = *at++;
+            if (port->pulses < 1 || port->pulses > 64)
+                return -1;
+            port->pulse = at;
+            at += port->pulses;
+            for (int pin = 0; pin < 3; pin++)
+                port->enable[pin] = *at++;
+            port->address = at;
+            at += macro->address_bits;
+            port->din = at;
+            at += macro->width;
+            port->bm = at;
+            at += macro->width;
+        }
+        macro->dout = at;
+        at += macro->width;
     }
     return 0;
 }
@@ -946,38 +958,62 @@ static word bus_lane(const View *view, const int *nodes, int count, int lane, wo
     return value;
 }
 
-/* One rising edge of the macro clock, following the kit's behavioral model with unknowns made pessimistic */
+/* clock edge and enables of one port before the pulse */
+typedef struct {
+    word pulse1, pulse0, men1, men0, wen1, wen0, ren1, ren0;
+} Controls;
+
+static void port_controls(const Port *port, const View *view, Controls *controls)
+{
+    controls->pulse1 = ALL;
+    controls->pulse0 = 0;
+    for (int index = 0; index < port->pulses; index++) {
+        word one, zero;
+        view_value(view, port->pulse[index], &one, &zero);
+        controls->pulse1 &= one;
+        controls->pulse0 |= zero;
+    }
+    view_value(view, port->enable[0], &controls->men1, &controls->men0);
+    view_value(view, port->enable[1], &controls->wen1, &controls->wen0);
+    view_value(view, port->enable[2], &controls->ren1, &controls->ren0);
+}
+
+/* One rising edge of the macro clock, following the kit's behavioral model with unknowns made pessimistic.
+   A_BIST_EN selects the port in every lane where it is known, and an unknown select makes the lane blind
+   unless neither port's clock can pulse. */
 static void memory_step(const Macro *macro, Memory *memory, const View *view, word valid)
 {
     word width_mask = macro->width == 64 ? ALL : (((word)1 << macro->width) - 1);
-    word pulse1 = ALL, pulse0 = 0;
-    for (int index = 0; index < macro->pulses; index++) {
-        word one, zero;
-        view_value(view, macro->pulse[index], &one, &zero);
-        pulse1 &= one;
-        pulse0 |= zero;
-    }
-    word bist1, bist0, men1, men0, wen1, wen0, ren1, ren0;
-    view_value(view, macro->control[0], &bist1, &bist0);
-    view_value(view, macro->control[1], &men1, &men0);
-    view_value(view, macro->control[2], &wen1, &wen0);
-    view_value(view, macro->control[3], &ren1, &ren0);
-    for (word lanes = valid & ~pulse0; lanes; lanes &= lanes - 1) {
+    Controls side[2];
+    port_controls(&macro->port[0], view, &side[0]);
+    port_controls(&macro->port[1], view, &side[1]);
+    word select1, select0;
+    view_value(view, macro->select, &select1, &select0);
+    word idle = (select0 & side[0].pulse0) | (select1 & side[1].pulse0) | (side[0].pulse0 & side[1].pulse0);
+    for (word lanes = valid & ~idle; lanes; lanes &= lanes - 1) {
         int lane = __builtin_ctzll(lanes);
         word bit = (word)1 << lane;
-        int blind = !(pulse1 & bit) || !(bist0 & bit);
-        if (!blind && (men0 & bit))
-            continue;
-        if (blind || !(men1 & bit) || !((wen1 | wen0) & bit)) {
+        if (!((select1 | select0) & bit)) {
             memory->poisoned |= bit;
             memory->dout1[lane] = memory->dout0[lane] = 0;
             continue;
         }
-        int write = (wen1 & bit) != 0;
-        int read = (ren1 & bit) != 0, maybe_read = !(ren0 & bit);
+        int chosen = (select1 & bit) != 0;
+        const Port *port = &macro->port[chosen];
+        const Controls *controls = &side[chosen];
+        int blind = !(controls->pulse1 & bit);
+        if (!blind && (controls->men0 & bit))
+            continue;
+        if (blind || !(controls->men1 & bit) || !((controls->wen1 | controls->wen0) & bit)) {
+            memory->poisoned |= bit;
+            memory->dout1[lane] = memory->dout0[lane] = 0;
+            continue;
+        }
+        int write = (controls->wen1 & bit) != 0;
+        int read = (controls->ren1 & bit) != 0, maybe_read = !(controls->ren0 & bit);
         word known;
-        int address = (int)bus_lane(view, macro->address, macro->address_bits, lane, &known);
-        word all_known = macro->address_bits == 64 ? ALL : (((word)1 << macro->address_bits) - 1);
+        int address = (int)bus_lane(view, port->address, macro->address_bits, lane, &known);
+        word all_known = ((word)1 << macro->address_bits) - 1;
         if (known != all_known) {
             if (write)
                 memory->poisoned |= bit;
@@ -989,8 +1025,8 @@ static void memory_step(const Macro *macro, Memory *memory, const View *view, wo
         memory_lookup(memory, lane, address, &old1, &old0);
         if (write) {
             word din_known, bm_known;
-            word din = bus_lane(view, macro->din, macro->width, lane, &din_known);
-            word bm = bus_lane(view, macro->bm, macro->width, lane, &bm_known);
+            word din = bus_lane(view, port->din, macro->width, lane, &din_known);
+            word bm = bus_lane(view, port->bm, macro->width, lane, &bm_known);
             word din1 = din & din_known, din0 = ~din & din_known;
             word bm1 = bm & bm_known, bm0 = ~bm & bm_known;
             value1 = ((bm1 & din1) | (bm0 & old1)) & width_mask;
@@ -1101,12 +1137,17 @@ int memory_good(void *handle, int frames, int macro_count, const int *layout, co
 
 static int macro_touched(const Macro *macro, const int *seen, int epoch)
 {
-    const int *groups[5] = {macro->pulse, macro->control, macro->address, macro->din, macro->bm};
-    int sizes[5] = {macro->pulses, 4, macro->address_bits, macro->width, macro->width};
-    for (int group = 0; group < 5; group++)
-        for (int item = 0; item < sizes[group]; item++)
-            if (groups[group][item] >= 0 && seen[groups[group][item]] == epoch)
-                return 1;
+    if (macro->select >= 0 && seen[macro->select] == epoch)
+        return 1;
+    for (int side = 0; side < 2; side++) {
+        const Port *port = &macro->port[side];
+        const int *groups[5] = {port->pulse, port->enable, port->address, port->din, port->bm};
+        int sizes[5] = {port->pulses, 3, macro->address_bits, macro->width, macro->width};
+        for (int group = 0; group < 5; group++)
+            for (int item = 0; item < sizes[group]; item++)
+                if (groups[group][item] >= 0 && seen[groups[group][item]] == epoch)
+                    return 1;
+    }
     return 0;
 }
 

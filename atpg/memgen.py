@@ -1,5 +1,6 @@
 from pysat.solvers import Solver
 
+from .memory import PORTS
 from .model import INPUT, CLOCK, XSRC, CAPTURE, OUTPUT, MACRO_IN
 from .satgen import Cnf, TRUE, CONSTANT, UNKNOWN
 
@@ -192,21 +193,32 @@ class Unrolled:
             return self.douts[key]
         cnf = self.cnf
         macro = self.macros[index]
-        width, bits = macro.width, macro.address_bits
+        width = macro.width
         poisoned = -TRUE
         writes = []  # (literal, address one-rails, word pairs)
         dout = [UNKNOWN] * width
+        ports = [macro.port(prefix) for prefix in PORTS]
         for pulse in range(frame):
             def get(node):
                 return pin(pulse, node)
-            pulse_pairs = [get(node) for node in macro.pulse]
-            pulse1 = cnf.conjunction([pair[0] for pair in pulse_pairs])
-            pulse0 = cnf.disjunction([pair[1] for pair in pulse_pairs])
-            bist, men, wen, ren = [get(node) for node in macro.control()]
-            active = cnf.conjunction([pulse1, bist[1]])
-            nothing = cnf.disjunction([pulse0, cnf.conjunction([active, men[1]])])
-            ok = cnf.conjunction([active, men[0], cnf.disjunction([wen[0], wen[1]])])
-            address = [get(node) for node in macro.bus('A_ADDR', bits)]
+
+            def selected(name):
+                return [pick(cnf, select, get(functional), get(bist))
+                        for functional, bist in zip(ports[0][name], ports[1][name])]
+
+            # port select, where an unknown select is blind unless neither clock can pulse
+            select = get(macro.select)
+            edges = []
+            for port in ports:
+                pairs = [get(node) for node in port['pulse']]
+                edges.append((cnf.conjunction([pair[0] for pair in pairs]),
+                              cnf.disjunction([pair[1] for pair in pairs])))
+            pulse1, pulse0 = pick(cnf, select, *edges)
+            pulse0 = cnf.disjunction([pulse0, cnf.conjunction([edges[0][1], edges[1][1]])])
+            men, wen, ren = selected('enables')
+            nothing = cnf.disjunction([pulse0, cnf.conjunction([pulse1, men[1]])])
+            ok = cnf.conjunction([pulse1, men[0], cnf.disjunction([wen[0], wen[1]])])
+            address = selected('address')
             known = cnf.conjunction([cnf.disjunction([one, zero]) for one, zero in address])
             write = cnf.conjunction([ok, wen[0]])
             blind = cnf.conjunction([-nothing, -ok])
@@ -223,11 +235,11 @@ class Unrolled:
                 later.append(hit)
             old = []
             for bit in range(width):
-                one = cnf.disjunction([cnf.conjunction([select, word[bit][0]]) for select, word in selects])
-                zero = cnf.disjunction([cnf.conjunction([select, word[bit][1]]) for select, word in selects])
+                one = cnf.disjunction([cnf.conjunction([latest, word[bit][0]]) for latest, word in selects])
+                zero = cnf.disjunction([cnf.conjunction([latest, word[bit][1]]) for latest, word in selects])
                 old.append((cnf.conjunction([-poisoned, one]), cnf.conjunction([-poisoned, zero])))
-            din = [get(node) for node in macro.bus('A_DIN', width)]
-            mask = [get(node) for node in macro.bus('A_BM', width)]
+            din = selected('din')
+            mask = selected('bm')
             new = []
             for bit in range(width):
                 (data1, data0), (mask1, mask0), (old1, old0) = din[bit], mask[bit], old[bit]
@@ -245,6 +257,12 @@ class Unrolled:
             poisoned = cnf.disjunction([poisoned, blind, cnf.conjunction([write, -known])])
         self.douts[key] = dout
         return dout
+
+
+def pick(cnf, select, functional, bist):
+    """A pair of the functional port where the select is 0 and of the BIST port where it is 1, else unknown."""
+    return (cnf.disjunction([cnf.conjunction([select[1], functional[0]]), cnf.conjunction([select[0], bist[0]])]),
+            cnf.disjunction([cnf.conjunction([select[1], functional[1]]), cnf.conjunction([select[0], bist[1]])]))
 
 
 def restrict(model, cone_maker, cones, observers):

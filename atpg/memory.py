@@ -6,6 +6,9 @@ from .model import CLOCK, GCLK, is_buffer
 
 PIN = re.compile(r'^(.*)/(\w+?)(?:\[(\d+)\])?$')
 
+# functional port and BIST port, by pin prefix
+PORTS = ('A_', 'A_BIST_')
+
 
 class Macro:
     """The pins of one SRAM as model nodes; a pin left open reads as unknown (-1)."""
@@ -15,7 +18,7 @@ class Macro:
         self.pins = {}  # pin -> node, or bus -> {bit: node}
         self.dout = {}
         self.clock = None
-        self.pulse = []  # nodes whose AND is the rising edge of the macro clock in a frame
+        self.pulses = {prefix: [-1] for prefix in PORTS}  # nodes whose AND is the rising edge of each port's clock
 
     def bus(self, pin, width):
         bits = self.pins.get(pin, {})
@@ -30,21 +33,55 @@ class Macro:
 
     @property
     def address_bits(self):
-        return max(self.pins.get('A_ADDR', {0: -1})) + 1
+        return max(max(self.pins.get(prefix + 'ADDR', {0: -1})) + 1 for prefix in PORTS)
 
-    def control(self):
-        return [self.single(pin) for pin in ('A_BIST_EN', 'A_MEN', 'A_WEN', 'A_REN')]
+    @property
+    def select(self):
+        return self.single('A_BIST_EN')
+
+    def port(self, prefix):
+        width, bits = self.width, self.address_bits
+        return {'pulse': self.pulses[prefix],
+                'enables': [self.single(prefix + pin) for pin in ('MEN', 'WEN', 'REN')],
+                'address': self.bus(prefix + 'ADDR', bits),
+                'din': self.bus(prefix + 'DIN', width),
+                'bm': self.bus(prefix + 'BM', width)}
 
     def layout(self):
-        width, bits = self.width, self.address_bits
-        return ([width, bits, len(self.pulse)] + self.pulse + self.control() + self.bus('A_ADDR', bits) +
-                self.bus('A_DIN', width) + self.bus('A_BM', width) + [self.dout.get(bit, -1) for bit in range(width)])
+        values = [self.width, self.address_bits, self.select]
+        for prefix in PORTS:
+            port = self.port(prefix)
+            values += [len(port['pulse'])] + port['pulse'] + port['enables'] + port['address'] + port['din'] + \
+                port['bm']
+        return values + [self.dout.get(bit, -1) for bit in range(self.width)]
 
     def input_nodes(self):
-        nodes = [node for node in self.pulse + self.control() if node >= 0]
-        for pin in ('A_ADDR', 'A_DIN', 'A_BM'):
-            nodes += [node for node in self.pins.get(pin, {}).values()]
-        return nodes
+        nodes = [self.select]
+        for prefix in PORTS:
+            port = self.port(prefix)
+            nodes += port['pulse'] + port['enables'] + port['address'] + port['din'] + port['bm']
+        return sorted({node for node in nodes if node >= 0})
+
+
+def trace_pulse(model, node, roots):
+    """Clock port and pulse term of a macro clock pin, or (None, [-1]) where it is not traced to a port edge."""
+    if node < 0:
+        return None, [-1]
+    node = model.fanin[node][0]
+    gates, parity = [], 0
+    while node not in roots:
+        if model.kind[node] == GCLK:
+            gates.append(model.fanin[node][1])
+            node = model.fanin[node][0]
+            continue
+        inverted = is_buffer(model, node)
+        if inverted is None:
+            break
+        parity ^= inverted
+        node = model.fanin[node][0]
+    if node in roots and not parity and model.kind[node] == CLOCK:
+        return roots[node], [model.pulse_node[roots[node]]] + gates
+    return None, [-1]
 
 
 def find_macros(model):
@@ -68,28 +105,13 @@ def find_macros(model):
         place(model.label[node], node, False)
     roots = {node: name for name, node in model.clock_node.items()}
     for macro in macros.values():
-        node = macro.single('A_CLK')
-        if node < 0:
-            macro.pulse = [-1]
-            continue
-        node = model.fanin[node][0]
-        gates, parity = [], 0
-        while node not in roots:
-            if model.kind[node] == GCLK:
-                gates.append(model.fanin[node][1])
-                node = model.fanin[node][0]
-                continue
-            inverted = is_buffer(model, node)
-            if inverted is None:
-                break
-            parity ^= inverted
-            node = model.fanin[node][0]
-        if node in roots and not parity and model.kind[node] == CLOCK:
-            macro.clock = roots[node]
-            macro.pulse = [model.pulse_node[macro.clock]] + gates
-        else:
-            # a clock that is not traced to a port edge is taken as unknown in every frame
-            macro.pulse = [-1]
+        clock = macro.single('A_CLK')
+        macro.clock, macro.pulses['A_'] = trace_pulse(model, clock, roots)
+        # The kit's model switches the clock with the other pins. The switch is exact only where both clock
+        # pins hang on one net, so a BIST clock of its own leaves the BIST port's edge unknown.
+        bist_clock = macro.single('A_BIST_CLK')
+        if clock >= 0 and bist_clock >= 0 and model.fanin[clock][0] == model.fanin[bist_clock][0]:
+            macro.pulses['A_BIST_'] = macro.pulses['A_']
     return [macros[name] for name in sorted(macros)]
 
 

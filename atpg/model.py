@@ -90,6 +90,7 @@ def build(netlist_path, settings):
 
     model = Model()
     model.netlist_name = netlist.name
+    model.netlist_sha256 = netlist.sha256
     clocks = settings['test']['clocks']
     aliases = resolve_assigns(netlist)
 

@@ -544,7 +544,11 @@ class Generator:
     # OUTPUTS
     def write(self):
         model, faults = self.model, self.faults
-        self.digest = digest = sha256(self.netlist)
+        # The hash is the one of the parsed bytes, and the run stops where the file has changed since, as a
+        # back-end rerun can write a new netlist over it during a long run.
+        self.digest = digest = model.netlist_sha256
+        if sha256(self.netlist) != digest:
+            raise AtpgError(f'{self.netlist} changed while the patterns were made, so they would name the wrong netlist')
         flop_index = {flop.name: index for index, flop in enumerate(model.flops)}
         chains = []
         for chain in model.chains:

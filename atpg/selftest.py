@@ -56,7 +56,25 @@ def run_case(directory, out, simulator, threads):
     failures += check_outputs(out, generator)
     failures += check_cross_check(generator)
     failures += check_totals(generator)
+    failures += check_netlist_hash(generator)
     return failures
+
+
+def check_netlist_hash(generator):
+    """The outputs must refuse a netlist that differs from the one that was parsed."""
+    model = generator.model
+    parsed = model.netlist_sha256
+    model.netlist_sha256 = '0' * 64
+    try:
+        generator.write()
+    except AtpgError as error:
+        if 'changed while' in str(error):
+            return []
+        return [f'the outputs stopped for another reason: {error}']
+    finally:
+        model.netlist_sha256 = parsed
+        generator.write()
+    return ['the outputs took a netlist that differs from the parsed one']
 
 
 def check_totals(generator):

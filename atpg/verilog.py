@@ -1,3 +1,4 @@
+import hashlib
 import re
 from dataclasses import dataclass, field
 
@@ -28,6 +29,7 @@ class Netlist:
     wires: dict = field(default_factory=dict)
     instances: list = field(default_factory=list)
     assigns: list = field(default_factory=list)  # (lhs key, rhs key or constant '0'/'1')
+    sha256: str = ''  # of the bytes that were parsed
 
 
 class Reader:
@@ -99,16 +101,17 @@ def constant_bits(text, reader):
 
 def read_netlist(path):
     try:
-        with open(path) as handle:
-            text = handle.read()
+        with open(path, 'rb') as handle:
+            data = handle.read()
     except OSError as error:
         raise AtpgError(f'cannot read netlist {path}: {error}')
-    reader = Reader(text, path)
+    reader = Reader(data.decode(), path)
     modules = []
     while reader.peek()[0] is not None:
         modules.append(read_module(reader))
     if len(modules) != 1:
         raise AtpgError(f'{path}: expected one flat module, found {len(modules)}')
+    modules[0].sha256 = hashlib.sha256(data).hexdigest()
     return modules[0]
 
 

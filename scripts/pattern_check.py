@@ -20,8 +20,10 @@ SRAM_MODELS = KIT / "sg13g2_sram" / "verilog"
 SRAM_CORE = SRAM_MODELS / "RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 
 CLOCKS = ("core_clk", "fabric_clk")
+# The kit's model selects the BIST port's pins where A_BIST_EN is 1, so the benches read the selected values
+SRAM_SELECTED = ("ADDR_MUX", "MEN_MUX", "WEN_MUX", "REN_MUX")
+SRAM_ENABLE_PINS = ("A_MEN", "A_REN", "A_BIST_MEN", "A_BIST_REN")
 PULSES = {"core_clk": (1, 2, 3, 4), "fabric_clk": (1,)}
-SHIFTS = 644
 HELD = {"test_mode": "1", "fabric_rst_n": "1"}
 SIM_TIMEOUT_S = 900
 # A simulator run takes about 1.3 cores, so three side by side keep within four
@@ -46,6 +48,11 @@ def sha256(path):
 
 def grouped(number):
     return f"{number:,}"
+
+
+def shift_count(chains):
+    """Shift vectors of one load_unload, the length of the longest chain."""
+    return max(len(chain["cells"]) for chain in chains)
 
 
 # LIBERTY
@@ -574,8 +581,8 @@ module tb;
 
     // The kit's model skips a write whose enable or address is X and keeps its read data when the read
     // enable is X. Such an access is taken to write X to the word, or to every word, and to read X, so
-    // that no bit stays known through it. The pins are sampled before the pulse and the contents changed
-    // after it, when no register samples the macro.
+    // that no bit stays known through it. The values that A_BIST_EN selects are sampled before the pulse
+    // and the contents changed after it, when no register samples the macro.
     localparam int MACROS = @MACROS@;
     logic sram_word_unknown [MACROS];
     logic sram_words_unknown [MACROS];
@@ -695,8 +702,11 @@ module tb;
         for (int pulse = 0; pulse < pattern_pulses[slot]; pulse++) begin
             if (sram_trace != 0 && pattern_pulses[slot] > 1)
                 sram_accesses(slot, pulse);
-            if (pattern_pulses[slot] > 1 && pulse == unknown_pulse)
+            // The kit's port select follows the forced pins a delta cycle later, so the sample waits for it
+            if (pattern_pulses[slot] > 1 && pulse == unknown_pulse) begin
                 sram_enables(unknown_macro, 1'b1);
+                #0;
+            end
             if (pattern_pulses[slot] > 1 && sram_held == 0 && sram_optimistic == 0)
                 sram_sample();
             vector(pattern_kind[slot] == 1, pattern_kind[slot] == 2);
@@ -761,7 +771,7 @@ def bench_text(netlist, chains, data, slots, procedure, sram_nets, direct=True, 
         "OUTPUTS": str(len(outputs)),
         "PATTERNS": str(len(slots)),
         "CHAINS": str(len(chains)),
-        "SHIFTS": str(SHIFTS),
+        "SHIFTS": str(shift_count(chains)),
         "CHAIN_START": ", ".join(map(str, starts)),
         "SCAN_IN_BIT": ", ".join(str(inputs.index(chain["scan_in"])) for chain in chains),
         "SCAN_OUT_BIT": ", ".join(str(outputs.index(chain["scan_out"])) for chain in chains),
@@ -788,18 +798,18 @@ def bench_text(netlist, chains, data, slots, procedure, sram_nets, direct=True, 
             f"        sram_word_unknown[{number}] = 1'b0;\n"
             f"        sram_words_unknown[{number}] = 1'b0;\n"
             f"        sram_read_unknown[{number}] = 1'b0;\n"
-            f"        if ({pins}.A_MEN !== 1'b0 && {pins}.A_WEN !== 1'b0) begin\n"
-            f"            if ((^{pins}.A_ADDR) === 1'bx)\n"
+            f"        if ({model}.MEN_MUX !== 1'b0 && {model}.WEN_MUX !== 1'b0) begin\n"
+            f"            if ((^{model}.ADDR_MUX) === 1'bx)\n"
             f"                sram_words_unknown[{number}] = 1'b1;\n"
-            f"            else if ({pins}.A_MEN === 1'bx || {pins}.A_WEN === 1'bx) begin\n"
+            f"            else if ({model}.MEN_MUX === 1'bx || {model}.WEN_MUX === 1'bx) begin\n"
             f"                sram_word_unknown[{number}] = 1'b1;\n"
-            f"                sram_word[{number}] = {pins}.A_ADDR;\n"
+            f"                sram_word[{number}] = {model}.ADDR_MUX;\n"
             f"            end\n"
             f"        end\n"
-            f"        if ({pins}.A_MEN !== 1'b0 && {pins}.A_REN !== 1'b0\n"
-            f"                && ({pins}.A_MEN === 1'bx || {pins}.A_REN === 1'bx || {pins}.A_WEN === 1'bx))\n"
+            f"        if ({model}.MEN_MUX !== 1'b0 && {model}.REN_MUX !== 1'b0\n"
+            f"                && ({model}.MEN_MUX === 1'bx || {model}.REN_MUX === 1'bx || {model}.WEN_MUX === 1'bx))\n"
             f"            sram_read_unknown[{number}] = 1'b1;"
-            for number, pins in enumerate(macro["pins"] for macro in macros)),
+            for number, model in enumerate(macro["model"] for macro in macros)),
         "SRAM_UNKNOWN": "\n".join(
             f"        if (sram_words_unknown[{number}])\n"
             f"            for (int word = 0; word < {macro['words']}; word++)\n"
@@ -812,16 +822,15 @@ def bench_text(netlist, chains, data, slots, procedure, sram_nets, direct=True, 
             for number, macro in enumerate(macros)),
         "SRAM_ENABLES": "\n".join(
             f"        if (macro == {number} && unknown) begin\n"
-            f"            force {macro['pins']}.A_MEN = 1'bx;\n"
-            f"            force {macro['pins']}.A_REN = 1'bx;\n"
-            f"        end else if (macro == {number}) begin\n"
-            f"            release {macro['pins']}.A_MEN;\n"
-            f"            release {macro['pins']}.A_REN;\n"
-            f"        end" for number, macro in enumerate(macros)),
+            + "".join(f"            force {macro['pins']}.{pin} = 1'bx;\n" for pin in SRAM_ENABLE_PINS)
+            + f"        end else if (macro == {number}) begin\n"
+            + "".join(f"            release {macro['pins']}.{pin};\n" for pin in SRAM_ENABLE_PINS)
+            + "        end" for number, macro in enumerate(macros)),
         "SRAM_TRACE": "\n".join(
-            f"        $display(\"pattern_check sram pattern=%0d pulse=%0d macro={display(macro['key'])} men=%b wen=%b "
-            f"ren=%b address=%b\", pattern_number[slot], pulse, {macro['pins']}.A_MEN, {macro['pins']}.A_WEN, "
-            f"{macro['pins']}.A_REN, {macro['pins']}.A_ADDR);" for macro in macros),
+            f"        $display(\"pattern_check sram pattern=%0d pulse=%0d macro={display(macro['key'])} bist=%b men=%b "
+            f"wen=%b ren=%b address=%b\", pattern_number[slot], pulse, {macro['pins']}.A_BIST_EN, "
+            f"{macro['model']}.MEN_MUX, {macro['model']}.WEN_MUX, {macro['model']}.REN_MUX, {macro['model']}.ADDR_MUX);"
+            for macro in macros),
         "FORCE_LOAD": "\n".join(f"        force {sv_name(cell.pins['SCD'][0])} = load_value[{index}];"
                                 for index, cell in enumerate(cells) if direct),
         "RELEASE_LOAD": "\n".join(f"        release {sv_name(cell.pins['SCD'][0])};" for index, cell in enumerate(cells) if direct),
@@ -840,6 +849,11 @@ def bench_text(netlist, chains, data, slots, procedure, sram_nets, direct=True, 
 def sram_macros(netlist):
     """Names each macro's instance and the behavioral model inside it, with its number of words."""
     macros = []
+    if any(instance.cell.startswith("RM_IHPSG13_") for instance in netlist.instances):
+        core = SRAM_CORE.read_text() if SRAM_CORE.is_file() else ""
+        for wire in SRAM_SELECTED:
+            if not re.search(r"^\s*assign\s+" + wire + r"\s*=", core, re.M):
+                fail(f"{SRAM_CORE}: no port select {wire}, which the rule for unknown accesses reads")
     for instance in netlist.instances:
         if not instance.cell.startswith("RM_IHPSG13_"):
             continue
@@ -1019,19 +1033,20 @@ SERIAL_RUN = r"""    localparam int STEPS = @STEPS@;
 def serial_streams(chains, pattern_load, pattern_unload):
     scan_in = []
     scan_out = []
+    shifts = shift_count(chains)
     for chain_index, chain in enumerate(chains):
         length = len(chain["cells"])
         inverted = chain["inverted"]
         bits = []
-        for shift in range(SHIFTS):
-            position = SHIFTS - 1 - shift
+        for shift in range(shifts):
+            position = shifts - 1 - shift
             if pattern_load is None or position >= length:
                 bits.append("0")
             else:
                 bits.append(str(int(pattern_load[chain_index][position]) ^ chain["through"] ^ inverted[position]))
         scan_in.append("".join(bits))
         expected = []
-        for shift in range(SHIFTS):
+        for shift in range(shifts):
             position = length - 1 - shift
             if pattern_unload is None or position < 0:
                 expected.append("X")
@@ -1972,9 +1987,9 @@ def fault_run(args):
 
     def unloaded(hits, chain_index):
         stream = hits.get(f"unload{chain_index}", "")
-        if len(stream) != SHIFTS:
+        if len(stream) != shift_count(chains):
             return None
-        return [stream[shift] for shift in range(SHIFTS) if expected_streams[chain_index][shift] != "X"]
+        return [stream[shift] for shift in range(len(stream)) if expected_streams[chain_index][shift] != "X"]
 
     def described(values):
         if values is None:
@@ -2177,6 +2192,7 @@ def sram_events(folders):
 
 
 def read_after_write(items):
+    """Macros that write a word at the first pulse and read it at the second through one port, with the port."""
     by_macro = {}
     for item in items:
         by_macro.setdefault(item["macro"], {})[int(item["pulse"])] = item
@@ -2185,9 +2201,11 @@ def read_after_write(items):
         first, second = pulses.get(0), pulses.get(1)
         if first is None or second is None or set(first["address"]) - set("01"):
             continue
+        if first["bist"] not in "01" or second["bist"] != first["bist"]:
+            continue
         if first["men"] == "1" and first["wen"] == "1" and second["men"] == "1" and second["ren"] == "1" \
                 and second["wen"] == "0" and second["address"] == first["address"]:
-            hits.append((macro, int(first["address"], 2)))
+            hits.append((macro, int(first["address"], 2), "BIST" if first["bist"] == "1" else "functional"))
     return hits
 
 
@@ -2241,16 +2259,21 @@ def dev_memory(args):
     found = {index: read_after_write(events.get(index, [])) for index in range(1, args.candidates + 1)}
     found = {index: hits for index, hits in found.items() if hits}
 
-    # Random loads seldom read back the written word. Where a macro's address comes straight from scan
-    # cells, a candidate that writes at the first pulse and reads another word at the second is loaded
-    # again with the read address in those cells.
+    # Random loads seldom read back the written word. Where the address of the port that a macro reads
+    # from comes straight from scan cells, a candidate that writes at the first pulse and reads another
+    # word at the second is loaded again with the read address in those cells.
     where = {name: (chain["index"], place) for chain in chains for place, name in enumerate(chain["cells"])}
     address_cells = {}
     for instance in netlist.instances:
-        if instance.cell.startswith("RM_IHPSG13_"):
-            sources = [netlist.through_buffers(net) for net in instance.pins["A_ADDR"]]
+        if not instance.cell.startswith("RM_IHPSG13_"):
+            continue
+        for bist, pin in (("0", "A_ADDR"), ("1", "A_BIST_ADDR")):
+            nets = instance.pins.get(pin, [])
+            if not nets or any("'" in net for net in nets):
+                continue
+            sources = [netlist.through_buffers(net) for net in nets]
             if all(source[0] != "port" and is_scan_flop(source[0]) and source[1] == "Q" for source, _ in sources):
-                address_cells[instance.name] = [(where[source[0].name], parity) for source, parity in sources]
+                address_cells[(instance.name, bist)] = [(where[source[0].name], parity) for source, parity in sources]
     refined = []
     for index in range(1, args.candidates + 1):
         if index in found:
@@ -2260,19 +2283,20 @@ def dev_memory(args):
             by_macro.setdefault(item["macro"], {})[int(item["pulse"])] = item
         for macro, pulses in sorted(by_macro.items()):
             first, second = pulses.get(0), pulses.get(1)
-            if macro not in address_cells or first is None or second is None or set(second["address"]) - set("01"):
+            if first is None or second is None or (macro, second["bist"]) not in address_cells \
+                    or set(second["address"]) - set("01"):
                 continue
             if first["men"] == "1" and first["wen"] == "1" and second["men"] == "1" and second["ren"] == "1" \
                     and second["wen"] == "0":
                 pattern = json.loads(json.dumps(candidates[index]))
-                for bit, ((chain, place), parity) in zip(second["address"], address_cells[macro]):
+                for bit, ((chain, place), parity) in zip(second["address"], address_cells[(macro, second["bist"])]):
                     text = pattern["load"][chain]
                     pattern["load"][chain] = text[:place] + str(int(bit) ^ parity) + text[place + 1:]
                 refined.append((index, pattern))
                 break
     if refined:
         print(f"pattern_check dev-memory: {len(refined)} candidates loaded again with the read address of "
-              + ", ".join(sorted(address_cells)))
+              + ", ".join(sorted({name for name, _ in address_cells})))
         retry = [chain_test] + [dict(pattern, index=number) for number, (_, pattern) in enumerate(refined, start=1)]
         pattern_file(retry, folder / "retry.json")
         run = argparse.Namespace(netlist=args.netlist, patterns=str(folder / "retry.json"),
@@ -2288,13 +2312,14 @@ def dev_memory(args):
                 found[index] = hits
     print(f"pattern_check dev-memory: {len(found)} of {args.candidates} candidates read back a word written "
           f"at the first pulse")
-    # One candidate a macro first, then the rest in order
+    # One candidate for each macro and port first, then the rest in order
     chosen = []
-    macros = set()
+    ports = set()
     for index in sorted(found):
-        if len(chosen) < args.memory and found[index][0][0] not in macros:
+        keys = {(macro, port) for macro, _, port in found[index]}
+        if len(chosen) < args.memory and not keys <= ports:
             chosen.append(index)
-            macros.add(found[index][0][0])
+            ports |= keys
     chosen += [index for index in sorted(found) if index not in chosen][:args.memory - len(chosen)]
     chosen.sort()
     if not chosen:
@@ -2309,7 +2334,7 @@ def dev_memory(args):
         pattern = json.loads(json.dumps(candidates[index]))
         pattern["index"] = len(patterns)
         patterns.append(pattern)
-        hits = ", ".join(f"{macro} word {address}" for macro, address in found[index])
+        hits = ", ".join(f"{macro} word {address} through its {port} port" for macro, address, port in found[index])
         print(f"pattern_check dev-memory: pattern {pattern['index']} (candidate {index}) writes and reads {hits}")
     patterns.append(capture_pattern(len(patterns), "core_clk", 1))
     stimulus = folder / "stimulus.json"
@@ -2348,41 +2373,54 @@ def dev_memory(args):
     # The models start from zeros here, so that a skipped access leaves known data behind. With one
     # macro's enables X at the pulse that writes the word, the kit's model keeps the zeros in the word,
     # and at the pulse that reads it back, the zeros in its read register. The rule for unknown
-    # accesses must turn the bits read there X in both cases.
+    # accesses must turn the bits read there X in both cases, once for each port that a pattern reads
+    # back through. A macro whose A_BIST_EN is driven by logic must be tried on its BIST port.
     fed = sram_fed(netlist)
     numbers = {display(macro["key"]): number for number, macro in enumerate(sram_macros(netlist))}
     starts = [0]
     for chain in chains:
         starts.append(starts[-1] + len(chain["cells"]))
-    pattern = next(pattern for pattern in patterns if (pulses_of(pattern) or 0) > 1)
-    macro = read_after_write(events[pattern["index"]])[0][0]
-    pattern_file([chain_test, dict(json.loads(json.dumps(pattern)), index=1)], folder / "unknown.json")
-    known = {}
-    runs = [("filled", [])]
-    for pulse, access in ((0, "write"), (1, "read")):
-        unknown = [f"+unknown_macro={numbers[macro]}", f"+unknown_pulse={pulse}"]
-        runs += [(f"{access}_rule", unknown), (f"{access}_model", unknown + ["+sram_optimistic"])]
-    for name, plusargs in runs:
-        run = argparse.Namespace(netlist=args.netlist, patterns=str(folder / "unknown.json"),
-                                 out=str(folder / f"unknown_{name}"), first=None, last=None, jobs=1, record=True,
-                                 trace=False, plusargs=["+sram_filled"] + plusargs)
-        if pattern_run(run, "direct") != 0:
-            return 1
-        state = (folder / f"unknown_{name}" / "record.txt").read_text().splitlines()[-1].split()[1][::-1].upper()
-        known[name] = sum(state[starts[where[cell][0]] + where[cell][1]] in "01" for cell in fed[macro])
-    for access, pulse in (("write", "first"), ("read", "second")):
-        print(f"pattern_check dev-memory: pattern {pattern['index']} from filled macros, {known['filled']} of the "
-              f"{len(fed[macro])} scan cells fed by {macro} known, with its enables X at the {pulse} pulse "
-              f"({access}) {known[access + '_rule']}, and {known[access + '_model']} with the rule for unknown "
-              f"accesses off")
-        if not known[access + "_rule"] < known[access + "_model"]:
-            fail(f"the rule for unknown SRAM accesses did not turn the word unknown at an unknown {access}")
+    examples = {}
+    for pattern in patterns:
+        if (pulses_of(pattern) or 0) > 1:
+            for macro, _, port in read_after_write(events[pattern["index"]]):
+                examples.setdefault(port, (pattern, macro))
+    tied = constants(netlist)
+    selected = [instance.name for instance in netlist.instances if instance.cell.startswith("RM_IHPSG13_")
+                and instance.pins["A_BIST_EN"][0] not in tied and "'" not in instance.pins["A_BIST_EN"][0]]
+    if selected and "BIST" not in examples:
+        fail(f"no chosen pattern reads a word back through the BIST port of {', '.join(selected)}, so the rule "
+             f"for unknown accesses is not tried there")
+    for port, (pattern, macro) in sorted(examples.items()):
+        pattern_file([chain_test, dict(json.loads(json.dumps(pattern)), index=1)], folder / f"unknown_{port}.json")
+        known = {}
+        runs = [("filled", [])]
+        for pulse, access in ((0, "write"), (1, "read")):
+            unknown = [f"+unknown_macro={numbers[macro]}", f"+unknown_pulse={pulse}"]
+            runs += [(f"{access}_rule", unknown), (f"{access}_model", unknown + ["+sram_optimistic"])]
+        for name, plusargs in runs:
+            run = argparse.Namespace(netlist=args.netlist, patterns=str(folder / f"unknown_{port}.json"),
+                                     out=str(folder / f"unknown_{port}_{name}"), first=None, last=None, jobs=1,
+                                     record=True, trace=False, plusargs=["+sram_filled"] + plusargs)
+            if pattern_run(run, "direct") != 0:
+                return 1
+            record = folder / f"unknown_{port}_{name}" / "record.txt"
+            state = record.read_text().splitlines()[-1].split()[1][::-1].upper()
+            known[name] = sum(state[starts[where[cell][0]] + where[cell][1]] in "01" for cell in fed[macro])
+        for access, pulse in (("write", "first"), ("read", "second")):
+            print(f"pattern_check dev-memory: pattern {pattern['index']} from filled macros, {known['filled']} of "
+                  f"the {len(fed[macro])} scan cells fed by {macro} known, with the enables of both its ports X at "
+                  f"the {pulse} pulse ({access} through its {port} port) {known[access + '_rule']}, and "
+                  f"{known[access + '_model']} with the rule for unknown accesses off")
+            if not known[access + "_rule"] < known[access + "_model"]:
+                fail(f"the rule for unknown SRAM accesses did not turn the word unknown at an unknown {access} "
+                     f"through the {port} port")
 
     # Known bits at the scan cells that the read macro feeds
     for pattern in data["patterns"]:
         if (pulses_of(pattern) or 0) < 2:
             continue
-        for macro, address in read_after_write(events.get(pattern["index"], [])):
+        for macro, address, port in read_after_write(events.get(pattern["index"], [])):
             cells = fed.get(macro, set())
             count = sum(pattern["unload"][where[name][0]][where[name][1]] in "01" for name in cells)
             print(f"pattern_check dev-memory: pattern {pattern['index']}: {count} of the {len(cells)} scan cells "

@@ -24,16 +24,21 @@ first pulse only. Each pulse is one frame of the capture model above, with the r
 from the frame before. Between the frames the SRAMs are modelled after the kit's behavioral model:
 
 - at the start every word and A_DOUT are X
-- a pulse with A_MEN = 1 and A_WEN = 1 writes A_DIN into the word at A_ADDR where A_BM = 1
-- a pulse with A_MEN = 1 and A_REN = 1 loads A_DOUT with the word, or with the word as written when A_WEN = 1
+- A_BIST_EN = 1 selects the BIST port (A_BIST_ADDR, A_BIST_DIN, A_BIST_BM, A_BIST_MEN, A_BIST_WEN, A_BIST_REN and
+  A_BIST_CLK) and A_BIST_EN = 0 the functional port, and the rules below apply to the selected pins
+- a pulse with MEN = 1 and WEN = 1 writes DIN into the word at ADDR where BM = 1
+- a pulse with MEN = 1 and REN = 1 loads A_DOUT with the word, or with the word as written when WEN = 1
 - in every other case A_DOUT holds
 
-An SRAM clock is traced like a register clock, so a gate on its way adds its enable to the pulse. We make every
-doubt pessimistic. An unknown pulse, a BIST enable that is not 0, an unknown A_MEN while the clock pulses or an
-unknown A_WEN while A_MEN = 1 makes the whole memory and A_DOUT X from then on. An unknown address makes the
-memory X on a write and A_DOUT X on a possible read. An unknown A_BM bit leaves a known result only where the
-old bit and the data are both 0, since the kit's model computes the word as (old AND NOT BM) OR (DIN AND BM). A
-word that was not written in the pattern reads as X, whatever the shift left in it.
+An SRAM clock is traced like a register clock, so a gate on its way adds its enable to the pulse. The kit's model
+switches the clock with the other pins, which is exact only while both clock pins hang on one net, as they do in
+the collars. A_BIST_CLK on that net takes the traced pulse of A_CLK, and on any other net its pulse is unknown.
+We make every doubt pessimistic. An unknown A_BIST_EN makes the whole memory and A_DOUT X from then on unless
+neither clock can pulse, even where both ports carry the same values. An unknown pulse, an unknown MEN while the
+clock pulses or an unknown WEN while MEN = 1 on the selected port does the same. An unknown address makes the
+memory X on a write and A_DOUT X on a possible read. An unknown BM bit leaves a known result only where the old
+bit and the data are both 0, since the kit's model computes the word as (old AND NOT BM) OR (DIN AND BM). A word
+that was not written in the pattern reads as X, whatever the shift left in it.
 
 The chains are traced from each scan_out port back through buffers and inverters to a register output, and from
 each SCD pin back in the same way, until the scan_in port is reached. The tool stops when a chain is broken,
@@ -60,7 +65,7 @@ A fault takes the first class that applies in the order UT, UU, DC, DS, UR, AU, 
 
 | phase | work |
 | --- | --- |
-| chain test | pattern 0, sequential and fault-parallel from an all-X start, 1290 vectors |
+| chain test | pattern 0, sequential and fault-parallel from an all-X start, two load_unloads |
 | random | 64 patterns a word with a fixed seed, a quarter of them on fabric_clk |
 | deterministic | SAT per fault on its fanout cone and the support of that cone |
 | compaction | merging of compatible cubes, then reverse-order fault simulation |
@@ -128,9 +133,13 @@ them in the pattern list, sorted by their pulse count.
 | coverage.rpt | counts by class, test and fault coverage, both by domain and by unit, pattern count and test time |
 | atpg.log | the chains, the phase times and the progress of each phase |
 
+The outputs name the netlist by the SHA-256 of the bytes that were parsed. The tool stops when the file has
+changed by the time they are written, since a back-end run can write a new netlist over it meanwhile.
+
 Every capture pattern in patterns.json carries "pulses", the number of capture vectors that pulse its clock
 (1, or 2 to 4 for a memory pattern on core_clk), and its "unload" is the state after the last pulse. The test
-time counts 645 vectors for each load_unload and 1 + pulses vectors for each capture.
+time counts a settle vector and one shift vector per cell of the longest chain for each load_unload, and
+1 + pulses vectors for each capture.
 
 A DS detail names the first pattern that detects the fault and the first observation point in that pattern,
 with the outputs ahead of the chains and the chains in index and position order. The domain is the clock of the
@@ -155,8 +164,14 @@ The self-test cases in tests/cases/atpg are small netlists of kit cells, each wi
 expected classes of named faults. The cases whose names start with negative_ hold a wrong expectation on
 purpose, and atpg-selftest requires each of them to fail. Two cases require the tool to stop, one on a broken
 chain and one on a register outside the chains. The case memory_readback holds a 64x64 SRAM of the kit with one
-data bit in use, whose data logic only a write-then-read pattern detects, and a BIST data pin that stays AU. In
-every case the harness also hides one fault from the rows by domain and requires the coverage report to stop.
+data bit in use, whose data logic only a write-then-read pattern detects, and a BIST data pin that stays AU
+because A_BIST_EN is tied low. In memory_bist_port scan cells drive the BIST port as the collars do, with
+A_BIST_EN = enable OR scan_en and A_BIST_MEN = select AND NOT scan_en. Its write data logic is detected only by a
+BIST write at one pulse and a BIST read at a later one, a stuck A_BIST_EN hands the edge to the functional port,
+and a stuck address bit that sends the write and the read to one word stays AU. The negative case
+negative_bist_port expects that data logic to be AU. In every case the harness also hides one fault from the rows
+by domain and requires the coverage report to stop, and it hands the outputs a netlist hash other than the parsed
+one and requires them to stop as well.
 
 The seed, the random word limit, the conflict limit and the budgets of the memory phase are in
 marsabit_shb.toml. The hash seed of Python is
@@ -169,8 +184,9 @@ byte.
 - The second run of the chain test takes the first capture pattern's load, and an X in that pattern's load
   (none is written today) would be shifted in as X.
 - The SRAM model of the memory patterns is more pessimistic than the kit's: an unknown control makes the whole
-  memory X, where the kit's model would often ignore the access. The solver is more pessimistic still with an
-  unknown A_REN, so a proof of no memory test holds for this model and not for every possible sequence.
+  memory X, where the kit's model would often ignore the access, and an unknown A_BIST_EN does so even where
+  both ports carry the same values. The solver is more pessimistic still with an unknown REN, so a proof of no
+  memory test holds for this model and not for every possible sequence.
 - The memory phase also has a time limit (memory_seconds) as a guard. The outputs repeat byte for byte only
   while the fixed target counts end the rounds first, and the log says when the time limit ends one.
 - A stuck-at-0 on a scan enable acts only in shift. Where the chain test leaves it possibly detected, because
@@ -182,6 +198,6 @@ byte.
   (a counter bit fed by its unloaded neighbour, for example) gets a new start at every clock and ends PD, as does
   every register that captures an SRAM output.
 - The flush 0011 holds a single value in a chain shorter than three cells, so such a chain cannot detect a stuck
-  value of that sort. The chains of the block are 122 and 644 cells long.
+  value of that sort.
 - The solver's cone includes the support of every observation point in the cone, which is large for faults near
   the resets.
