@@ -890,8 +890,10 @@ It does not detect:
 
 - data retention faults, since no element pauses,
 - read disturb faults that only a second read shows (deceptive read
-  destructive faults), since every read is followed by a write or by the
-  next word,
+  destructive faults) are not claimed. Every read is followed by a write or
+  by the next word, and only the mask element, whose masked write leaves the
+  flipped cell alone, finds one whose disturbed value is the cell's bit of
+  ``C ^ K`` (three of the seven in the bench's fault run),
 - linked coupling faults whose effects cancel, neighbourhood pattern
   sensitive faults beyond two cells, and stuck-open faults in general,
 - intra-word coupling faults where one write sets both aggressor and victim
