@@ -308,6 +308,8 @@ signoff: backend power-sources
 	@bash scripts/ci_steps.sh \
 		"signoff at 118 MHz" "signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT)/$(DESIGN) $(SIGNOFF_FLAGS)" \
 		"signoff at 130 MHz" "signoff run signoff/$(DESIGN)_130mhz.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$(DESIGN)_130mhz $(SIGNOFF_FLAGS)" \
+		"power and IR drop during the memory test at 118 MHz" "signoff run signoff/$(DESIGN)_memtest.toml -j $(THREADS) --only power,ir --out $(SIGNOFF_OUT)/$(DESIGN)_memtest" \
+		"power and IR drop during the memory test at 130 MHz" "signoff run signoff/$(DESIGN)_130mhz_memtest.toml -j $(THREADS) --only power,ir --out $(SIGNOFF_OUT)/$(DESIGN)_130mhz_memtest" \
 		"grade files" "python3 scripts/grade.py --check" \
 		"floorplan and scan targets of the full flow" "$(MAKE) --no-print-directory check-floorplan check-floorplan-negative" \
 		"clock figures" "$(MAKE) --no-print-directory clock-report && cat $(BUILD)/final/clocks.rpt" \
