@@ -10,6 +10,6 @@ core_period_ns = "7.692"
 
 # The window runs from the START write to DONE, as the run prints them
 [power]
-workload = "test=mbist_power"
+workload = "+test=mbist_power"
 from_ns = "mbist_start_ns"
 to_ns = "mbist_done_ns"
