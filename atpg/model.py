@@ -165,9 +165,13 @@ def build(netlist_path, settings):
                                 f'scan cell with data, scan data and scan enable pins')
             flop.clear_pins = sorted(variables(cell.flop['clear'])) if cell.flop['clear'] else []
             state_slot, pulse_slot = len(slot_pins), len(slot_pins) + 1
+            # An unknown pulse leaves the register unknown even where its data equals its state. The gate-level
+            # simulation of the kit's flop does the same, and a clock gate whose enable follows an SRAM output in
+            # a memory pattern otherwise expects a value that only the silicon would show.
+            pulse = ('var', pulse_slot)
+            held_or_taken = ('or', ('and', pulse, flop.next_tree), ('and', ('not', pulse), ('var', state_slot)))
             capture_tree = ('and', ('not', flop.clear_tree),
-                            ('or', ('and', ('var', pulse_slot), flop.next_tree),
-                             ('and', ('not', ('var', pulse_slot)), ('var', state_slot))))
+                            ('xor', held_or_taken, ('and', pulse, ('not', pulse))))
             flop.node = model.add(CAPTURE, tree=capture_tree, label=f'{instance.name} capture')
             model.flops.append(flop)
             model.flop_by_name[instance.name] = flop

@@ -10,8 +10,9 @@ with ctypes.
 Every standard cell becomes one node per output, whose function is the Liberty function of that pin. A scan
 register becomes a capture node over its own pins, its loaded value and a pulse term. The pulse term is the
 capture clock of the pattern ANDed with the enable (GATE or SCE) of every clock gate on the register's clock
-path, so a gated register keeps its loaded value when its gate is closed. The register of the other domain
-keeps its value too. The asynchronous clear takes precedence in every case. SRAM outputs are X, and SRAM inputs
+path, so a gated register keeps its loaded value when its gate is closed. An unknown pulse term makes the
+register unknown, even where its data equals its loaded value, as the kit's flop does in the gate-level
+simulation. The register of the other domain keeps its value too. The asynchronous clear takes precedence in every case. SRAM outputs are X, and SRAM inputs
 are only observed in the relaxed proofs below.
 
 Values are three-valued in two rails, 64 patterns to a machine word. The solver sees the same rails for every
