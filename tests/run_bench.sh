@@ -61,23 +61,14 @@ if [ "$lanes" = 2 ]; then
   rtl=${rtl/rtl\/marsabit_shb.sv/$build/src/marsabit_shb.sv}
 fi
 
-# build OBJ, CORE: the bench on the given SRAM core model, with tracing for activity files.
-# The bench's initial process becomes one function of several megabytes in the largest file,
-# which the compiler takes over half an hour to optimize, so that file alone is compiled without
-# optimization and without the precompiled header, which holds only for the default flags.
+# build OBJ, CORE: the bench on the given SRAM core model, with tracing for activity files
 build_bench() {
-  local model largest
-  model=$1/Vmarsabit_shb_tb.mk
   verilator --cc --exe --main --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     -Wno-TIMESCALEMOD -Wno-MODDUP -DFUNCTIONAL --Mdir "$1" \
     --top-module marsabit_shb_tb -o marsabit_shb_tb \
     $2 $macros $rtl tb/marsabit_shb_mbist.sv tb/marsabit_shb_tb.sv tb/marsabit_shb_rules.sv \
     > "$1.log" 2>&1 \
-  && largest=$(ls -S "$1"/*.cpp | head -1) \
-  && make -C "$1" -f "$(basename "$model")" Vmarsabit_shb_tb__pch.h.fast.gch >> "$1.log" 2>&1 \
-  && make -C "$1" -f "$(basename "$model")" OPT_FAST=-O0 VK_PCH_I_FAST="-include Vmarsabit_shb_tb__pch.h" \
-    "$(basename "${largest%.cpp}").o" >> "$1.log" 2>&1 \
-  && make -C "$1" -f "$(basename "$model")" -j 4 >> "$1.log" 2>&1
+  && make -C "$1" -f Vmarsabit_shb_tb.mk -j 4 >> "$1.log" 2>&1
   if [ $? -ne 0 ]; then
     tail -20 "$1.log"
     echo "bench does not build in $1"
