@@ -476,7 +476,7 @@ clock gate in the kit's model never pulses in a settle vector and follows
 its enable in capture; SRAM outputs reach only register D pins, so their
 unknowns stay in those bits; no latch besides the clock gates and no
 combinational loop; capture hold met at every corner (worst +0.14 ns into
-``u_matrix``'s ``A_DIN[13]``); and chain 0's padding of 522 vectors.
+``u_matrix``'s ``A_DIN[13]``); and chain 0's padding of 522 vectors (release 1.4's chains).
 
 Memory test
 -----------
@@ -530,8 +530,9 @@ or unclear.
      - With ``test_mode`` high the collar's enable register holds at every
        capture pulse, so ``A_BIST_EN`` changes only with ``scan_en`` in a
        settle vector. The memory-capture model takes the selected port.
-     - not yet run: the pattern generator's memory captures and the
-       pattern checks in gate-level simulation on the new netlist
+     - the pattern generator's memory captures with the port select
+       (self-tests ``memory_bist_port`` and ``negative_bist_port``) and
+       ``make pattern-check`` on the new netlist
    * - M-4
      - The length was given as 2 + 38,912 + 8 without the edges that it
        counts, and read as 38,921 by the reviewer.
@@ -545,8 +546,8 @@ or unclear.
        memory test's flops (about 1,100).
      - minor
      - The chain lengths are restated from release 2.0's netlist.
-     - not yet run: the STIL read-back of release 2.0 (chains of 121 and
-       837 or 838 flops in trial R22)
+     - ``make handoff-check`` (STIL read back against the traced chains of
+       121 and 837 or 838 flops)
    * - M-6
      - The test draws about 24 mW in the macros at 130 MHz against about
        8 mW in the workload, 53 mW/mm2 over ``u_spec_a``, and the static IR
@@ -554,8 +555,8 @@ or unclear.
      - minor
      - The plan gives the estimate, and power and IR drop are run at the
        test's activity at both grades.
-     - not yet run: sign-off's power and IR checks on the memory-test run
-       (configurations in signoff/)
+     - sign-off's power and ir checks on the memory-test run at both
+       grades in ``make signoff``
    * - M-7
      - The map does not read the test's word until a period has ended, since
        the first frame writes word ``d`` about 2,200 + 16 d cycles in.
@@ -581,8 +582,8 @@ or unclear.
      - minor
      - Text corrected: the SRAMs are idle in shift and unknown at the start
        of a capture.
-     - not yet in the project's checks: the scan shift run on the new
-       netlist has not run
+     - ``make scan-shift`` on the new netlist (every chain shifts) and the
+       pattern checks
    * - M-11
      - A ``spec_last`` word and a write that sets ``ENABLE`` in the cycle in
        which the test ends had no stated outcome.

@@ -258,7 +258,7 @@ timing:
 Metal-only changes
 ------------------
 
-From release 1.2 the base layout carries spare cells and a revision field,
+Every base layout from release 1.2 on carries spare cells and a revision field,
 so that a logic fix found after the base layers are made needs new masks for
 the metal and via layers only. The base fixes every layer below Metal1: wells,
 active, poly, implants, contacts and every cell's place. A change may touch
@@ -267,9 +267,9 @@ power grid and supply pins, and TopMetal2 belongs to the chip, so a change
 keeps clear of them. The pins and the LEF stay as they are.
 
 The spare table gives each spare cell with its group, its clock for the flops,
-and its origin in um. There are 53 groups of 27 cells (50 on ``core_clk``,
-three on ``fabric_clk``), and every register lies within 150 um of a group of
-its own clock. A group holds two scan flops, four NAND2, four NOR2, an AND2,
+and its origin in um. Release 2.0 has 57 groups of 27 cells (55 on
+``core_clk``, two on ``fabric_clk``), and every register lies within 150 um
+of a group of its own clock. A group holds two scan flops, four NAND2, four NOR2, an AND2,
 an OR2, two inverters, two MUX2, two XOR2, an AOI21, an OAI21 and a buffer,
 with their inputs on six tie cells. The spare flops are clocked and on the
 scan chains already, so a fix that uses one rewires only its ``D`` (and
@@ -280,17 +280,12 @@ driver to one of two tie cells beside it. A metal-only revision of the chip
 sets the next number there, so software reads which metal revision it runs on.
 The specification gives the cells of each bit and their wiring.
 
-Release 1.3 is the first such change. It keeps release 1.2's base layers and
-orders new masks for Metal1 to Metal5 and Via1 to Via4. A chip made with the
-1.2 base layers and the 1.3 metal layers reads ``ID`` = 0x53484202, and
-``IRQ_STATUS`` bit 2 is ``MISSED``: set when a period ends while ``FRAME`` is
-still set, cleared by writing 1 to it, and cleared by ``fabric_rst_n``. It
-raises no interrupt, and ``IRQ_ENABLE`` bit 2 stays reserved. A chip with the
-1.2 metal layers reads 0x53484201 and bit 2 as 0, so software can test the
-revision before it relies on the bit. The pins and the LEF are release 1.2's,
-and the timing views and SPEF are the changed layout's. The hand-off's mask change list names the layers
-to order and the spare cells used, and its spare table marks those cells as
-used.
+Release 2.0 is a new base, so every mask is new and its revision field
+starts again: ``ID`` reads 0x53484220, base 0x20 with revision 0. Its RTL
+holds release 1.3's ``IRQ_STATUS.MISSED`` (bit 2, set when a period ends
+while ``FRAME`` is still set, cleared by writing 1 to it and by
+``fabric_rst_n``), so no spare cell is used. A metal-only revision of
+release 2.0 would read 0x53484221.
 
 To ask for a change, the chip team sends the RTL change as a patch with the
 failing case that it fixes and the revision it should read. The block team
@@ -346,13 +341,75 @@ The chip drives the block's test ports directly from its test controller:
   from the patterns in capture.
 
 The patterns write and read the SRAMs in their memory captures only to
-observe the logic in front of them, so the SRAMs themselves are not tested
-by these patterns. The chip's memory test is open:
-the host reaches ``u_map``, ``u_matrix`` and ``u_equalizer`` over AHB, and
-``u_spec_a``, ``u_spec_b``, ``u_coef_0`` and ``u_coef_1`` have no path for
-it in this layout. The patterns are slow stuck-at patterns at 25 MHz, with
+observe the logic in front of them. The SRAMs themselves are tested by the
+memory test below, which the chip runs over AHB-Lite at the functional clock.
+The patterns are slow stuck-at patterns at 25 MHz, with
 no transition-fault or at-speed test. The chip team can count on the test
-coverage of the coverage report: 97.87% of the collapsed and 98.14% of the
-uncollapsed stuck-at faults, with the chain test and 1,136 capture patterns
-in 29.473 ms at 25 MHz (runs R20 and R21). The report gives the figure of each clock
+coverage of the coverage report: 98.40% of the collapsed and 98.52% of the
+uncollapsed stuck-at faults, with the chain test and 1,526 capture patterns
+in 51.430 ms at 25 MHz (run R24). The report gives the figure of each clock
 domain and unit, and the fault list names the faults that are left.
+
+Memory test
+-----------
+
+The block tests its seven SRAMs itself (specification, Memory test). The
+chip starts the test and reads its result over AHB-Lite, from its boot code
+or from a test access port that masters the bus, with ``test_mode`` and
+``scan_en`` low, both resets released and ``core_clk`` at the grade's
+frequency. No port is added for it. The sequence is:
+
+#. Write ``CTRL`` with ``ENABLE`` 0. If ``STATUS.HELD`` is 1, write
+   ``MAP_RELEASE``. Read ``STATUS`` until ``BUSY`` is 0.
+#. Write 0x1 to ``MBIST_CTRL`` (0x0C0). An ERROR response means that a frame
+   was still in progress and nothing started.
+#. Read ``MBIST_STATUS`` (0x0C4) until ``DONE`` (bit 1) is 1.
+#. ``FAIL`` (bits 14:8) 0 passes every SRAM. Otherwise bit ``8 + k`` marks
+   SRAM ``k`` as failed, ``FIRST`` (bits 18:16) names the SRAM that failed
+   first, and ``MBIST_RESULT[k]`` (0x0E0 + 4k) gives the failing SRAM's first
+   failing read: word, background, element and the lowest failing bit.
+#. Load the matrix and the equalizer again and set ``CTRL.ENABLE``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - number
+     - instance
+     - words x bits
+   * - 0
+     - ``u_spec_a``
+     - 512 x 64
+   * - 1
+     - ``u_spec_b``
+     - 512 x 64
+   * - 2
+     - ``u_matrix``
+     - 512 x 16
+   * - 3
+     - ``u_equalizer``
+     - 64 x 64
+   * - 4
+     - ``u_coef_0``
+     - 64 x 64
+   * - 5
+     - ``u_coef_1``
+     - 64 x 64
+   * - 6
+     - ``u_map``
+     - 512 x 32
+
+``BUSY`` is high for 38,922 ``core_clk`` cycles, 329.8 us at 118 MHz and
+299.4 us at 130 MHz, for all seven SRAMs at once. The test is March C- over
+seven data backgrounds followed by an element that tests the bit-write mask.
+It detects stuck-at, transition and address decoder faults, coupling faults
+between words and state coupling between the bits of a word, and mask bits
+stuck either way, at the functional clock. It does not detect retention
+faults, since it never pauses, nor deceptive read destructive faults,
+linked faults and most neighbourhood pattern sensitive faults. A chip team
+that screens for retention must add its own pause between a write and a
+read through the host.
+
+The test writes over every SRAM. The map then reads 0x4F2AAAAB until the
+next frame writes it, and the matrix and equalizer must be loaded again.
+The interface description (Memory test) gives every meeting of the test
+with frames, host accesses and resets.

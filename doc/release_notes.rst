@@ -30,6 +30,57 @@ Release notes
      - R9 (record R8)
      - 118 MHz
 
+Release 2.0
+===========
+
+Release 2.0 is a new base. Every SRAM can now be tested by the block itself:
+a memory built-in self-test runs March C- over seven data backgrounds and a
+bit-write mask element on all seven SRAMs at once, at the functional clock,
+started and read by the host over AHB-Lite. The block was laid out again
+from synthesis inside release 1.0's outline, with release 1.0's pins, and
+signed off at both grades with new scan patterns. Every mask is new. ``ID``
+reads 0x53484220, the first revision of base 0x20.
+
+What changed since release 1.4, and why
+---------------------------------------
+
+* **Memory test.** Release 1.4 could not test its SRAMs, and four of them
+  had no path from the host (design review T-2). The specification's Memory
+  test section gives the algorithm, the faults it detects and those it does
+  not, its length (38,922 cycles, 329.8 us at 118 MHz and 299.4 us at 130
+  MHz) and how the macros are reached. A controller in the hub drives one
+  repeater stage each way to a collar beside each macro. The collar drives
+  the macro's own BIST port, so the functional paths and the stall net keep
+  their timing, and compares the read data at the macro's pin edge.
+* **Registers.** ``MBIST_CTRL`` (0x0C0), ``MBIST_STATUS`` (0x0C4) and
+  ``MBIST_RESULT[k]`` (0x0E0 + 4k) start the test and give a pass or fail
+  for each SRAM, the SRAM that failed first and the first failing word,
+  background, element and bit of each. The interface description gives the
+  outcome of a start during a frame or a reset, of host accesses and
+  spectra during the test, and of a reset of either domain in mid-test.
+* **Shift.** ``A_BIST_EN`` is high and ``A_BIST_MEN`` low while ``scan_en``
+  is high, so no SRAM is enabled in shift, whatever the functional enables
+  do. In capture the collar's select holds its loaded value.
+* **Review.** An independent review of the plan gave eleven findings (M-1 to
+  M-11), three of them major, all fixed before the RTL. They are in the
+  design review with their covering tests.
+* **Verification.** The bench gains the memory-test runs: a fault-free test
+  after the collision run among sign-off's twelve, and in the project's own
+  bench the test's collisions, resets at the minimum length and in mid-test,
+  its power window, and a second build with an SRAM fault model that injects
+  every claimed fault class into every SRAM by a fixed seed. The model gains
+  the registers and the algorithm.
+* **New base.** Synthesis, placement, clock tree, routing and GDS run again
+  inside release 1.0's frozen boundary. Spares are inserted again by the 150
+  um rule, and their revision ties start from 0x20. The clock tree step puts
+  each macro's ``A_BIST_CLK`` on the buffer of its ``A_CLK``.
+* **Scan test.** The pattern generator models the macros' port select in
+  memory captures. Patterns, pattern checks and the STIL hand-off are made
+  again on the new final netlist.
+* **Metal-only change of release 1.3.** ``IRQ_STATUS.MISSED`` is now part of
+  the RTL and the base, and the change's scripts left the make files.
+  Releases 1.2 to 1.4 stay buildable from their commits.
+
 Release 1.4
 ===========
 

@@ -550,9 +550,9 @@ Test
 Every flop is a scan flop (``sg13g2_sdfrbpq_1`` or ``_2``, its reset tied
 off in the core domain) and every clock gate is ``sg13g2_slgcp_1`` behind
 ``shb_clock_gate``, forced on by ``scan_en`` so that the enable logic is
-observed in capture. There are eight chains. Chain 0 holds the 122
-``fabric_clk`` flops and chains 1 to 7 the ``core_clk`` flops, 644 each, so
-no chain changes clock. No chain ends on a synchronizer's first stage. In
+observed in capture. There are eight chains. Chain 0 holds the 121
+``fabric_clk`` flops and chains 1 to 7 the 5,860 ``core_clk`` flops, 837
+each and 838 in chain 7, so no chain changes clock. No chain ends on a synchronizer's first stage. In
 ``func`` both ``scan_en`` and ``test_mode`` are low. The scan ports stand in
 the RTL, with the outputs tied low, so that the RTL, the LEF and the netlist
 agree.
@@ -574,7 +574,7 @@ a clock that pulses in a vector is high from 20 to 30 ns and low otherwise.
      - clock pulses
      - ports
    * - load_unload
-     - one settle vector, then 644 shift vectors
+     - one settle vector, then 838 shift vectors
      - 1
      - both clocks in each shift vector, none in the settle vector
      - ``scan_in`` forced and ``scan_out`` strobed in each shift vector,
@@ -592,9 +592,10 @@ a clock that pulses in a vector is high from 20 to 30 ns and low otherwise.
      - inputs as in capture, every output strobed in the first capture
        vector only
 
-Chain 0 is shorter than the others, so its first 522 shift vectors carry a
-padding 0 at ``scan_in[0]`` and ``scan_out[0]`` is compared only in the
-first 122 shift vectors of an unload. The settle vectors give ``scan_en``
+A chain shorter than chain 7 takes a padding 0 at its ``scan_in`` in the
+first shift vectors of a load (717 for chain 0, one for chains 1 to 6), and
+its ``scan_out`` is compared only in the first shift vectors of an unload, as
+many as it has flops. The settle vectors give ``scan_en``
 a whole vector to reach every ``SCE`` pin before a clock pulses. The test
 starts with the chain test, a flush of the repeating sequence 0011 through
 every chain with no capture. Each capture pattern then takes one
@@ -645,9 +646,8 @@ In capture the rest of the block behaves functionally:
   is observed only through such a write and read. Its faults are counted
   in the coverage, not left out.
 - The spare cells stay as placed. The unused spare flops sit on the chains
-  with D tied, and the unused spare gates drive nothing. Release 1.3 uses
-  nine cells of ``spare_fabric_01`` in the ``MISSED`` logic, which is tested
-  like any other. The revision field's buffers take their inputs from tie
+  with D tied, and the unused spare gates drive nothing. Release 2.0 uses
+  no spare cell. The revision field's buffers take their inputs from tie
   cells.
 
 ``scan_en`` is held by case analysis in every mode's SDC, so the project's
@@ -1082,21 +1082,8 @@ and Metal3, so the new wire runs on Metal1 to Metal3. The tie cell that is
 left keeps its output net without a load, so that the netlist keeps every cell
 of the base.
 
-.. list-table::
-   :header-rows: 1
-
-   * - bit
-     - release 1.2
-     - release 1.3, ``A`` joined to
-   * - 0
-     - 1, ``g_bit[0].u_high``
-     - 0, ``g_bit[0].u_low`` ``L_LO``
-   * - 1
-     - 0, ``g_bit[1].u_low``
-     - 1, ``g_bit[1].u_high`` ``L_HI``
-   * - 2 to 7
-     - 0
-     - 0, unchanged
+In release 2.0 bit 5 is wired to its ``u_high`` and every other bit to its
+``u_low``.
 
 Missed-map change
 -----------------
@@ -1339,6 +1326,11 @@ Coordinates below are core coordinates in um.
   ``u_equalizer`` and ``u_map`` face the lanes and the hub.
 * The AHB slave and the fabric half of the crossing sit at the bottom of the
   hub, beside the bottom-edge pins.
+* The memory test's controller ``u_mbist`` sits in the hub below the notch
+  edge, around (780, 700), between the spectra channel and the matrix. Each
+  collar lies along its own macro's pin edge, and each repeater between the
+  controller and its collar. No region holds them, so the placer puts them
+  where their nets pull (run R23).
 * Macros keep a 20 um halo and sit on the 0.48 x 3.78 um site grid.
   Orientations are N and FS only, and every pin edge faces the logic that
   uses it.
@@ -1429,9 +1421,10 @@ legalizations move other cells around it. The cells under a new block move
 aside, so each round of insertion ends with a legalization, and the next
 round covers any register that then lies beyond 130 um. The 20 um of margin
 covers the later moves, which reached 17.8 um from placement to the routed
-layout in the first trial. On the release 1.2 netlist one round gives three
-``fabric_clk`` groups and 50 ``core_clk`` groups, 1,431 cells, and the second
-round finds nothing to add.
+layout in the first trial. On the release 1.2 netlist one round gave three
+``fabric_clk`` groups and 50 ``core_clk`` groups. On release 2.0's netlist
+the cover gives two ``fabric_clk`` groups and 55 ``core_clk`` groups, 1,539
+cells (run R23).
 
 The share of cells is near 4%, not 2%. At 2% the block would hold about 26
 groups, and the greedy cover of release 1.1's registers takes 52 at 150 um,
@@ -1464,8 +1457,9 @@ chain 0). A flop that a metal change puts to use keeps its clock and scan
 wiring, and only ``D`` (and ``RESET_B`` where the fix needs a reset) moves
 from its tie to the new logic.
 
-At 53 groups the spares take 18,752 um2, 0.9 points of the frozen core's
-utilization, and add 106 flops to the clock trees and the chains. The
+At 57 groups the spares take 20,167 um2, 1.0 point of the frozen core's
+utilization by the project's script, and add 114 flops to the clock trees
+and the chains. The
 library gives a group 17.6 nW of leakage at the slow corner, 0.93 uW for
 all groups.
 
