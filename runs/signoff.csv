@@ -1,31 +1,31 @@
 name,figure,value
 marsabit_shb,bench_frame_cycles,36802
 marsabit_shb,bench_stall_cycles,3746
-marsabit_shb,cell_area_um2,595192
+marsabit_shb,cell_area_um2,728153
 marsabit_shb,core_area_um2,2.56617e+06
 marsabit_shb,die_area_um2,2.63719e+06
-marsabit_shb,excepted_endpoints,6018
+marsabit_shb,excepted_endpoints,8968
 marsabit_shb,exceptions,20
-marsabit_shb,hold_slack_ns,0.140562
+marsabit_shb,hold_slack_ns,0.139155
 marsabit_shb,max_delays_ns,68.474
 marsabit_shb,period_ns,8.474
-marsabit_shb,power_mw,28.3517
-marsabit_shb,setup_slack_ns,1.23291
-marsabit_shb,synth_cells,29787
-marsabit_shb,timed_endpoints,30015
-marsabit_shb,wire_length_um,2.07526e+06
+marsabit_shb,power_mw,29.2996
+marsabit_shb,setup_slack_ns,1.04215
+marsabit_shb,synth_cells,34914
+marsabit_shb,timed_endpoints,39761
+marsabit_shb,wire_length_um,2.65553e+06
 marsabit_shb_130mhz,bench_frame_cycles,36620
 marsabit_shb_130mhz,bench_stall_cycles,3383
-marsabit_shb_130mhz,cell_area_um2,595192
+marsabit_shb_130mhz,cell_area_um2,728153
 marsabit_shb_130mhz,core_area_um2,2.56617e+06
 marsabit_shb_130mhz,die_area_um2,2.63719e+06
-marsabit_shb_130mhz,excepted_endpoints,6018
+marsabit_shb_130mhz,excepted_endpoints,8968
 marsabit_shb_130mhz,exceptions,20
-marsabit_shb_130mhz,hold_slack_ns,0.140562
+marsabit_shb_130mhz,hold_slack_ns,0.139155
 marsabit_shb_130mhz,max_delays_ns,67.692
 marsabit_shb_130mhz,period_ns,7.692
-marsabit_shb_130mhz,power_mw,30.7813
-marsabit_shb_130mhz,setup_slack_ns,0.450908
-marsabit_shb_130mhz,synth_cells,29787
-marsabit_shb_130mhz,timed_endpoints,30015
-marsabit_shb_130mhz,wire_length_um,2.07526e+06
+marsabit_shb_130mhz,power_mw,31.8278
+marsabit_shb_130mhz,setup_slack_ns,0.260155
+marsabit_shb_130mhz,synth_cells,34914
+marsabit_shb_130mhz,timed_endpoints,39761
+marsabit_shb_130mhz,wire_length_um,2.65553e+06
