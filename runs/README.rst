@@ -262,3 +262,12 @@ standard-cell area over the L-shaped core.
      - 0
      - 0
      - 43,425 cells and macros, 62.2%
+   * - `R23 <r23-new-base-record.rst>`_
+     - d6e6263
+     - record run of the new base with the memory test: sign-off at both grades with --record, own checks up to the benches
+     - +1.042 (118 MHz), +0.260 (130 MHz)
+     - 0
+     - +0.139
+     - 0
+     - 0
+     - 34,914 synthesized, 62.38%
