@@ -240,8 +240,9 @@ $(HANDOFF_CHECK)/moved_pin.lef: $(HANDOFF)/$(DESIGN).lef
 
 # A copy of the slow view whose setup arcs on spec_valid are longer by an amount inside that port's
 # slack at 118 MHz and beyond it at 130 MHz, so that only the faster grade fails. The amount must
-# follow the layout's slack on spec_valid.
-LONGER_ARC_NS = 1.4
+# follow the layout's slack on spec_valid, which is about 2.36 ns at 118 MHz and 1.58 ns at 130 MHz
+# in release 2.0's views.
+LONGER_ARC_NS = 2.0
 
 $(HANDOFF_CHECK)/longer_arc.lib: $(HANDOFF)/$(DESIGN)_slow_1p08V_125C.lib scripts/lengthen_arc.awk
 	@mkdir -p $(@D)

@@ -12,7 +12,7 @@ PERIOD_NS, STROBE_NS, RISE_NS, FALL_NS = 40.0, 15.0, 20.0, 30.0
 LOAD_UNLOAD = "load_unload"
 HELD = {"test_mode": "1", "fabric_rst_n": "1"}
 SHIFT_HELD = {"core_rst_n": "1", "scan_en": "1"}
-VECTORS_PER_LOAD, SETUP_VECTORS = 645, 1
+SETUP_VECTORS = 1
 FIGURE_NAMES = {"total": "patterns", "chain": "chain test patterns", "capture": "capture patterns",
                 "loads": "load_unload operations", "core_clk": "core_clk captures", "fabric_clk": "fabric_clk captures"}
 
@@ -749,16 +749,18 @@ def check(arguments):
     # COVERAGE REPORT
     # The report's test time covers the load_unload and capture vectors only. The STIL runs the one vector
     # of test_setup ahead of them, so its vector count must be the test time over 40 ns plus one.
+    # A load is one settle vector and one shift vector per cell of the netlist's longest chain
     reported = len(failures)
+    vectors_per_load = 1 + max(len(chain.cells) for chain in traced)
     captures = [pattern for pattern in patterns if pattern["kind"] == "capture"]
     loads = len(patterns) + 1
     shifts = {pattern["shift"] for pattern in patterns}
-    if shifts != {VECTORS_PER_LOAD - 1}:
-        failures.append(f"FAIL the loads take {sorted(shifts)} shift vectors, not {VECTORS_PER_LOAD - 1}")
+    if shifts != {vectors_per_load - 1}:
+        failures.append(f"FAIL the loads take {sorted(shifts)} shift vectors, not {vectors_per_load - 1}")
     if setup != SETUP_VECTORS:
         failures.append(f"FAIL test_setup takes {setup} vectors, not {SETUP_VECTORS}")
     test_vectors = vectors - SETUP_VECTORS
-    counted = loads * VECTORS_PER_LOAD + sum(1 + pattern["pulses"] for pattern in captures)
+    counted = loads * vectors_per_load + sum(1 + pattern["pulses"] for pattern in captures)
     if test_vectors != counted:
         failures.append(f"FAIL the STIL runs {vectors} vectors, and its {loads} loads and {len(captures)} captures "
                         f"with test_setup take {counted + SETUP_VECTORS}")
@@ -812,7 +814,7 @@ def check(arguments):
     if any(type(pulses) is not int for pulses in given_pulses):
         failures.append(f"FAIL {arguments.patterns} has a capture pattern without a whole number of pulses")
     else:
-        given_vectors = (len(given) + 1) * VECTORS_PER_LOAD + len(given_pulses) + sum(given_pulses)
+        given_vectors = (len(given) + 1) * vectors_per_load + len(given_pulses) + sum(given_pulses)
         if given_vectors != test_vectors:
             failures.append(f"FAIL the patterns of {arguments.patterns} take {given_vectors} vectors, the STIL "
                             f"{test_vectors} besides test_setup")
