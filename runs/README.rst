@@ -271,3 +271,12 @@ standard-cell area over the L-shaped core.
      - 0
      - 0
      - 34,914 synthesized, 62.38%
+   * - `R24 <r24-release-candidate.rst>`_
+     - 62fb482
+     - release run of 2.0, fresh clone, --release at both grades, memory-test power; hand-off check failed on the chain length
+     - +1.042 (118 MHz), +0.260 (130 MHz)
+     - 0
+     - +0.139
+     - 0
+     - 0
+     - as R23; test coverage 98.40% / 98.52%, 1,526 capture patterns
