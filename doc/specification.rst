@@ -1027,7 +1027,10 @@ about 24 mW at 130 MHz, against about 8 mW in the sustained workload. The
 two spectra macros take about 16 mW of it, 32 times their workload share,
 at about 53 mW/mm2 over ``u_spec_a``. The static IR drop is therefore
 checked at the test's power too, from the activity of a test run on the
-final netlist, by the same analysis as the workload's.
+final netlist, by the same analysis as the workload's. On release 2.0's layout that
+analysis gives 45.7 mW for the whole block at 118 MHz and 50.3 mW at 130
+MHz over the test's window, 26.9 and 29.7 mW of it in the macros, at the
+typical corner, with a static drop of 0.18% and 0.20% (run R24).
 
 Contents after the test
 ~~~~~~~~~~~~~~~~~~~~~~~
