@@ -227,3 +227,59 @@ cell the driver's input is wired to. ``shb_regs`` returns
 ``{ID_VALUE[31:8], revision}`` for ``ID``, with ``VALUE`` taken from
 ``ID_VALUE``, so the read value is unchanged. Synthesis and layout hold all
 24 cells, so that a metal change can move a driver's input to the other tie.
+
+Memory test controller (``shb_mbist_controller``)
+-------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - dir
+     - meaning
+   * - ``start``
+     - in
+     - one-cycle pulse from ``shb_regs`` for an accepted ``MBIST_CTRL.START``
+   * - ``busy``, ``done``
+     - out
+     - ``MBIST_STATUS.BUSY`` and ``DONE``
+   * - ``fail[6:0]``, ``first[2:0]``
+     - out
+     - ``MBIST_STATUS.FAIL`` and ``FIRST``
+   * - ``record_word``, ``record_background``, ``record_bit``, ``record_element``
+     - out
+     - the seven failure records of ``MBIST_RESULT[k]``, packed by SRAM
+   * - ``command_*``
+     - out
+     - the operation of this cycle: enable, read, write, word, background,
+       inverse, mask element and mask select
+   * - ``result_fail[6:0]``, ``result_bit``
+     - in
+     - the compare results, seven cycles after the command register
+
+The controller steps through the backgrounds, elements and words of the
+specification's Memory test and sends one command to every SRAM in each
+cycle. Its registers sit behind one clock gate, open from the start pulse
+to the end of ``BUSY`` and in reset.
+
+Memory test repeater (``shb_mbist_repeater``)
+---------------------------------------------
+
+One register stage each way between the controller and the collar of one
+SRAM: ``command_*`` in, ``collar_*`` out, and ``collar_fail`` and
+``collar_bit`` back as ``result_fail`` and ``result_bit``. It is placed
+between the hub and its macro and shares one clock gate for both directions,
+which stays open until the last result has passed.
+
+Memory test collar (``shb_mbist_collar``)
+-----------------------------------------
+
+Inside each SRAM wrapper (``u_<sram>.u_collar``), with parameters ``WORDS``
+and ``WIDTH``. It registers the command at the macro's pin edge, drives the
+macro's ``A_BIST_*`` pins (``bist_enable`` to ``A_BIST_EN``, ``bist_select``
+to ``A_BIST_MEN``, and address, data and mask), captures ``read_data`` from
+``A_DOUT`` after a read, compares it with the expected word and returns the
+result and the lowest failing bit. ``bist_enable`` is ``enable | scan_en``
+and ``bist_select`` is low while ``scan_en`` is high. With ``test_mode``
+high the enable register holds its value. The wrappers take the collar's
+command as ``test_*`` ports and ``test_mode`` from the top.
