@@ -9,6 +9,10 @@ Release notes
      - commit
      - run
      - grades signed off
+   * - 2.0
+     - aa63e06
+     - R25 (record R23)
+     - 118 MHz and 130 MHz, a new base with the memory test
    * - 1.4
      - 23e5354
      - R21 (test figures R20)
@@ -80,6 +84,88 @@ What changed since release 1.4, and why
 * **Metal-only change of release 1.3.** ``IRQ_STATUS.MISSED`` is now part of
   the RTL and the base, and the change's scripts left the make files.
   Releases 1.2 to 1.4 stay buildable from their commits.
+
+Figures
+-------
+
+The layout's figures are from record run R23, the memory-test power and the
+test figures from release run R24 at 62fb482. Release run R25 at aa63e06
+repeats both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 118 MHz
+     - 130 MHz
+   * - setup slack of every mode (slow), hold slack (fast)
+     - +1.042 ns, +0.139 ns
+     - +0.260 ns, +0.139 ns
+   * - cells synthesized, against the estimate of 32,000
+     - 34,914 (29,811 in release 1.2)
+     - the same
+   * - utilization of the L-shaped core (project's script)
+     - 62.38%, 61.42% without spares
+     - the same
+   * - power at the sustained workload, memory test idle
+     - 29.3 mW
+     - 31.8 mW
+   * - static IR drop at the workload
+     - 0.20%
+     - 0.21%
+   * - memory test time
+     - 38,922 cycles, 329.8 us
+     - 38,922 cycles, 299.4 us
+   * - power during the memory test (typical corner)
+     - 45.7 mW (macros 26.9 mW)
+     - 50.3 mW (macros 29.7 mW)
+   * - static IR drop during the memory test
+     - 0.18%
+     - 0.20%
+   * - injected SRAM faults found (fault-model bench)
+     - 84 of 84 claimed faults at the predicted SRAM, word and bit; 3 of 7
+       unclaimed read-disturb faults
+     - the same
+   * - chains
+     - 121 ``fabric_clk`` flops, 837 ``core_clk`` flops in chains 1 to 6
+       and 838 in chain 7
+     - the same
+   * - test coverage, collapsed and uncollapsed
+     - 98.40%, 98.52% (``u_mbist`` 99.31%, repeaters 96.72% to 99.67%)
+     - the same patterns
+   * - fault coverage, collapsed and uncollapsed
+     - 92.78%, 93.49%
+     - the same
+   * - patterns, test time at 25 MHz
+     - the chain test and 1,526 capture patterns (239 memory captures),
+       51.430 ms
+     - the same
+   * - patterns in gate-level simulation
+     - 8,273,669 bits of 1,527 patterns loaded directly and 151,540 bits of 27 patterns through the chains: 0 mismatches; 56 of 56 sampled detections and 8 of 8 chain-test detections confirmed
+     - the same
+   * - capture mode, ``scan_en`` tree
+     - setup +11.973 ns (slow), hold +0.139 ns (fast); ``scan_en`` +9.698 ns
+     - the same
+   * - spare cells
+     - 57 groups, 1,539 cells, none used
+     - the same
+
+Open items
+----------
+
+* The memory test detects no retention, deceptive read destructive, linked
+  or neighbourhood pattern sensitive faults.
+* Five mutants survive sign-off's bench, three of them in the memory test's
+  logic. Two change nothing at the ports with fault-free SRAMs and are
+  caught by the project's fault-model run and probes. The third (a read
+  enable also high on a write) is caught by the project's pin probe.
+* The collars sit inside the SRAM wrapper units of the coverage report, whose
+  test coverage is 94.44% to 96.96%.
+* No transition-fault or at-speed patterns. ``fabric_rst_n`` and
+  ``test_mode`` are held high in test.
+* The release run leaves out the kit's extra DRC rules. They ran clean on
+  the same layout in R23.
+* The hand-off views' limits stand as in release 1.4.
 
 Release 1.4
 ===========

@@ -280,3 +280,12 @@ standard-cell area over the L-shaped core.
      - 0
      - 0
      - as R23; test coverage 98.40% / 98.52%, 1,526 capture patterns
+   * - `R25 <r25-release-2.0.rst>`_
+     - aa63e06
+     - release 2.0, fresh clone, --release at both grades, memory-test power, 22 of 22 own checks with the hand-off
+     - +1.042 (118 MHz), +0.260 (130 MHz)
+     - 0
+     - +0.139
+     - 0
+     - 0
+     - as R23; final DEF, patterns and STIL equal to R24's
