@@ -315,6 +315,7 @@ signoff: backend power-sources
 		"clock figures" "$(MAKE) --no-print-directory clock-report && cat $(BUILD)/final/clocks.rpt" \
 		"spare cells" "$(MAKE) --no-print-directory spare-check spare-check-negative" \
 		"spare power at 130 MHz" "$(MAKE) --no-print-directory spare-power" \
+		"power breakdown" "$(MAKE) --no-print-directory power-breakdown power-breakdown-negative" \
 		"scan shift" "$(MAKE) --no-print-directory scan-shift scan-shift-negative" \
 		"scan enable timing" "$(MAKE) --no-print-directory scan-en-timing scan-en-timing-negative" \
 		"test patterns and their self-tests" "$(MAKE) --no-print-directory atpg atpg-selftest" \

@@ -544,6 +544,150 @@ at the macro's pin edge with no logic before it. The SRAM clocks are
 scheduled about 0.5 ns early, which helps both the read path and the input
 hold time of up to 1.05 ns.
 
+Power
+-----
+
+Power is judged at the sustained workload (the bench's workload run, four
+lanes, 16 bins, the host polling the map), at the typical corner, by
+sign-off's power analysis of the final layout with its parasitics. The
+breakdown below is release 2.0's (run R25, the same analysis and window as
+the sign-off figure). ``scripts/power_breakdown.py`` takes it from that
+analysis's per-instance table and from the activity that the analysis was
+annotated with, which is the bench's workload run on the final netlist. The
+clock network is the tree's buffers and the clock gates, registers are the
+flops, and leakage stands apart from the other groups.
+
+.. list-table:: Release 2.0 at the sustained workload (run R25)
+   :header-rows: 1
+
+   * - group
+     - 118 MHz
+     - 130 MHz
+   * - clock network
+     - 5.02 mW
+     - 5.50 mW
+   * - registers
+     - 11.69 mW
+     - 12.74 mW
+   * - combinational logic
+     - 7.13 mW
+     - 7.75 mW
+   * - macros
+     - 5.44 mW
+     - 5.83 mW
+   * - leakage
+     - 0.01 mW
+     - 0.01 mW
+   * - total
+     - 29.30 mW
+     - 31.84 mW
+
+By unit at 118 MHz, each lane takes 3.6 to 4.0 mW (1.9 to 2.0 mW of it in
+registers), the coefficient banks ``u_coef_0`` and ``u_coef_1`` 2.78 and
+2.75 mW, the ungated part of the tree 2.57 mW, the sequencer 1.63 mW, the
+harmonic generator 1.46 mW, the post unit 1.22 mW and the spare cells 0.57
+mW. Every other unit is below 0.6 mW. A combinational cell counts to the
+unit whose registers it feeds.
+
+The tree has nine levels from ``core_clk`` to the leaves. Levels 0 to 4
+(109 buffers) take 1.68 mW, the 111 clock gates at level 5 and the 1,175
+buffers below level 4 the rest. Buffers behind a clock gate take 2.08 mW
+and the gates themselves 0.37 mW. 33 of the 138 gates are open in more
+than half of the cycles. They clock 1,324 registers, which with their
+gates and buffers take 9.7 mW. The other 105 gates clock 4,442 registers
+for 3.6 mW, and 215 registers run on the free clock for 0.87 mW (114 of
+them spare flops).
+
+.. list-table:: The largest clock gates (run R25, 118 MHz)
+   :header-rows: 1
+
+   * - gate
+     - enabled
+     - registers
+     - gate, buffers and registers
+   * - ``u_sequencer.u_control_gate``
+     - 94.9%
+     - 213
+     - 1.50 mW
+   * - lane ``u_product_gate`` (each of four)
+     - 77.6%
+     - 64
+     - 0.51 mW
+   * - lane ``g_accumulator[0].u_slot_gate`` (each)
+     - 74.2%
+     - 74
+     - 0.46 mW
+   * - lane ``u_operand_gate`` (each)
+     - 74.2%
+     - 32
+     - 0.24 mW
+   * - lane ``u_bank_gate`` (each)
+     - 73.6%
+     - 32
+     - 0.23 mW
+   * - ``u_post.u_control_gate``
+     - 94.9%
+     - 36
+     - 0.26 mW
+
+Every gate's enable ratio, its registers and power, the levels and the
+units are in the breakdown table that the script writes for each run. That
+of release 2.0 is in the record of run R25.
+
+Three findings set the plan. The coefficient banks are read in 74% of all
+cycles. Steering reads both banks each cycle, 128 bits for the four lanes,
+and reads the same 16 words of a group again for every one of its 512
+directions. At about 39 pJ a read that is 5.24 mW, and each lane's bank
+read-data register (32 flops) is clocked with it for another 0.19 mW. The
+spare flops run on the free clock and cost 0.57 mW unused. The
+sequencer's control gate is open in every cycle but the stall, and most
+of its 213 registers change in fewer than one cycle in ten.
+
+Power plan
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - estimated saving at 118 MHz
+     - resting on
+   * - Coefficient file in each lane: 16 slots of 32 bits, each behind its
+       own clock gate. Steering reads the banks only in direction 0 of a
+       group and writes each slot in the cycle in which the operand
+       register loads from the bank. Directions 1 to 511 load the operand
+       from the slot of that harmonic, and neither the banks nor the bank
+       read-data register are clocked.
+     - 4.5 mW: 5.24 mW of bank reads and 0.77 mW of bank registers, less
+       about 0.6 mW for the four 16-to-1 multiplexers, 64 idle gates and
+       the tree's new branches
+     - the banks' 2.63 and 2.61 mW and the bank registers' gates at 73.6%
+       (R25)
+   * - Spare flops behind a clock gate of their group, enable tied low,
+       ``SCE`` on ``scan_en`` so that the flops stay on the chains and
+       shift. A change that uses a flop ties the enable high or to its own
+       enable, in metal.
+     - 0.45 mW: 0.57 mW of spare flops less 57 idle gates
+     - the spare cells' 0.57 mW (R25)
+   * - Not in this release: the sequencer's and lanes' control registers
+       behind gates of their own; clock gates placed by their sinks with
+       fewer levels; operand isolation of the multipliers and adders; new
+       cell sizes after routing.
+     - about 1 mW for the control registers; the others a few tenths of a
+       milliwatt or less
+     - the control gates at 94.9% with most registers changing in under
+       10% of cycles; every multiplier operand already sits in a gated
+       register that loads only with a valid product; leakage is 0.01 mW
+
+The coefficient file adds 2,048 flops (about 145,000 um2 with the
+multiplexers), which takes the core's utilization from 62% to about 69%.
+The flops are scan flops on the chains, so the chains grow by about 290
+flops each and the test time with them. Projection, equalization, the
+stall, the frame schedule and the memory test are unchanged, and so are
+the function and the frame time. The two changes together aim at about 5
+mW below release 2.0 at 118 MHz, against the 2.9 mW that the target of
+26.4 mW asks, and leave room for the tree to grow.
+
 Test
 ----
 

@@ -170,6 +170,36 @@ spare-check-placed: $(BUILD)/place/$(DESIGN).odb
 		|| { grep -h "^FAIL\|^Error" $(SPARES)/placed.log | head -20; exit 1; }
 	@grep -h "^spare_report\|reach_worst" $(SPARES)/placed.log
 
+# POWER BREAKDOWN
+# By group, unit, tree level and clock gate, from sign-off's per-instance power and the activity that
+# it was annotated with. The negative runs cut the activity file in a line and drop an instance from
+# the power table, and each must fail.
+POWER = $(BUILD)/power
+
+power-breakdown:
+	@mkdir -p $(POWER)
+	for grade in $(DESIGN) $(DESIGN)_130mhz; do \
+		python3 scripts/power_breakdown.py --netlist $(BUILD)/final/$(DESIGN).v --signoff $(SIGNOFF_OUT)/$$grade \
+			--label $$grade --csv $(POWER)/$$grade.csv || exit 1; \
+		grep "^group\|^total" $(POWER)/$$grade.csv; \
+	done
+
+power-breakdown-negative:
+	@mkdir -p $(POWER)/negative/power $(POWER)/negative/activity
+	cp $(SIGNOFF_OUT)/$(DESIGN)/power/clocks.log $(POWER)/negative/power/
+	head -c 200000 $(SIGNOFF_OUT)/$(DESIGN)/activity/activity.tcl > $(POWER)/negative/activity/activity.tcl
+	cp $(SIGNOFF_OUT)/$(DESIGN)/power/instances.tsv $(POWER)/negative/power/
+	@if python3 scripts/power_breakdown.py --netlist $(BUILD)/final/$(DESIGN).v --signoff $(POWER)/negative \
+		> $(POWER)/negative/cut.log 2>&1; then echo "FAIL the breakdown passed a cut activity file"; exit 1; fi
+	@cat $(POWER)/negative/cut.log
+	cp $(SIGNOFF_OUT)/$(DESIGN)/activity/activity.tcl $(POWER)/negative/activity/
+	sed -i '/^u_sequencer\.u_control_gate\.u_cell\t/d' $(POWER)/negative/power/instances.tsv
+	@if python3 scripts/power_breakdown.py --netlist $(BUILD)/final/$(DESIGN).v --signoff $(POWER)/negative \
+		> $(POWER)/negative/missing.log 2>&1; then echo "FAIL the breakdown passed a table without an instance"; exit 1; fi
+	@cat $(POWER)/negative/missing.log
+
+.PHONY: power-breakdown power-breakdown-negative
+
 # The spares' share of the power that sign-off reports for each instance at the sustained workload
 SPARE_POWER_RUN ?= $(SIGNOFF_OUT)/$(DESIGN)_130mhz
 
