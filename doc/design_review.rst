@@ -488,7 +488,9 @@ the specification, the interface and the kit's SRAM views. The reviewer
 recounted the schedule, the access and hold times from the slow and fast
 Liberty, the wire lengths from the floorplan, the chain lengths and the
 macros' access energies, and worked the cases of the plan through. No RTL
-or testbench had run then. Severity is major where the block fails or a
+or testbench had run then. Release 2.0's documents numbered these findings
+M-1 to M-11, the ids of the metal-only change above, so they are B-1 to B-11
+from release 2.1 on. Severity is major where the block fails or a
 sign-off check fails, and minor where a stated behaviour or figure is wrong
 or unclear.
 
@@ -501,7 +503,7 @@ or unclear.
      - severity
      - fix
      - covered by
-   * - M-1
+   * - B-1
      - ``BUSY`` clears at stage 8 of the last operation, but the low enable
        then still has two stages to pass, and the test's clock gates were
        to close with ``BUSY``. ``A_BIST_EN`` stays high, so the reload of
@@ -514,14 +516,14 @@ or unclear.
        through the end. The schedule is given edge by edge.
      - bench run ``mbist`` (matrix and equalizer reloaded and read back, a
        frame after the test)
-   * - M-2
+   * - B-2
      - A host SRAM access in the first cycles after ``BUSY`` falls meets a
        macro that still takes its BIST port: a write is lost and a read
        returns the last test word.
      - major
-     - The M-1 schedule. A collision row states the outcome.
+     - The B-1 schedule. A collision row states the outcome.
      - bench run ``mbist`` (host access right after ``DONE``)
-   * - M-3
+   * - B-3
      - ``A_BIST_EN`` comes from a scan flop, so in capture it can turn about
        1 ns after a macro's edge, inside the 0.85 to 1.38 ns hold time of
        the pins that it selects, and no timing run sees it. The stated
@@ -533,14 +535,14 @@ or unclear.
      - the pattern generator's memory captures with the port select
        (self-tests ``memory_bist_port`` and ``negative_bist_port``) and
        ``make pattern-check`` on the new netlist
-   * - M-4
+   * - B-4
      - The length was given as 2 + 38,912 + 8 without the edges that it
        counts, and read as 38,921 by the reviewer.
      - minor
      - The specification gives the edges of the entry, every operation, the
        enable's fall and ``DONE`` from the START edge: 38,922 cycles.
      - bench run ``mbist`` (length measured)
-   * - M-5
+   * - B-5
      - The test procedure's 644 shift vectors, 522 padding vectors and
        122-vector compare window are release 1.1's chains, without the
        memory test's flops (about 1,100).
@@ -548,7 +550,7 @@ or unclear.
      - The chain lengths are restated from release 2.0's netlist.
      - ``make handoff-check`` (STIL read back against the traced chains of
        121 and 837 or 838 flops)
-   * - M-6
+   * - B-6
      - The test draws about 24 mW in the macros at 130 MHz against about
        8 mW in the workload, 53 mW/mm2 over ``u_spec_a``, and the static IR
        drop was checked at the workload only.
@@ -557,19 +559,19 @@ or unclear.
        test's activity at both grades.
      - sign-off's power and ir checks on the memory-test run at both
        grades in ``make signoff``
-   * - M-7
+   * - B-7
      - The map does not read the test's word until a period has ended, since
        the first frame writes word ``d`` about 2,200 + 16 d cycles in.
      - minor
      - Text corrected in both documents.
      - bench run ``mbist`` (map read after the test)
-   * - M-8
+   * - B-8
      - With ``HOLD_EN`` set, a held map and a frame waiting for
        ``MAP_RELEASE``, the host procedure polls ``BUSY`` for ever.
      - minor
      - The procedure writes ``MAP_RELEASE`` when ``HELD`` is 1.
      - the integration notes' sequence
-   * - M-9
+   * - B-9
      - The reset table said that a START in the first cycle after a core
        reset starts a test, while the fabric side answers ERROR for two to
        three ``fabric_clk`` cycles after the release.
@@ -577,14 +579,14 @@ or unclear.
      - The first START that the fabric side passes to the core after it has
        seen the release starts a test.
      - bench run ``mbist_reset``
-   * - M-10
+   * - B-10
      - The Test section still said that shift accesses the SRAMs at random.
      - minor
      - Text corrected: the SRAMs are idle in shift and unknown at the start
        of a capture.
      - ``make scan-shift`` on the new netlist (every chain shifts) and the
        pattern checks
-   * - M-11
+   * - B-11
      - A ``spec_last`` word and a write that sets ``ENABLE`` in the cycle in
        which the test ends had no stated outcome.
      - minor

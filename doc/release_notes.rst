@@ -65,8 +65,8 @@ What changed since release 1.4, and why
 * **Shift.** ``A_BIST_EN`` is high and ``A_BIST_MEN`` low while ``scan_en``
   is high, so no SRAM is enabled in shift, whatever the functional enables
   do. In capture the collar's select holds its loaded value.
-* **Review.** An independent review of the plan gave eleven findings (M-1 to
-  M-11), three of them major, all fixed before the RTL. They are in the
+* **Review.** An independent review of the plan gave eleven findings (B-1 to
+  B-11), three of them major, all fixed before the RTL. They are in the
   design review with their covering tests.
 * **Verification.** The bench gains the memory-test runs: a fault-free test
   after the collision run among sign-off's twelve, and in the project's own
