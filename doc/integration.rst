@@ -275,6 +275,14 @@ with their inputs on six tie cells. The spare flops are clocked and on the
 scan chains already, so a fix that uses one rewires only its ``D`` (and
 ``RESET_B`` where it needs a reset).
 
+From release 2.1 each group also holds a clock gate for its two flops, so a
+group has 28 cells. The gate opens in reset and in scan shift and is closed
+otherwise, which saves the flops' clock power while they are unused. A fix
+that uses a spare flop of a ``core_clk`` group therefore also moves the
+gate's enable from the core reset to a tie-high cell, in metal, and builds a
+load enable as a hold with the group's multiplexer. The ``fabric_clk``
+groups' gates are tied open.
+
 ``ID`` bits 7:0 are the revision, and each bit is set by the wiring of one
 driver to one of two tie cells beside it. A metal-only revision of the chip
 sets the next number there, so software reads which metal revision it runs on.

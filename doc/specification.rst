@@ -658,17 +658,27 @@ Power plan
        register loads from the bank. Directions 1 to 511 load the operand
        from the slot of that harmonic, and neither the banks nor the bank
        read-data register are clocked.
-     - 4.5 mW: 5.24 mW of bank reads and 0.77 mW of bank registers, less
-       about 0.6 mW for the four 16-to-1 multiplexers, 64 idle gates and
-       the tree's new branches
+     - 4 to 5 mW: up to 5.24 mW of bank accesses and 0.77 mW of bank
+       registers, less 1 to 2 mW for the four 32-bit 16-to-1 multiplexers,
+       whose select changes every cycle, 64 idle gates and the tree's new
+       branches
      - the banks' 2.63 and 2.61 mW and the bank registers' gates at 73.6%
-       (R25)
-   * - Spare flops behind a clock gate of their group, enable tied low,
-       ``SCE`` on ``scan_en`` so that the flops stay on the chains and
-       shift. A change that uses a flop ties the enable high or to its own
-       enable, in metal.
-     - 0.45 mW: 0.57 mW of spare flops less 57 idle gates
-     - the spare cells' 0.57 mW (R25)
+       (R25). The analysis charges a bank read only when ``A_MEN`` and
+       ``A_REN`` are both high, and a clock edge with ``A_MEN`` low costs
+       nothing in the macro's view, so the banks' figure falls with their
+       reads
+   * - Spare flops behind a clock gate of their group. In a core group
+       the synchronized core reset is the gate's enable, as it opens every
+       gate of the core, so the flops load their tied inputs in reset, stay
+       known and are timed in every mode. ``SCE`` is on ``scan_en``, so the
+       flops stay on the chains and shift. The two fabric groups' gates are
+       tied open, since that domain has no synchronous reset net and their
+       four flops take 0.01 mW. A change that uses a flop ties the gate's
+       enable high in metal and builds any load enable from the group's
+       multiplexer.
+     - 0.2 to 0.45 mW: 0.57 mW of spare flops less 55 idle gates
+     - the spare cells' 0.57 mW (R25), 5.0 uW a flop against 3.0 uW for
+       the other free-running registers
    * - Not in this release: the sequencer's and lanes' control registers
        behind gates of their own; clock gates placed by their sinks with
        fewer levels; operand isolation of the multipliers and adders; new
@@ -684,9 +694,9 @@ multiplexers), which takes the core's utilization from 62% to about 69%.
 The flops are scan flops on the chains, so the chains grow by about 290
 flops each and the test time with them. Projection, equalization, the
 stall, the frame schedule and the memory test are unchanged, and so are
-the function and the frame time. The two changes together aim at about 5
+the function and the frame time. The two changes together aim at 4 to 5
 mW below release 2.0 at 118 MHz, against the 2.9 mW that the target of
-26.4 mW asks, and leave room for the tree to grow.
+26.4 mW asks.
 
 Test
 ----
@@ -1514,6 +1524,9 @@ One group holds the gates that a small control fix needs:
      - 2
      - a state bit or a pipeline stage, on the scan chains like every other
        register
+   * - ``sg13g2_slgcp_1``
+     - 1
+     - the two flops' clock gate
    * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
      - 4 each
      - any small function
@@ -1542,8 +1555,20 @@ they replace or extend local control logic. Tie cells hold every input: the
 flops' ``RESET_B`` and every input of the NAND2 and AND2 cells high, all
 other inputs low, with at most eight inputs on one tie cell (the library's
 fanout limit). That takes two ``sg13g2_tiehi`` and four ``sg13g2_tielo``, so
-a group has 27 cells and 354 um2 and is placed as one block of three rows,
-35.5 um wide. ``SCE`` of a spare flop joins ``scan_en`` and ``SCD`` its chain.
+a group has 28 cells and 385 um2 and is placed as one block of three rows,
+38.9 um wide. ``SCE`` of a spare flop joins ``scan_en`` and ``SCD`` its chain.
+
+From release 2.1 the flops take their clock through the group's clock gate
+(see Power plan). Its ``SCE`` joins ``scan_en``, so the flops shift on their
+chain. In a ``core_clk`` group its enable is the synchronized core reset
+(``u_core_reset.stage[2]``), as for every gate of the core, so the flops
+load their tied inputs in reset and are clocked in no other functional
+cycle. The tree builder balances the gate's output like any gated branch,
+and every mode times the flops. In the two ``fabric_clk`` groups, whose
+domain has no synchronous reset net, the enable is tied high. A change that
+uses a spare flop moves the gate's enable to a tie-high cell, and builds
+any load enable as a hold with the group's multiplexer, so that the flop
+still takes its reset.
 
 Every register must lie within 150 um, Manhattan between cell origins, of a
 cell of a group of its own clock. The count and places of the groups follow

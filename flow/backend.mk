@@ -163,6 +163,13 @@ spare-check-negative: $(SPARES)/spares.csv
 		grep -q "$$group, placed with .* is missing from the layout" $(SPARES)/negative_$$group.log || exit 1; \
 	done; \
 	grep -q "registers lie beyond" $(SPARES)/negative_$$most.log
+	@for group in $$(grep -m1 " core_clk " $(BUILD)/place/spare_groups.txt | cut -d' ' -f1) \
+		$$(grep -m1 " fabric_clk " $(BUILD)/place/spare_groups.txt | cut -d' ' -f1); do \
+		if $(call spare_run,$(BUILD)/final/$(DESIGN).def,$(SPARES)/negative_gate_$$group.log,SPARE_CLOSE_GATE=$$group); then \
+			echo "FAIL the spare check passed with the clock gate of $$group held closed"; exit 1; fi; \
+		grep -h "^closed\|pin GATE\|^spare_report" $(SPARES)/negative_gate_$$group.log; \
+		grep -q "$$group gate_0 pin GATE is not" $(SPARES)/negative_gate_$$group.log || exit 1; \
+	done
 
 spare-check-placed: $(BUILD)/place/$(DESIGN).odb
 	@mkdir -p $(SPARES)

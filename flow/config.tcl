@@ -55,8 +55,12 @@ set fabric_chain 0
 
 # SPARE CELLS
 # One group holds the gates of a small control fix: kind, cell, count. The inverters and the buffer are
-# of double drive, since a fix most often uses them to drive a longer wire or several loads.
+# of double drive, since a fix most often uses them to drive a longer wire or several loads. The flops
+# take their clock through the group's own clock gate. In a core group the synchronized core reset opens
+# it, as it opens every gate of the core, so the flops load in reset and are timed in every mode. The
+# fabric domain has no such reset net, and its groups' gates are tied open.
 set spare_group {
+    gate  sg13g2_slgcp_1   1
     flop  sg13g2_sdfrbpq_1 2
     nand2 sg13g2_nand2_1   4
     nor2  sg13g2_nor2_1    4
@@ -70,8 +74,10 @@ set spare_group {
     buf   sg13g2_buf_2     1
 }
 set spare_high_kinds {nand2 and2}   ;# inputs held high, every other input low
+set spare_gate_kind gate            ;# the flops' clock gate
+set spare_core_enable_net {u_core_reset.stage[2]}   ;# the synchronized core reset
 set spare_tie_loads 8               ;# the kit's fanout limit
-set spare_row_width 36              ;# um, each row of a group's block
+set spare_row_width 40              ;# um, each row of a group's block
 set spare_reach 150                 ;# um, Manhattan, from a register's origin to a cell of its clock's group
 set spare_plan_reach 130            ;# um, at placement, which leaves room for the later moves
 set spare_rounds 4                  ;# of cover and legalization

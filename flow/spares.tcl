@@ -168,7 +168,7 @@ foreach {kind master count} $spare_group {
         foreach mterm [[[ord::get_db] findMaster $master] getMTerms] {
             if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
             set pin [$mterm getName]
-            if {$pin in {CLK SCD SCE}} continue
+            if {$pin in {CLK SCD SCE} || ($kind eq $spare_gate_kind && $pin eq "GATE")} continue
             if {$pin eq "RESET_B" || $kind in $spare_high_kinds} {
                 lappend high_inputs [list $name $pin]
             } else {
@@ -320,7 +320,8 @@ proc spare_cover {points} {
 # GROUPS
 # Cells of one group, tied, on their clock and scan enable, and placed as a fixed block
 proc spare_group_create {group clock corner} {
-    global group_cells group_ties group_template spare_segments scan_master spare_combinational
+    global group_cells group_ties group_template spare_segments scan_master spare_combinational spare_gate_kind \
+        spare_core_enable_net
     set block [ord::get_db_block]
     set db [ord::get_db]
     foreach {name master} $group_cells {
@@ -337,15 +338,32 @@ proc spare_group_create {group clock corner} {
         lappend spare_combinational ${group}_$tie
     }
 
+    # The flops' clock gate shifts them with scan_en and opens in reset. It is not held, since the tree
+    # builder must reach its clock pin.
     set clock_net [[$block findBTerm $clock] getNet]
     set scan_enable [$block findNet scan_en]
     if {$scan_enable eq "NULL"} { error "no net scan_en for the spare flops" }
+    set gate [$block findInst ${group}_${spare_gate_kind}_0]
+    if {$gate eq "NULL"} { error "no clock gate in the spare group template" }
+    set gated_net [odb::dbNet_create $block ${group}_clock]
+    if {$clock eq "core_clk"} {
+        set enable [$block findNet $spare_core_enable_net]
+        if {$enable eq "NULL"} { set enable [$block findNet [string map {[ \\[ ] \\]} $spare_core_enable_net]] }
+        if {$enable eq "NULL"} { error "no net $spare_core_enable_net for the spare clock gates" }
+    } else {
+        set ties [lsearch -all -inline [dict keys $group_ties] tie_high_*]
+        set enable [$block findNet ${group}_[lindex [lsort -dictionary $ties] end]_net]
+    }
+    [$gate findITerm GATE] connect $enable
+    [$gate findITerm CLK] connect $clock_net
+    [$gate findITerm SCE] connect $scan_enable
+    [$gate findITerm GCLK] connect $gated_net
     foreach {name master} $group_cells {
         set inst [$block findInst ${group}_$name]
         if {$master eq $scan_master} {
-            [$inst findITerm CLK] connect $clock_net
+            [$inst findITerm CLK] connect $gated_net
             [$inst findITerm SCE] connect $scan_enable
-        } elseif {![string match tie_* $name]} {
+        } elseif {![string match tie_* $name] && $inst ne $gate} {
             lappend spare_combinational ${group}_$name
         }
     }

@@ -19,6 +19,35 @@ proc fail {message} {
     incr failures
 }
 
+# The net ahead of any buffers that drive a net
+proc buffered_source {net} {
+    for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} { return [string map {\\ {}} [$net getName]] }
+        set master [[$driver getMaster] getName]
+        if {!([string match *_buf_* $master] || [string match *_dlygate* $master])} {
+            return [string map {\\ {}} [$net getName]]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+# The input port that drives a net through buffers only, or an empty string
+proc buffered_port {net} {
+    for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || [$driver findITerm A] eq "NULL" || [llength [[$driver getMaster] getMTerms]] > 4} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
 proc microns {value} {
     return [format %.2f [expr {double($value) / $::dbu}]]
 }
@@ -49,6 +78,16 @@ if {[info exists ::env(SPARE_REMOVE_GROUP)]} {
         }
     }
     puts "removed $removed cells of $::env(SPARE_REMOVE_GROUP)"
+}
+
+# A negative run holds one group's clock gate closed
+if {[info exists ::env(SPARE_CLOSE_GATE)]} {
+    set gate [$block findInst $::env(SPARE_CLOSE_GATE)_${spare_gate_kind}_0]
+    set low [$block findNet $::env(SPARE_CLOSE_GATE)_tie_low_0_net]
+    if {$gate eq "NULL" || $low eq "NULL"} { fail "no clock gate or tie-low net in $::env(SPARE_CLOSE_GATE)" }
+    [$gate findITerm GATE] disconnect
+    [$gate findITerm GATE] connect $low
+    puts "closed the clock gate of $::env(SPARE_CLOSE_GATE)"
 }
 
 # The groups that placement inserted, each with its clock and count of cells
@@ -146,6 +185,34 @@ dict for {group cells} $groups {
                     }
                 }
             }
+        } elseif {[string match ${spare_gate_kind}_* $cell]} {
+            if {[clock_port $inst] ne $clock} { fail "$group $cell is clocked by '[clock_port $inst]', not by $clock" }
+            set enable [[$inst findITerm GATE] getNet]
+            if {$clock eq "core_clk"} {
+                if {[buffered_source $enable] ne $spare_core_enable_net} {
+                    fail "$group $cell pin GATE is not on the synchronized core reset"
+                }
+            } else {
+                set driver [driver_of $enable]
+                if {$driver eq "NULL" || ![string match ${group}_tie_high_* [$driver getName]]} {
+                    fail "$group $cell pin GATE is not held high by a tie cell of its group"
+                }
+            }
+            if {[buffered_port [[$inst findITerm SCE] getNet]] ne "scan_en"} { fail "$group $cell pin SCE is not on scan_en" }
+            set gated [[$inst findITerm GCLK] getNet]
+            set flops 0
+            if {$gated ne "NULL"} {
+                foreach load [$gated getITerms] {
+                    if {[$load isOutputSignal]} continue
+                    set load_inst [$load getInst]
+                    if {![string match ${group}_* [$load_inst getName]] || [[$load getMTerm] getName] ne "CLK"} {
+                        fail "$group $cell also clocks [$load_inst getName]"
+                    } else {
+                        incr flops
+                    }
+                }
+            }
+            if {$flops == 0} { fail "$group $cell clocks no flop of its group" }
         } elseif {[string match ${scan_master_family}* $master]} {
             set flop_clock [clock_port $inst]
             if {$flop_clock ne $clock} { fail "$group $cell is clocked by '$flop_clock', not by $clock" }
