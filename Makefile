@@ -160,7 +160,7 @@ XCHECK_PERIOD_NS ?= 8.474
 XCHECK_MODELS = $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                 $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v)
 XCHECK_CELLS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-BENCH = tb/$(DESIGN)_tb.sv tb/$(DESIGN)_rules.sv
+BENCH = tb/$(DESIGN)_tb.sv tb/$(DESIGN)_rules.sv tb/$(DESIGN)_power_rules.sv
 
 xcheck:
 	@mkdir -p $(XCHECK)

@@ -12,6 +12,7 @@
     "rtl/shb_sram_512x32.sv",
     "rtl/shb_to_float.sv",
     "rtl/shb_harmonics.sv",
+    "rtl/shb_coefficient_file.sv",
     "rtl/shb_lane.sv",
     "rtl/shb_post.sv",
     "rtl/shb_map_port.sv",

@@ -403,6 +403,8 @@ module marsabit_shb #(
   logic [LANES-1:0]   staging_load;
   logic               operand_load;
   logic               steer_next;
+  logic               file_read_next;
+  logic [3:0]         file_slot_next;
   logic               step_valid;
   logic [1:0]         step_accumulator;
   logic               step_first;
@@ -465,6 +467,8 @@ module marsabit_shb #(
     .staging_load      (staging_load),
     .operand_load      (operand_load),
     .steer_next        (steer_next),
+    .file_read_next    (file_read_next),
+    .file_slot_next    (file_slot_next),
     .step_valid        (step_valid),
     .step_accumulator  (step_accumulator),
     .step_first        (step_first),
@@ -521,6 +525,8 @@ module marsabit_shb #(
       .staging_load     (staging_load[lane]),
       .operand_load     (operand_load),
       .steer_next       (steer_next),
+      .file_read_next   (file_read_next),
+      .file_slot_next   (file_slot_next),
       .step_valid       (step_valid),
       .step_accumulator (step_accumulator),
       .step_first       (step_first),

@@ -14,6 +14,8 @@ module shb_lane #(
   input  logic               staging_load,
   input  logic               operand_load,
   input  logic               steer_next,     // operand from the coefficient bank, one cycle ahead
+  input  logic               file_read_next, // steering operand from the coefficient file, one cycle ahead
+  input  logic [3:0]         file_slot_next,
   input  logic               step_valid,
   input  logic [1:0]         step_accumulator,
   input  logic               step_first,
@@ -47,6 +49,8 @@ module shb_lane #(
   logic       result_valid;
   logic       steer;
   logic [4:0] round_shift;
+  logic       file_read;
+  logic [3:0] file_slot;
 
   // CLOCK GATES
   logic control_clk;
@@ -136,6 +140,8 @@ module shb_lane #(
       result_valid <= 1'b0;
       steer <= 1'b0;
       round_shift <= 5'd15;
+      file_read <= 1'b0;
+      file_slot <= '0;
     end else begin
       product_valid <= step_valid;
       product_accumulator <= step_accumulator;
@@ -149,6 +155,8 @@ module shb_lane #(
       result_valid <= round_valid;
       steer <= steer_next;
       round_shift <= round_shift_next;
+      file_read <= file_read_next;
+      file_slot <= file_slot_next;
     end
   end
 
@@ -174,6 +182,25 @@ module shb_lane #(
     assign coefficient = bank_upper ? bank_word[63:32] : bank_word[31:0];
   end
 
+  // COEFFICIENT FILE
+  // Direction 0 of a group loads the operand from the bank and writes the same word into the
+  // harmonic's slot. The other directions of the group take it from the slot.
+  logic        file_write;
+  logic [31:0] file_word;
+
+  assign file_write = operand_load & steer & ~file_read;
+
+  shb_coefficient_file u_file (
+    .clk        (clk),
+    .rst        (rst),
+    .stall      (stall),
+    .scan_en    (scan_en),
+    .write      (file_write),
+    .slot       (file_slot),
+    .write_data (coefficient),
+    .read_data  (file_word)
+  );
+
   // OPERANDS
   logic [31:0]        staging;
   logic signed [15:0] operand_real;
@@ -185,7 +212,10 @@ module shb_lane #(
   end
 
   always_ff @(posedge operand_clk) begin
-    if (steer) begin
+    if (steer && file_read) begin
+      operand_real <= file_word[15:0];
+      operand_imaginary <= file_word[31:16];
+    end else if (steer) begin
       operand_real <= coefficient[15:0];
       operand_imaginary <= coefficient[31:16];
     end else begin

@@ -51,6 +51,8 @@ module shb_sequencer #(
   output logic [LANES-1:0]   staging_load,
   output logic               operand_load,
   output logic               steer_next,     // loaded by every lane's own copy
+  output logic               file_read_next, // loaded by every lane's own copy
+  output logic [3:0]         file_slot_next,
   output logic               step_valid,
   output logic [1:0]         step_accumulator,
   output logic               step_first,
@@ -321,11 +323,15 @@ module shb_sequencer #(
   logic       step0_first;
   logic       step0_last;
   logic       step0_operand;
+  logic       step0_file;
+  logic [3:0] step0_harmonic;
   logic       step1_valid;
   logic [1:0] step1_accumulator;
   logic       step1_first;
   logic       step1_last;
   logic       step1_operand;
+  logic       step1_file;
+  logic [3:0] step1_harmonic;
   logic       spectra1_valid;
   logic [1:0] spectra1_lane;
   logic       spectra1_odd;
@@ -337,10 +343,14 @@ module shb_sequencer #(
 
   // STEERING ISSUE
   // The harmonic taken by an advance is in the harmonic register two cycles later, as the
-  // coefficient read of the same step is in the bank read-data register.
+  // coefficient read of the same step is in the bank read-data register. The count holds the
+  // group in bits 15:13, the direction in bits 12:4 and the harmonic in bits 3:0, so every group
+  // starts at direction 0. Only direction 0 reads the banks, and the lanes keep its words in their
+  // coefficient files for the other 511 directions.
   logic       steer_valid;
   logic [2:0] steer_group;
   logic [3:0] steer_harmonic;
+  logic       steer_file;
   logic       steer_last;
 
   always_ff @(posedge control_clk) begin
@@ -349,12 +359,14 @@ module shb_sequencer #(
       steer_valid <= 1'b0;
       steer_group <= '0;
       steer_harmonic <= '0;
+      steer_file <= 1'b0;
       steer_last <= 1'b0;
     end else begin
       advance <= steer_valid;
       steer_valid <= steer_issue;
       steer_group <= count[15:13];
       steer_harmonic <= count[3:0];
+      steer_file <= count[12:4] != 9'd0;
       steer_last <= steer_final;
     end
   end
@@ -379,11 +391,15 @@ module shb_sequencer #(
       step0_first <= 1'b0;
       step0_last <= 1'b0;
       step0_operand <= 1'b0;
+      step0_file <= 1'b0;
+      step0_harmonic <= '0;
       step1_valid <= 1'b0;
       step1_accumulator <= '0;
       step1_first <= 1'b0;
       step1_last <= 1'b0;
       step1_operand <= 1'b0;
+      step1_file <= 1'b0;
+      step1_harmonic <= '0;
       step_valid <= 1'b0;
       step_accumulator <= '0;
       step_first <= 1'b0;
@@ -411,12 +427,16 @@ module shb_sequencer #(
         step0_first <= matrix_position[6:2] == 5'd0;
         step0_last <= matrix_position[6:2] == 5'd31;
         step0_operand <= matrix_position[1:0] == 2'd0;
+        step0_file <= 1'b0;
+        step0_harmonic <= '0;
       end else begin
         step0_valid <= steer_valid;
         step0_accumulator <= 2'd0;
         step0_first <= steer_harmonic == 4'd0;
         step0_last <= steer_harmonic == 4'd15;
         step0_operand <= steer_valid;
+        step0_file <= steer_file;
+        step0_harmonic <= steer_harmonic;
       end
 
       step1_valid <= step0_valid;
@@ -424,6 +444,8 @@ module shb_sequencer #(
       step1_first <= step0_first;
       step1_last <= step0_last;
       step1_operand <= step0_operand;
+      step1_file <= step0_file;
+      step1_harmonic <= step0_harmonic;
       step_valid <= step1_valid;
       step_accumulator <= step1_accumulator;
       step_first <= step1_first;
@@ -437,6 +459,8 @@ module shb_sequencer #(
   end
 
   assign broadcast = steer ? harmonic : signed'(matrix_word);
+  assign file_read_next = step1_file;
+  assign file_slot_next = step1_harmonic;
 
   // COEFFICIENT WRITES OF A QUAD
   // Each lane's result register holds the rounded coefficient seven cycles after the pin
@@ -624,7 +648,7 @@ module shb_sequencer #(
         coef_write <= 1'b0;
         coef_word_pin <= coef_word(equalize_group, read_harmonic);
         bank_half_pin <= equalize_group[0];
-      end else if (steer_valid) begin
+      end else if (steer_valid && !steer_file) begin
         coef_selected <= 2'b11;
         coef_write <= 1'b0;
         coef_word_pin <= coef_word(steer_group, steer_harmonic);

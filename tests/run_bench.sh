@@ -67,6 +67,7 @@ build_bench() {
     -Wno-TIMESCALEMOD -Wno-MODDUP -DFUNCTIONAL --Mdir "$1" \
     --top-module marsabit_shb_tb -o marsabit_shb_tb \
     $2 $macros $rtl tb/marsabit_shb_mbist.sv tb/marsabit_shb_tb.sv tb/marsabit_shb_rules.sv \
+    tb/marsabit_shb_power_rules.sv \
     > "$1.log" 2>&1 \
   && make -C "$1" -f Vmarsabit_shb_tb.mk -j 4 >> "$1.log" 2>&1
   if [ $? -ne 0 ]; then
