@@ -233,6 +233,13 @@ rules-negative: $(RULES_NEGATIVE)/lane/shb_lane.sv $(RULES_NEGATIVE)/map/shb_map
 		grep -m1 -h "clock-gate rule" $(RULES_NEGATIVE)/$$mutant/xcheck_data.log || exit 1; \
 	done
 
+# The power rules must fail on copies of the RTL that break the coefficient file's enables or read
+# the coefficient banks in the wrong cycles
+power-rules-negative:
+	NEGATIVE_BUILD=$(BUILD)/power_rules_negative tests/power_rules_negative.sh
+
+.PHONY: power-rules-negative
+
 # CONTINUOUS INTEGRATION
 # Every step runs even after another fails, and each counts as one test
 CI_SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage
@@ -249,6 +256,7 @@ ci:
 		"four-state check" "$(MAKE) --no-print-directory xcheck" \
 		"four-state check with frames" "$(MAKE) --no-print-directory xcheck-data xcheck-data-negative rules-negative" \
 		"bench with the clock-gating rules" "BENCH_BUILD=$(BUILD)/bench tests/run_bench.sh" \
+		"power rules on broken copies of the RTL" "$(MAKE) --no-print-directory power-rules-negative" \
 		"pattern generator self-tests" "$(MAKE) --no-print-directory atpg-selftest" \
 		"flow through placement" "$(MAKE) --no-print-directory -k ci-place check-floorplan check-floorplan-negative spare-check-placed" \
 		"equivalence after placement" "$(MAKE) --no-print-directory equivalence-place" \
@@ -324,6 +332,7 @@ signoff: backend power-sources
 		"four-state check" "$(MAKE) --no-print-directory xcheck" \
 		"four-state check with frames" "$(MAKE) --no-print-directory xcheck-data xcheck-data-negative rules-negative" \
 		"bench with the clock-gating rules" "BENCH_BUILD=$(BUILD)/bench tests/run_bench.sh" \
+		"power rules on broken copies of the RTL" "$(MAKE) --no-print-directory power-rules-negative" \
 		"bench at two lanes" "LANES=2 BENCH_BUILD=$(BUILD)/bench_lanes2 tests/run_bench.sh" \
 		"bench at 130 MHz" "PERIOD_NS=7.692 BENCH_BUILD=$(BUILD)/bench_130mhz tests/run_bench.sh" \
 		"bench at two lanes at 130 MHz" "LANES=2 PERIOD_NS=7.692 BENCH_BUILD=$(BUILD)/bench_lanes2_130mhz tests/run_bench.sh" \

@@ -601,3 +601,111 @@ compare at 130 MHz (about 0.8 ns left after a 6.4 to 6.6 ns access); the
 operation counts; the fault claims and exclusions of the algorithm; the
 final contents and 0x4F2AAAAB; the refusal conditions and that no stall can
 happen during the test; the resets in mid-test; and the register fields.
+
+Power plan
+----------
+
+The power plan of release 2.1 (the specification's Power section: a
+coefficient file in each lane and the spare flops behind a clock gate) was
+reviewed before the RTL by a reviewer with no part in it, who had the
+requirements and the specification with the plan. The reviewer worked the
+steering path cycle by cycle in a model of the SRAM read, the bank register,
+the operand register, the file and the stall, with single stalls in every
+cycle and 400 random stall patterns (the model's check failed on a variant
+that took the slot index two stages early), and recomputed the estimates.
+Severity is as in the memory test's review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P-1
+     - The file's saving did not add up (5.24 + 0.77 - 0.6 is 5.41 mW, not
+       the 4.5 mW stated), and 5.24 mW is the two banks' whole power, which
+       39 pJ a read over the reads does not give back.
+     - minor
+     - The plan gives a range, 4 to 5 mW, and says how the analysis charges
+       a read (only with ``A_MEN`` and ``A_REN`` high) and an idle clock
+       edge (nothing), so the banks' figure falls with their reads. The
+       saving is judged on the new layout.
+     - sign-off's power check and ``make power-breakdown`` on the new base
+   * - P-2
+     - The plan did not say which stage drives the file select, the slot
+       index and the slot write. Taken from the sequencer's address stage,
+       two edges ahead of the operand load, harmonics 14 and 15 read slots
+       not yet written in the group, in all 512 directions.
+     - major
+     - The source flag and the harmonic travel with the step through the
+       sequencer's step stages, and each lane loads its own copy from their
+       next values, like the steering flag. The slot index is a register in
+       the lane.
+     - every bench run, both lane counts and grades (maps equal to the
+       model, logs equal to release 2.0's); power rules 1 to 3
+   * - P-3
+     - The 64 slot gates take the stall like every gate of the core, so
+       ``stall_q`` gains 64 loads in the lanes, and a clock gate latches its
+       enable before the edge, with about 0.26 ns of setup slack at 130 MHz.
+     - minor
+     - The stall stays in the slot enables, so the gating rules hold
+       without an exception. The path is judged at both grades by sign-off
+       on the new layout.
+     - sign-off's timing at 118 and 130 MHz on the new base
+   * - P-4
+     - With the spare gate's enable tied low the spare flops are never
+       clocked in functional mode: they stay unknown after reset, and
+       functional timing sees no clock at them. A layout trial confirmed it
+       (98 chain endpoints after spare flops timed in no mode).
+     - major
+     - The synchronized core reset is the enable of a core group's gate,
+       as for every gate of the core, so the flops load in reset and every
+       mode times them. The fabric groups' gates are tied open.
+     - sign-off's constrained check; the spare check and its negative runs
+       (a gate held closed fails)
+   * - P-5
+     - The costs were understated: a 32-bit 16-to-1 multiplexer whose
+       select changes every cycle takes 1.1 to 1.9 mW for four lanes, and
+       the spare flops' excess over other free registers suggests 0.2 mW
+       rather than 0.45 mW.
+     - minor
+     - Estimates revised to 1 to 2 mW of cost and 0.2 to 0.45 mW for the
+       spares.
+     - ``make power-breakdown`` on the new base
+   * - P-6
+     - The two spare flops of a group share one gate, and a fix that takes
+       a logic enable for the gate also gates the other flop and can make a
+       flop miss its reset.
+     - minor
+     - A fix ties the gate's enable high and builds a load enable as a
+       hold with the group's multiplexer (specification and integration
+       notes).
+     - none: a procedure for a later change
+   * - P-7
+     - The clock-gating table had no rows for the file gates or the bank
+       gate's new role, and in directions 1 to 511 the operand loads
+       without its feeding stage having loaded.
+     - minor
+     - Rows added for the bank gate, the file gates and the coefficient
+       reads. The rules stand in a bench file of their own, since release
+       2.0's bench is kept as it was.
+     - power rules 1 to 6 in every bench run; ``make power-rules-negative``
+   * - P-8
+     - The test numbers (chain lengths, padding, time per pattern) were
+       not restated for 2,048 more flops.
+     - minor
+     - The Test section is restated from the new netlist's chains.
+     - the scan figures of the new base's record run
+
+The reviewer found sound: a stall at the operand load of a direction-0 slot
+or one cycle before it (correct data, one cycle longer); a stall at the
+first slot read of direction 1; a stall at a group change; the first group
+after a frame start, a new frame and a core reset mid-group, since direction
+0 writes all 16 slots 16 edges before direction 1 reads them; a group after
+equalization; fewer than 16 bins; two lanes; the map hold; the frame time;
+scan shift and capture through the new gates; the spare ties and the 150 um
+reach; the ``scan_en`` tree; the utilization; and the memory test's power on
+the plan's own figures.

@@ -276,9 +276,12 @@ shift, which the sequencer's next-state values load. Both keep the rounding
 path inside the lane and away from the hub (release 1.1, for the 130 MHz
 grade).
 
-Steering reads both coefficient banks every cycle (word ``g * 16 + n``, 128
-bits, the coefficients of the four lanes) and multiplies them by the
-broadcast harmonic. After 16 cycles each lane rounds its beam and passes it to
+In direction 0 of a group, steering reads both coefficient banks every cycle
+(word ``g * 16 + n``, 128 bits, the coefficients of the four lanes) and
+multiplies them by the broadcast harmonic. Each lane also writes its
+coefficient of harmonic ``n`` into slot ``n`` of its coefficient file, in the
+edge at which the operand register loads it. Directions 1 to 511 take the
+operand from the slot and leave the banks idle (release 2.1, for power). After 16 cycles each lane rounds its beam and passes it to
 the post unit, which forms the four lane powers with its multiplier in the
 next 16 cycles. The map port reads, adds and writes the direction's word.
 
@@ -326,8 +329,8 @@ Units
        addresses
    * - lane (x4)
      - ``shb_lane``
-     - staging and operand registers, two 16x16 multipliers, four complex
-       accumulators, output rounding
+     - staging and operand registers, the coefficient file of 16 words,
+       two 16x16 multipliers, four complex accumulators, output rounding
    * - harmonic generator
      - ``shb_harmonics``
      - Legendre recursion for the next row, azimuth factor, one harmonic a
@@ -430,7 +433,8 @@ stage that feeds it. This is counted from reset: a stage whose feeding stage
 has not loaded since the last reset does not load, not even in the first cycle
 after it. A load beyond these changes no port when the register is rewritten
 before it is used, so we check the rules at the gate cells and the map SRAM
-pins, for every lane.
+pins, for every lane. The rules of the coefficient file and the coefficient
+reads stand in a bench file of their own.
 
 .. list-table:: Loads outside reset
    :header-rows: 1
@@ -456,6 +460,15 @@ pins, for every lane.
      - the first non-stalled cycle after ``u_post.u_power_gate``
    * - ``u_map`` read outside a stall
      - the first non-stalled cycle after ``u_map_port.u_entry_gate``
+   * - lane ``u_bank_gate``
+     - the first non-stalled cycle after a read of the lane's coefficient
+       bank
+   * - lane ``u_file.g_slot[n].u_file_gate``
+     - the cycles in which the lane's ``u_operand_gate`` loads harmonic
+       ``n`` of direction 0 from the bank register, once in each steered
+       group
+   * - ``u_coef_0`` and ``u_coef_1`` read in steering
+     - the pin stage of each harmonic of direction 0, 16 times a group
    * - ``u_map_port.u_sum_gate``
      - the second non-stalled cycle after a ``u_map`` read outside a stall
    * - ``u_map`` write

@@ -163,6 +163,11 @@ Lane (``shb_lane``)
    * - ``result[31:0]``
      - out
      - register: the rounded complex result, or the equalized word
+   * - ``file_read_next``, ``file_slot_next[3:0]``
+     - in
+     - the sequencer's next values of the steering step's source (the
+       coefficient file in directions 1 to 511) and harmonic, loaded into
+       the lane's own copies like ``steer_next``
 
 Between release 1.0 and release 1.1 two things moved between stages, both to
 shorten the rounding path for the 130 MHz grade. The steering flag and the
@@ -174,6 +179,26 @@ shift in every cycle. The rounding stage used to read the finished
 accumulator through a four-way select. The finished sum is now also written to
 the lane's round operand register in the same edge as its accumulator, and
 rounding starts from that register. Latency and results are unchanged.
+
+Coefficient file (``shb_coefficient_file``)
+-------------------------------------------
+
+One per lane, from release 2.1: 16 slots of 32 bits, one per harmonic, with
+no reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - dir
+     - meaning
+   * - ``write``, ``slot[3:0]``, ``write_data[31:0]``
+     - in
+     - write the slot at the next unstalled edge, through the slot's own
+       clock gate (``g_slot[n].u_file_gate``)
+   * - ``read_data[31:0]``
+     - out
+     - combinational: the slot that ``slot`` selects
 
 Core reset synchronizer (``shb_reset_sync``)
 --------------------------------------------
