@@ -1199,6 +1199,23 @@ analysis gives 45.7 mW for the whole block at 118 MHz and 50.3 mW at 130
 MHz over the test's window, 26.9 and 29.7 mW of it in the macros, at the
 typical corner, with a static drop of 0.18% and 0.20% (run R24).
 
+The drop during the test is below the workload's (0.20% and 0.21%) although
+its power is higher, because the worst node lies in the standard cells in
+every run and the macros' current does not reach it. The analysis does
+include the macros. Both of their supply pins, ``VDD!`` and ``VDDARRAY!``,
+are on the core's net, and each macro's current is split between them and
+drawn on every Metal4 stripe of the pin, where the macro's Metal5 straps
+cross it through vias of about 0.8 ohm. The macro pins see at most 0.34 mV.
+Most of the worst node's drop is in the two-cut stack from a follow-pin
+rail to TopMetal1 (about 42 ohm). In the workload the stack right of
+``u_map``, whose rails start at the halo edge 57 um from the strap that
+would feed them, carries 54 uA and the worst node sees 2.36 mV. The test
+idles that logic (15 uA, 0.64 mV there) and loads a stack below
+``u_equalizer``, beside its collar and a clock buffer, with 39 uA, for
+2.15 mV. We read this from sign-off's drop maps and per-instance power of
+release 2.0 (run R25) and solved the grid again with the macros' and the
+logic's current apart, which gave the same voltages within 0.002 mV.
+
 Contents after the test
 ~~~~~~~~~~~~~~~~~~~~~~~
 
