@@ -96,6 +96,9 @@ set macro_strap_width 2.0
 set rail_via_columns 2
 
 # PLACEMENT
-set place_density 0.62
+# The coefficient files take the cells to 65.5% of the free area, the least density the placer can
+# reach. A target below that spreads cells evenly into the hub's channels, whose gcells beside the
+# matrix and map macros then overflowed on Metal2.
+set place_density 0.70
 set max_displacement 100
 set port_buffer_master sg13g2_buf_4

@@ -19,8 +19,9 @@ set setup_margin 0.7
 set hold_margin 0.1
 set electrical_margin 25           ;# percent, on global routes
 # Sign-off read 0.62 ns of slew on a 260 um wire into an SRAM's BIST enable that this extraction put at
-# 0.44 ns, so the margin on extracted wires covers that gap
-set routed_margin 30               ;# percent, on extracted wires
+# 0.44 ns, so the margin on extracted wires covers that gap. At 30% a later layout still passed a BIST
+# enable that sign-off read at 0.599 ns, 1.43 times what this extraction can have given it.
+set routed_margin 35               ;# percent, on extracted wires
 set routed_setup_margin 0.1        ;# ns, on extracted wires
 
 if {$step eq "global"} {

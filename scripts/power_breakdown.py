@@ -196,6 +196,8 @@ def main():
                     gate_of[name] = gate
                     out = inst[name][1].get("X") or inst[name][1].get("Y")
                     frontier.append((out, level + 1, gate))
+                elif PHYSICAL_CELLS.match(cell):
+                    continue
                 elif pin in CLOCK_PINS or MACRO_CELLS.match(cell):
                     if REGISTER_CELLS.match(cell):
                         registers[name] = (clock, gate, net)
