@@ -1,6 +1,8 @@
 #!/bin/bash
 # Each copy of the RTL breaks one enable of the coefficient file or the coefficient reads by one
-# substitution. The workload run must fail on each, and a power rule must be what stops it.
+# substitution. The workload run must fail on each, and a power rule must be what stops it. The last
+# copy is the mutant that sign-off's bench lets survive: every direction reads the banks, which no
+# port shows.
 set -u
 cd "$(dirname "$0")/.."
 build=${NEGATIVE_BUILD:-build/power_rules_negative}
@@ -23,9 +25,12 @@ file[read_in_stall]=rtl/shb_sequencer.sv
 change[read_in_stall]="s/assign coef_select = coef_selected \& {2{~stall}};/assign coef_select = coef_selected;/"
 file[bank_register_steering]=rtl/shb_lane.sv
 change[bank_register_steering]="s/\.enable    ((bank_read \& ~stall) | rst)/.enable    (((bank_read | steer) \& ~stall) | rst)/"
+file[bank_every_direction]=rtl/shb_sequencer.sv
+change[bank_every_direction]="s/steer_file <= count\[12:4\] != 9'd0;/steer_file <= 1'b0;/"
 
 status=0
-for mutant in slot_stall slot_pair slot_every_direction read_every_direction read_in_stall bank_register_steering; do
+for mutant in slot_stall slot_pair slot_every_direction read_every_direction read_in_stall bank_register_steering \
+    bank_every_direction; do
   src=$build/$mutant/src
   rm -rf "$src"
   mkdir -p "$src"
