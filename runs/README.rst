@@ -289,3 +289,12 @@ standard-cell area over the L-shaped core.
      - 0
      - 0
      - as R23; final DEF, patterns and STIL equal to R24's
+   * - `R26 <r26-power-base-record.rst>`_
+     - 54eafaf
+     - release 2.1 base, fresh clone, --record at both grades with the kit's extra DRC rules
+     - +1.113 (118 MHz), +0.331 (130 MHz)
+     - 0
+     - +0.127
+     - 0 (2 tracks over the adjusted capacity, within the flow's limit)
+     - 0 (862 rules)
+     - 39,180 synthesized, 50,009 placed; 22.8 / 24.9 mW
