@@ -290,7 +290,7 @@ standard-cell area over the L-shaped core.
      - 0
      - as R23; final DEF, patterns and STIL equal to R24's
    * - `R26 <r26-power-base-record.rst>`_
-     - 54eafaf
+     - da05a1f
      - release 2.1 base, fresh clone, --record at both grades with the kit's extra DRC rules
      - +1.113 (118 MHz), +0.331 (130 MHz)
      - 0

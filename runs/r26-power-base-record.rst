@@ -1,7 +1,7 @@
 R26: record run of the release 2.1 base
 =======================================
 
-Fresh clone at commit 54eafaf with an empty build folder: ``make backend
+Fresh clone at commit da05a1f with an empty build folder: ``make backend
 power-sources`` (04:26 to 04:30 UTC), then ``signoff run ... --record`` for
 both grades side by side, seven threads each (04:34 to 04:58 UTC)::
 
@@ -10,9 +10,10 @@ both grades side by side, seven threads each (04:34 to 04:58 UTC)::
 
 The DRC deck ran the kit's 862 rules, with the extra rules, and found
 nothing. LVS is clean. ``signoff/power_sources.toml`` came out unchanged.
-The final DEF is the one that the layout trial before it gave at commit
-da05a1f's flow (SHA-256 ``0a38d3c8...``), and this run renewed
-``runs/signoff.csv``.
+The final DEF equals that of the layout trial before it with the same
+sources (SHA-256 ``0a38d3c8...``), and this run renewed ``runs/signoff.csv``.
+The commits after da05a1f up to the release change only the power rules'
+negative runs, the run records and the documents.
 
 The change against release 2.0 is the lane coefficient file and the spare
 flops behind a clock gate (specification, Power plan). Sign-off's power
