@@ -123,6 +123,48 @@ the sustained workload's 27.9 mW is 0.12% on VDD and 0.10% on VSS (run R8).
 The feed points are generated from the routed grid into the sign-off
 configuration by ``make power-sources``.
 
+Release 2.1 lowers the block's power at the same function, frame time,
+outline and pins. Sign-off's power analysis at the sustained workload
+(typical corner, the same workload and window as before) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0 (run R25)
+     - release 2.1 (runs R26 and R27)
+   * - sustained workload, 118 MHz
+     - 29.3 mW
+     - 22.8 mW
+   * - sustained workload, 130 MHz
+     - 31.8 mW
+     - 24.9 mW
+   * - memory test, 118 MHz
+     - 45.7 mW
+     - 45.5 mW
+   * - memory test, 130 MHz
+     - 50.3 mW
+     - 50.1 mW
+   * - static IR drop at the workload, 118 / 130 MHz
+     - 0.20% / 0.21%
+     - 0.12% / 0.13%
+
+For the chip team the power budget is what changes. Steering no longer
+reads the two coefficient SRAMs in every cycle: each lane keeps a group's
+16 coefficients in a register file, and the spare flops are clocked only in
+reset and in shift. The block has about 2,050 more flops, so the scan chains
+are longer and the test takes longer (see Manufacturing test). Ports,
+registers, timing budgets, the LEF's outline, pins and obstructions, the
+supply pins and the feed points are release 2.0's.
+
+Release 2.1 keeps ``ID`` at 0x53484220, because its function and registers
+are release 2.0's, so software cannot tell the two bases apart. The chip
+team tells them apart by the hand-off: the GDS and netlist hashes of the
+release record, and the netlist's coefficient-file cells
+(``g_lane[0].u_lane.u_file``), which release 2.0 does not have. A chip
+carries one of the two bases, and a metal-only revision of either reads
+0x53484221.
+
 Clocks and resets
 -----------------
 
@@ -267,8 +309,8 @@ power grid and supply pins, and TopMetal2 belongs to the chip, so a change
 keeps clear of them. The pins and the LEF stay as they are.
 
 The spare table gives each spare cell with its group, its clock for the flops,
-and its origin in um. Release 2.0 has 57 groups of 27 cells (55 on
-``core_clk``, two on ``fabric_clk``), and every register lies within 150 um
+and its origin in um. Release 2.1 has 65 groups of 28 cells (62 on
+``core_clk``, three on ``fabric_clk``), and every register lies within 150 um
 of a group of its own clock. A group holds two scan flops, four NAND2, four NOR2, an AND2,
 an OR2, two inverters, two MUX2, two XOR2, an AOI21, an OAI21 and a buffer,
 with their inputs on six tie cells. The spare flops are clocked and on the

@@ -711,15 +711,56 @@ the function and the frame time. The two changes together aim at 4 to 5
 mW below release 2.0 at 118 MHz, against the 2.9 mW that the target of
 26.4 mW asks.
 
+Result
+~~~~~~
+
+On the new base (run R26) the same analysis gives 22.82 mW at 118 MHz and
+24.86 mW at 130 MHz, 22% below release 2.0 and under the targets of 26.4
+and 28.6 mW. The savings fell where the plan put them:
+
+.. list-table:: Release 2.0 (R25) and 2.1 (R26) at 118 MHz
+   :header-rows: 1
+
+   * - item
+     - 2.0
+     - 2.1
+   * - coefficient bank macros ``u_coef_0`` and ``u_coef_1``
+     - 5.24 mW
+     - 0.06 mW
+   * - lanes (four)
+     - 14.83 mW
+     - 14.31 mW
+   * - spare cells
+     - 0.57 mW
+     - 0.15 mW
+   * - clock network
+     - 5.02 mW
+     - 5.03 mW
+   * - total
+     - 29.30 mW
+     - 22.82 mW
+
+The file saved 5.18 mW in the bank macros. In the lanes the registers
+fell by 0.72 mW, since the bank read-data registers are now clocked 64
+times a frame and the file's own registers idle, the combinational logic
+rose by 0.20 mW with the multiplexers, and the lanes' share of the clock
+network fell by 0.05 mW. The file thus saved about 5.7 mW net, more than
+the plan's 4 to 5 mW, because the multiplexers cost far less than the
+review's 1 to 2 mW. The spares saved 0.43 mW. The clock network did not change: the
+tree's ungated part fell by 0.05 mW and the gated branches grew by as much.
+The memory test's power is 45.5 mW at 118 MHz, below release 2.0's 45.7
+mW.
+
 Test
 ----
 
 Every flop is a scan flop (``sg13g2_sdfrbpq_1`` or ``_2``, its reset tied
 off in the core domain) and every clock gate is ``sg13g2_slgcp_1`` behind
 ``shb_clock_gate``, forced on by ``scan_en`` so that the enable logic is
-observed in capture. There are eight chains. Chain 0 holds the 121
-``fabric_clk`` flops and chains 1 to 7 the 5,860 ``core_clk`` flops, 837
-each and 838 in chain 7, so no chain changes clock. No chain ends on a synchronizer's first stage. In
+observed in capture. There are eight chains. Chain 0 holds the 123
+``fabric_clk`` flops and chains 1 to 7 the 7,953 ``core_clk`` flops, 1,136
+each and 1,137 in chain 7, so no chain changes clock (release 2.1, with the
+coefficient files and the spare flops). No chain ends on a synchronizer's first stage. In
 ``func`` both ``scan_en`` and ``test_mode`` are low. The scan ports stand in
 the RTL, with the outputs tied low, so that the RTL, the LEF and the netlist
 agree.
@@ -741,7 +782,7 @@ a clock that pulses in a vector is high from 20 to 30 ns and low otherwise.
      - clock pulses
      - ports
    * - load_unload
-     - one settle vector, then 838 shift vectors
+     - one settle vector, then 1,137 shift vectors
      - 1
      - both clocks in each shift vector, none in the settle vector
      - ``scan_in`` forced and ``scan_out`` strobed in each shift vector,
@@ -760,7 +801,7 @@ a clock that pulses in a vector is high from 20 to 30 ns and low otherwise.
        vector only
 
 A chain shorter than chain 7 takes a padding 0 at its ``scan_in`` in the
-first shift vectors of a load (717 for chain 0, one for chains 1 to 6), and
+first shift vectors of a load (1,014 for chain 0, one for chains 1 to 6), and
 its ``scan_out`` is compared only in the first shift vectors of an unload, as
 many as it has flops. The settle vectors give ``scan_en``
 a whole vector to reach every ``SCE`` pin before a clock pulses. The test
@@ -1625,8 +1666,10 @@ round covers any register that then lies beyond 130 um. The 20 um of margin
 covers the later moves, which reached 17.8 um from placement to the routed
 layout in the first trial. On the release 1.2 netlist one round gave three
 ``fabric_clk`` groups and 50 ``core_clk`` groups. On release 2.0's netlist
-the cover gives two ``fabric_clk`` groups and 55 ``core_clk`` groups, 1,539
-cells (run R23).
+the cover gave two ``fabric_clk`` groups and 55 ``core_clk`` groups, 1,539
+cells (run R23). On release 2.1's netlist, with 2,048 more flops in the
+lanes, it gives three ``fabric_clk`` groups and 62 ``core_clk`` groups,
+1,820 cells (run R27).
 
 The share of cells is near 4%, not 2%. At 2% the block would hold about 26
 groups, and the greedy cover of release 1.1's registers takes 52 at 150 um,
@@ -1659,9 +1702,10 @@ chain 0). A flop that a metal change puts to use keeps its clock and scan
 wiring, and only ``D`` (and ``RESET_B`` where the fix needs a reset) moves
 from its tie to the new logic.
 
-At 57 groups the spares take 20,167 um2, 1.0 point of the frozen core's
-utilization by the project's script, and add 114 flops to the clock trees
-and the chains. The
+At 57 groups the spares took 20,167 um2, 1.0 point of the frozen core's
+utilization by the project's script, and added 114 flops to the clock trees
+and the chains. In release 2.1 the 65 groups take 25,002 um2, 1.2 points,
+and add 130 flops and 65 clock gates. The
 library gives a group 17.6 nW of leakage at the slow corner, 0.93 uW for
 all groups.
 
