@@ -240,9 +240,9 @@ $(HANDOFF_CHECK)/moved_pin.lef: $(HANDOFF)/$(DESIGN).lef
 
 # A copy of the slow view whose setup arcs on spec_valid are longer by an amount inside that port's
 # slack at 118 MHz and beyond it at 130 MHz, so that only the faster grade fails. The amount must
-# follow the layout's slack on spec_valid, which is about 2.36 ns at 118 MHz and 1.58 ns at 130 MHz
-# in release 2.0's views.
-LONGER_ARC_NS = 2.0
+# follow the layout's slack on spec_valid, which is about 1.47 ns at 118 MHz and 0.69 ns at 130 MHz
+# in release 2.1's views (2.36 and 1.58 ns in release 2.0's).
+LONGER_ARC_NS = 1.1
 
 $(HANDOFF_CHECK)/longer_arc.lib: $(HANDOFF)/$(DESIGN)_slow_1p08V_125C.lib scripts/lengthen_arc.awk
 	@mkdir -p $(@D)
