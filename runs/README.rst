@@ -298,3 +298,12 @@ standard-cell area over the L-shaped core.
      - 0 (2 tracks over the adjusted capacity, within the flow's limit)
      - 0 (862 rules)
      - 39,180 synthesized, 50,009 placed; 22.8 / 24.9 mW
+   * - `R27 <r27-release-candidate-2.1.rst>`_
+     - 44318f2
+     - release 2.1 candidate, fresh clone, --release at both grades, memory-test power, 23 of 24 own checks (a hand-off negative run's arc amount no longer fitted)
+     - as R26
+     - 0
+     - +0.127
+     - 0
+     - 0
+     - as R26; 98.42% test coverage, 1,511 patterns, 69.020 ms
