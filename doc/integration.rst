@@ -395,9 +395,10 @@ observe the logic in front of them. The SRAMs themselves are tested by the
 memory test below, which the chip runs over AHB-Lite at the functional clock.
 The patterns are slow stuck-at patterns at 25 MHz, with
 no transition-fault or at-speed test. The chip team can count on the test
-coverage of the coverage report: 98.40% of the collapsed and 98.52% of the
-uncollapsed stuck-at faults, with the chain test and 1,526 capture patterns
-in 51.430 ms at 25 MHz (run R24). The report gives the figure of each clock
+coverage of the coverage report: 98.42% of the collapsed and 98.54% of the
+uncollapsed stuck-at faults, with the chain test and 1,511 capture patterns
+in 69.020 ms at 25 MHz (release 2.1, run R27; release 2.0 took 51.430 ms,
+since its chains were 838 flops long against 1,137 now). The report gives the figure of each clock
 domain and unit, and the fault list names the faults that are left.
 
 Memory test
