@@ -9,6 +9,10 @@ Release notes
      - commit
      - run
      - grades signed off
+   * - 2.1
+     - 3950aec
+     - R28 (record R26, test figures R27)
+     - 118 MHz and 130 MHz, a new base at 22% less power
    * - 2.0
      - aa63e06
      - R25 (record R23)
@@ -33,6 +37,133 @@ Release notes
      - 925477a
      - R9 (record R8)
      - 118 MHz
+
+Release 2.1
+===========
+
+Release 2.1 is a new base with the function, registers, frame time,
+outline and pins of release 2.0, and 22% less power at the sustained
+workload: 22.8 mW at 118 MHz and 24.9 mW at 130 MHz, against 29.3 and 31.8
+mW. It was laid out again from synthesis and signed off at both grades with
+new scan patterns. Every mask is new. ``ID`` still reads 0x53484220, since
+the function and registers are release 2.0's.
+
+What changed since release 2.0, and why
+---------------------------------------
+
+* **Power breakdown.** ``scripts/power_breakdown.py`` splits sign-off's
+  power analysis by group, unit, tree level and clock gate, with each
+  gate's enable ratio in the workload. On release 2.0 it showed the two
+  coefficient SRAMs at 5.24 mW, because steering read the same 16 words of
+  a group again for each of its 512 directions. The specification's Power
+  section gives the breakdown and the plan.
+* **Coefficient file.** Each lane keeps the 16 coefficients of the group
+  being steered in a file of 16 words, each word behind its own clock gate.
+  Direction 0 of a group reads the banks and writes the file, and the other
+  511 directions read the file. Bank reads fall from 33,024 to 320 a frame.
+  Results and the cycle schedule are unchanged.
+* **Spare flops.** Each spare group gains a clock gate for its two flops,
+  opened by the synchronized core reset and by ``scan_en``, so unused spare
+  flops no longer toggle with the clock. A change that uses a spare flop
+  ties the gate open in metal.
+* **Review.** An independent review of the plan gave eight findings (P-1 to
+  P-8), two of them major (where the file's select comes from, and spare
+  flops left unclocked by a gate tied closed), all fixed. The memory test's
+  review findings are now B-1 to B-11, so that no id is used twice.
+* **Verification.** Release 2.0's bench is kept unchanged and passes at both
+  lane counts and grades with identical logs. A new bench file holds the
+  file's and the coefficient reads' rules, and ``make power-rules-negative``
+  shows each rule failing on a broken copy of the RTL, one of them the
+  mutant that sign-off's bench lets survive.
+* **Flow.** The placement density follows the larger netlist (0.70), and
+  the slew margin on extracted wires is 35%.
+* **IR drop.** The specification now says why the memory test's drop is
+  below the workload's: the worst node is a rail's via stack in the
+  standard cells in every run, and sign-off's analysis does include the
+  macros' current.
+
+Figures
+-------
+
+The layout's figures are from record run R26, the memory-test power and the
+test figures from release run R27 at 44318f2. Release run R28 at 3950aec
+repeats both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 118 MHz
+     - 130 MHz
+   * - power at the sustained workload, memory test idle (2.0: 29.3 / 31.8)
+     - 22.8 mW
+     - 24.9 mW
+   * - power by group: clock network, registers, combinational, macros
+     - 5.03, 10.20, 7.31, 0.27 mW
+     - 5.52, 11.12, 7.94, 0.28 mW
+   * - static IR drop at the workload
+     - 0.12%
+     - 0.13%
+   * - power during the memory test (2.0: 45.7 / 50.3)
+     - 45.5 mW (macros 26.9 mW)
+     - 50.1 mW (macros 29.7 mW)
+   * - static IR drop during the memory test
+     - 0.18%
+     - 0.20%
+   * - setup slack of every mode (slow), hold slack (fast)
+     - +1.113 ns, +0.127 ns
+     - +0.331 ns, +0.127 ns
+   * - cells synthesized, registers
+     - 39,180, 7,946 (2.0: 34,914, 5,867)
+     - the same
+   * - utilization of the L-shaped core (project's script)
+     - 70.64% routed without fill, 69.45% without spares (2.0: 62.38%)
+     - the same
+   * - spare cells
+     - 65 groups, 1,820 cells, none used; farthest register 133.9 um
+     - the same
+   * - chains
+     - 123 ``fabric_clk`` flops, 1,136 ``core_clk`` flops in chains 1 to 6
+       and 1,137 in chain 7
+     - the same
+   * - test coverage, collapsed and uncollapsed
+     - 98.42%, 98.54% (lanes 98.81% to 99.19%, ``u_mbist`` 98.48%)
+     - the same patterns
+   * - fault coverage, collapsed and uncollapsed
+     - 92.47%, 93.15%
+     - the same
+   * - patterns, test time at 25 MHz
+     - the chain test and 1,511 capture patterns (234 memory captures),
+       69.020 ms (2.0: 51.430 ms)
+     - the same
+   * - patterns in gate-level simulation
+     - 11,394,954 bits of 1,512 patterns loaded directly and 212,403 bits
+       of 27 patterns through the chains: 0 mismatches; 58 of 58 sampled
+       detections and 8 of 8 chain-test detections confirmed
+     - the same
+   * - capture mode, ``scan_en`` tree
+     - setup +12.029 ns (slow), hold +0.127 ns (fast); ``scan_en`` +9.920 ns
+       at 8,350 endpoints
+     - the same
+
+Open items
+----------
+
+* Six mutants survive sign-off's bench. The new one (every direction reads
+  the banks) and the map sum gate's enable are caught by the project's
+  rules, and so is lane 3's ``product_valid`` reset value, as before. Two
+  memory-test mutants are caught by the fault-model run and probes, and the
+  read enable without the write term by the pin probe.
+* The clock network did not get smaller (5.03 mW). The sequencer's control
+  registers, most of which change in fewer than one cycle in ten, and a
+  tree with fewer levels were weighed and left for a later base.
+* The memory test detects no retention, deceptive read destructive, linked
+  or neighbourhood pattern sensitive faults.
+* No transition-fault or at-speed patterns. ``fabric_rst_n`` and
+  ``test_mode`` are held high in test.
+* The release run leaves out the kit's extra DRC rules. They ran clean on
+  the same layout in R26.
+* The hand-off views' limits stand as in release 1.4.
 
 Release 2.0
 ===========

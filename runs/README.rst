@@ -307,3 +307,12 @@ standard-cell area over the L-shaped core.
      - 0
      - 0
      - as R26; 98.42% test coverage, 1,511 patterns, 69.020 ms
+   * - `R28 <r28-release-2.1.rst>`_
+     - 3950aec
+     - release 2.1, fresh clone, --release at both grades, memory-test power, 24 of 24 own checks with the hand-off
+     - as R26
+     - 0
+     - +0.127
+     - 0
+     - 0
+     - as R26; final DEF, patterns and STIL equal to R27's
