@@ -159,19 +159,42 @@ module shb_cdc (
   end
 
   // EVENT TOGGLES, CORE SIDE
-  logic frame_toggle;
-  logic error_toggle;
+  // Framing errors can come in every cycle, and two flips of a toggle within one fabric_clk period
+  // can both fall between its edges and cancel. The error toggle therefore flips at most once in
+  // ERROR_SPACING core cycles, which is longer than a fabric_clk period at either grade, and the
+  // errors that come meanwhile share one later flip. Frame-done events are a frame apart.
+  localparam int ERROR_SPACING = 4;
+
+  logic       frame_toggle;
+  logic       error_toggle;
+  logic [1:0] error_wait;      // cycles before the error toggle may flip again
+  logic       error_pending;   // an error waits for its flip
+  logic       error_flip;
+
+  assign error_flip = (core_frame_error | error_pending) & (error_wait == 2'd0);
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       frame_toggle <= 1'b0;
       error_toggle <= 1'b0;
+      error_wait <= 2'd0;
+      error_pending <= 1'b0;
     end else begin
       if (core_frame_done) begin
         frame_toggle <= ~frame_toggle;
       end
-      if (core_frame_error) begin
+
+      if (error_flip) begin
         error_toggle <= ~error_toggle;
+        error_wait <= 2'(ERROR_SPACING - 1);
+      end else if (error_wait != 2'd0) begin
+        error_wait <= error_wait - 2'd1;
+      end
+
+      if (error_flip) begin
+        error_pending <= 1'b0;
+      end else if (core_frame_error) begin
+        error_pending <= 1'b1;
       end
     end
   end
