@@ -240,6 +240,17 @@ power-rules-negative:
 
 .PHONY: power-rules-negative
 
+# EVENT CROSSING
+# The event bench sends framing errors in pairs and bursts at random clock phase and times core
+# accesses. Its negative run puts back release 2.1's error crossing, which must lose events.
+event-bench:
+	EVENT_BUILD=$(BUILD)/event_bench tests/run_event_bench.sh
+
+event-bench-negative:
+	EVENT_NEGATIVE_BUILD=$(BUILD)/event_negative tests/event_negative.sh
+
+.PHONY: event-bench event-bench-negative
+
 # CONTINUOUS INTEGRATION
 # Every step runs even after another fails, and each counts as one test
 CI_SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage
@@ -257,6 +268,7 @@ ci:
 		"four-state check with frames" "$(MAKE) --no-print-directory xcheck-data xcheck-data-negative rules-negative" \
 		"bench with the clock-gating rules" "BENCH_BUILD=$(BUILD)/bench tests/run_bench.sh" \
 		"power rules on broken copies of the RTL" "$(MAKE) --no-print-directory power-rules-negative" \
+		"event bench and its run on release 2.1's crossing" "$(MAKE) --no-print-directory event-bench event-bench-negative" \
 		"pattern generator self-tests" "$(MAKE) --no-print-directory atpg-selftest" \
 		"flow through placement" "$(MAKE) --no-print-directory -k ci-place check-floorplan check-floorplan-negative spare-check-placed" \
 		"equivalence after placement" "$(MAKE) --no-print-directory equivalence-place" \
@@ -333,6 +345,11 @@ signoff: backend power-sources
 		"four-state check with frames" "$(MAKE) --no-print-directory xcheck-data xcheck-data-negative rules-negative" \
 		"bench with the clock-gating rules" "BENCH_BUILD=$(BUILD)/bench tests/run_bench.sh" \
 		"power rules on broken copies of the RTL" "$(MAKE) --no-print-directory power-rules-negative" \
+		"event bench and its run on release 2.1's crossing" "$(MAKE) --no-print-directory event-bench event-bench-negative" \
+		"event bench at two lanes and at 130 MHz" "LANES=2 EVENT_BUILD=$(BUILD)/event_bench tests/run_event_bench.sh \
+			&& PERIOD_NS=7.692 EVENT_BUILD=$(BUILD)/event_bench_130mhz tests/run_event_bench.sh \
+			&& LANES=2 PERIOD_NS=7.692 EVENT_BUILD=$(BUILD)/event_bench_130mhz tests/run_event_bench.sh \
+			&& PERIOD_NS=7.692 EVENT_NEGATIVE_BUILD=$(BUILD)/event_negative_130mhz tests/event_negative.sh" \
 		"bench at two lanes" "LANES=2 BENCH_BUILD=$(BUILD)/bench_lanes2 tests/run_bench.sh" \
 		"bench at 130 MHz" "PERIOD_NS=7.692 BENCH_BUILD=$(BUILD)/bench_130mhz tests/run_bench.sh" \
 		"bench at two lanes at 130 MHz" "LANES=2 PERIOD_NS=7.692 BENCH_BUILD=$(BUILD)/bench_lanes2_130mhz tests/run_bench.sh" \
