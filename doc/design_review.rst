@@ -163,7 +163,7 @@ Noted without counting as faults:
 * Rounding four accumulator results a cycle belongs in each lane, not in the
   post unit.
 * The map has no snapshot. Back-to-back reads reach the core once every 18
-  core cycles, slower than the 16 at which the next period overwrites the
+  core cycles at 118 MHz (21 to 22 at 130 MHz), slower than the 16 at which the next period overwrites the
   map, so only a host that starts soon after the event reads a whole period.
   ``HOLD_EN`` (R2-2) covers every other host.
 * Chain 0 (fabric flops) is much shorter than chains 1 to 7. Only chains 1 to
@@ -569,7 +569,8 @@ or unclear.
      - With ``HOLD_EN`` set, a held map and a frame waiting for
        ``MAP_RELEASE``, the host procedure polls ``BUSY`` for ever.
      - minor
-     - The procedure writes ``MAP_RELEASE`` when ``HELD`` is 1.
+     - The procedure polls ``STATUS`` until ``BUSY`` is 0 and writes
+       ``MAP_RELEASE`` after every read that shows ``HELD`` 1.
      - the integration notes' sequence
    * - B-9
      - The reset table said that a START in the first cycle after a core

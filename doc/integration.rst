@@ -269,9 +269,10 @@ Frame time
 
 The bench's sustained workload streams frames with 16 steered bins while the
 host polls the map without pause. At four lanes a frame takes 36,802 core
-cycles, of which 3,746 are host stalls, against the limit of 42,000 (sign-off's
-bench in run R8). The same run on a two-lane build takes 73,446 cycles, against
-84,000 (the project's bench at two lanes in the same run).
+cycles against the limit of 42,000, and the host stalls the core for 3,746
+cycles over two frames, about 1,873 a frame (sign-off's bench in run R8).
+The same run on a two-lane build takes 73,446 cycles, against 84,000 (the
+project's bench at two lanes in the same run).
 
 Hand-off views
 --------------
@@ -410,10 +411,12 @@ or from a test access port that masters the bus, with ``test_mode`` and
 ``scan_en`` low, both resets released and ``core_clk`` at the grade's
 frequency. No port is added for it. The sequence is:
 
-#. Write ``CTRL`` with ``ENABLE`` 0. If ``STATUS.HELD`` is 1, write
-   ``MAP_RELEASE``. Read ``STATUS`` until ``BUSY`` is 0.
+#. Write ``CTRL`` with ``ENABLE`` 0. Then read ``STATUS`` until ``BUSY`` is
+   0, and write ``MAP_RELEASE`` after every read that shows ``HELD`` 1, since
+   a frame may wait for it.
 #. Write 0x1 to ``MBIST_CTRL`` (0x0C0). An ERROR response means that a frame
-   was still in progress and nothing started.
+   was still in progress or waiting in a spectra half, and nothing was
+   started. Go back to step 1.
 #. Read ``MBIST_STATUS`` (0x0C4) until ``DONE`` (bit 1) is 1.
 #. ``FAIL`` (bits 14:8) 0 passes every SRAM. Otherwise bit ``8 + k`` marks
    SRAM ``k`` as failed, ``FIRST`` (bits 18:16) names the SRAM that failed

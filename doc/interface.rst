@@ -133,16 +133,19 @@ and ``spec_ready`` are both high.
 
 A framing error raises the error event (``irq_error``) and counts in
 ``FRAME_COUNT.ERRORS``, whether ``ENABLE`` is high or low. Words discarded
-after a reset are not errors.
+after a reset are not errors. The error event crosses to the fabric side at
+most once in four ``core_clk`` cycles, and framing errors closer together
+than that share one event. A burst of framing errors therefore sets
+``IRQ_STATUS.ERROR`` at least once, and ``FRAME_COUNT.ERRORS`` counts every
+error in it.
 
 Address map
 -----------
 
 The AHB window is 16 KiB. Only word transfers (``ahb_size`` = 2, address bits
 1:0 zero) are accepted. Any other size or alignment, an address outside the
-regions below, a write to the map, a write of a value outside a register's
-stated range, and any access to the core regions during a core reset get a
-two-cycle ERROR response.
+regions below, a write to the map and any access to the core regions during a
+core reset get ERROR.
 
 .. list-table::
    :header-rows: 1
@@ -158,12 +161,14 @@ two-cycle ERROR response.
      - read only, binary32
    * - 0x1000 to 0x17FF
      - matrix, word ``n * 32 + ch`` at ``0x1000 + 4 * (n * 32 + ch)``
-     - read and write, bits 15:0, Q1.15. Reads give zero in bits 31:16
+     - read and write, bits 15:0, Q1.15. Reads give zero in bits 31:16, and
+       writes ignore them
    * - 0x1800 to 0x19FF
      - equalizer, entry ``bin * 4 + l`` at ``0x1800 + 4 * (bin * 4 + l)``
      - read and write, real part in bits 15:0, imaginary in 31:16, Q4.12
 
-Every other address gets ERROR.
+Offsets of the register region that the register table does not list get
+ERROR.
 
 Registers
 ---------
@@ -196,8 +201,10 @@ in the core domain.
      - ``STATUS``
      - RO
      - 0
-     - bit 0 ``BUSY`` (a frame is being processed), bit 1 ``HELD`` (a map is
-       held), bit 2 ``FULL`` (both spectra halves hold frames)
+     - bit 0 ``BUSY`` (a frame is being processed, from its start to its last
+       map write, including while it waits for ``MAP_RELEASE``. It is low
+       between two frames, also when the next is kept), bit 1 ``HELD`` (a map
+       is held), bit 2 ``FULL`` (both spectra halves hold frames)
    * - 0x00C
      - ``BIN_COUNT``
      - RW
@@ -223,8 +230,8 @@ in the core domain.
      - ``FRAME_COUNT``
      - RO
      - 0
-     - ``FRAMES`` 15:0 (frames completed), ``ERRORS`` 31:16 (framing errors),
-       both wrapping
+     - ``FRAMES`` 15:0 (frames whose last map write has been made. Dropped
+       frames do not count), ``ERRORS`` 31:16 (framing errors), both wrapping
    * - 0x040 + 4k
      - ``BIN[k]``, k = 0..15
      - RW
@@ -271,6 +278,11 @@ results clear when a test starts and hold their values after it ends.
 ``irq_error`` likewise. ``MISSED`` raises no interrupt, and ``IRQ_ENABLE``
 bit 2 stays reserved.
 
+A framing error sets ``IRQ_STATUS.ERROR`` within 6 ``fabric_clk`` cycles of
+the ``core_clk`` edge that transfers its word, and a period's frame-done event
+sets ``FRAME`` within 6 cycles of its last map write, at either grade. The
+interrupt output follows one ``fabric_clk`` edge later.
+
 Missed maps
 -----------
 
@@ -296,11 +308,18 @@ Host transfers
 --------------
 
 The slave takes the address phase when ``ahb_sel``, ``ahb_ready`` and
-``ahb_trans[1]`` are high. IDLE and BUSY transfers get a zero-wait OKAY.
-Errors that the address alone decides, and the fabric registers, are answered
-without crossing: ERROR in two cycles, or OKAY with one wait state. A core
-access holds ``ahb_readyout`` low while it crosses and completes with OKAY and
-its data, or with ERROR. Only one core access is in flight, so the slave does
+``ahb_trans[1]`` are high. IDLE and BUSY transfers get a zero-wait OKAY, and
+``ahb_readyout`` is high outside the slave's own wait states. Errors that the
+address alone decides, and the fabric registers, are answered without
+crossing: ERROR in two cycles, or OKAY with one wait state. Unlisted offsets
+0x0C8 to 0x0DC and 0x0FC cross to the core first. A core access holds
+``ahb_readyout`` low while it crosses and completes with OKAY and its data,
+or with ERROR. At either grade it completes 6 ``fabric_clk`` edges
+after the edge that takes its address phase, and 7 or 8 edges after it
+directly behind another core access. A synchronizer that resolves late adds
+at most one edge to each crossing, and an access crosses twice, so the bounds
+are 8 edges, and 12 directly behind another, whose handshake must first
+return to zero. Only one core access is in flight, so the slave does
 not take another address phase until the previous one has completed.
 
 ``ahb_rdata`` changes only when a read completes with OKAY. A write or an ERROR
@@ -311,7 +330,7 @@ read registers have no reset.
 A host access to the map, matrix or equalizer takes one stall cycle of the
 core. The four-phase handshake keeps host accesses at least 9 core cycles
 apart, and back-to-back transfers reach the core once every 18 core cycles at
-best.
+best at 118 MHz and every 21 to 22 at 130 MHz.
 
 Memory test
 -----------
@@ -320,11 +339,12 @@ The memory test writes and reads every word of the seven SRAMs with a March
 C- test over seven data backgrounds and a test of the bit-write mask (see
 the specification). The host runs it as follows:
 
-#. Write ``CTRL`` with ``ENABLE`` 0. If ``STATUS.HELD`` is 1, write
-   ``MAP_RELEASE``, since a frame may wait for it. Read ``STATUS`` until
-   ``BUSY`` is 0.
+#. Write ``CTRL`` with ``ENABLE`` 0. Then read ``STATUS`` until ``BUSY`` is
+   0, and write ``MAP_RELEASE`` after every read that shows ``HELD`` 1, since
+   a frame may wait for it.
 #. Write 1 to ``MBIST_CTRL``. An ERROR response means that a frame was still
-   in progress or held, and nothing was started.
+   in progress or waiting in a spectra half, and nothing was started. Go back
+   to step 1.
 #. Read ``MBIST_STATUS`` until ``DONE`` is 1. ``BUSY`` is high for exactly
    38,922 ``core_clk`` cycles (329.8 us at 118 MHz, 299.4 us at 130 MHz).
 #. ``FAIL`` 0 passes every SRAM. Otherwise ``FIRST`` names the SRAM that
@@ -366,8 +386,10 @@ Collisions
      - takes effect at the next last word of the stream
    * - ``MAP_RELEASE`` while no map is held
      - no effect
+   * - ``MAP_RELEASE`` in the cycle in which a period ends with the map held
+     - the order is free, and ``STATUS.HELD`` shows whether the map is held
    * - write of 1 to an ``IRQ_STATUS`` bit in the cycle in which its event
-     arrives
+       arrives
      - the bit stays set
    * - frame-done event in the cycle of a write of 1 to ``FRAME`` (the
        write's wait state), ``FRAME`` set before
@@ -417,10 +439,12 @@ Collisions
 
 The map is not double-buffered. After the frame-done event the next period
 overwrites word ``d`` about ``2,200 + 16 * d`` core cycles later with four
-lanes. Back-to-back host reads reach the core once every 18 core cycles at
-best, so a host that reads in order reads a whole period only if it starts
-within about 1,100 core cycles of the event. A host that can't start that soon
-sets ``CTRL.HOLD_EN`` and writes ``MAP_RELEASE`` after reading.
+lanes. At 118 MHz back-to-back host reads reach the core once every 18 core
+cycles at best, so a host that reads in order reads a whole period only if it
+starts within about 1,100 core cycles of the event. A host that can't start
+that soon sets ``CTRL.HOLD_EN`` and writes ``MAP_RELEASE`` after reading. At
+130 MHz reads come slower than the map is overwritten, so a host of that grade
+that reads a whole period sets ``CTRL.HOLD_EN``.
 
 Resets
 ------
@@ -444,7 +468,9 @@ Resets
        has seen the request low, and the stream input discards words up to the
        next ``spec_last``. No interrupt is raised. The fabric registers,
        ``MISSED`` among them, keep their values, and no frame-done event
-       reaches them from the dropped frame. A fabric access in the first
+       reaches them from the dropped frame. A frame-done or error event raised
+       less than two ``fabric_clk`` cycles before the reset takes effect may
+       be dropped. A fabric access in the first
        cycle after release is answered as before. A memory test in progress
        stops at the first reset edge, every SRAM takes its functional port
        again, the test registers read 0 and the SRAM contents are unknown.
@@ -452,9 +478,10 @@ Resets
        to the core after it has seen the release starts a test.
    * - ``fabric_rst_n`` alone
      - The slave returns to idle and the fabric registers (``IRQ_STATUS``
-       with ``MISSED``, ``IRQ_ENABLE``) and interrupt outputs clear. The core completes any
-       request in flight and drops its acknowledge when it sees the request
-       low. Frames keep running. No interrupt is raised after release. A
+       with ``MISSED``, ``IRQ_ENABLE``) and interrupt outputs clear. The core
+       completes any request in flight and drops its acknowledge when it sees
+       the request low. A write that the reset abandons may or may not have
+       been made. Frames keep running. No interrupt is raised after release. A
        transfer in the first cycle after release is taken, and a read of
        ``IRQ_STATUS`` there returns 0. For three ``fabric_clk`` cycles after
        release the crossing realigns its event toggles without an event, so

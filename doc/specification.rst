@@ -116,7 +116,7 @@ Map integration
 
 A period is ``PERIOD`` frames, counted with the working copy of ``PERIOD``
 taken at each frame start, and it ends after the frame that brings the count
-to that value. In the first frame of a period the first group
+to that value or beyond. In the first frame of a period the first group
 writes ``v`` to each map word instead of adding it. Every other group and
 frame adds with ``satu32``. Because every increment is non-negative, the map
 word does not depend on the order of the additions. The frame-done event is
@@ -304,8 +304,9 @@ to them during a frame takes effect at the next read of that word.
 Map hold
 ~~~~~~~~
 
-With ``CTRL.HOLD_EN`` set, the map is held after each period: the first map
-write of the next period waits until the host writes ``MAP_RELEASE``.
+A period whose last frame started with ``CTRL.HOLD_EN`` set holds the map:
+the first map write of the next period waits until the host writes
+``MAP_RELEASE``.
 Projection of the waiting frame proceeds, and the stream is held off through
 ``spec_ready`` once both spectra halves are full. This lets the host read one
 complete integrated map. The sustained workload runs with the hold off.
@@ -497,6 +498,24 @@ response register and raises the acknowledge, which the fabric side
 synchronizes before it samples the response. Payload and response registers
 have no reset, so that a reset on one side cannot change a word that the
 other side is sampling. Frame-done and error events cross as toggles.
+
+The fabric side samples a toggle once per ``fabric_clk`` period, so two flips
+within one period can both fall between its edges and cancel. Framing errors
+can come in every core cycle (one-word frames), so the error toggle flips at
+most once in four core cycles, and the errors that come in between share one
+later flip. Four core cycles (33.9 ns at 118 MHz, 30.8 ns at 130 MHz) exceed
+the 20 ns ``fabric_clk`` period by more than 10 ns, which leaves every value of
+the toggle under at least one ``fabric_clk`` edge clear of the first
+synchronizer stage's aperture, so every flip gives one event. The frame-done
+toggle flips at the last map write of a period, and two such writes are at
+least one steered group (8,192 core cycles) apart, so it needs no spacing.
+
+A flip reaches the fabric side's first stage within one ``fabric_clk`` period
+and ``IRQ_STATUS`` three edges later. A framing error's flip comes one to four
+core cycles after the edge that transfers its word, and a frame-done flip one
+core cycle after the last map write, so each event sets its ``IRQ_STATUS`` bit
+within 114 ns (6 ``fabric_clk`` cycles) at either grade, and the interrupt
+output follows one ``fabric_clk`` edge later.
 
 ``core_rst_n`` is synchronized in assertion and release by three flops
 without a clear, and every core-domain register, ``spec_ready`` and the SRAM
