@@ -23,8 +23,19 @@ module shb_reset_sync (
     stage_ready <= stage[1];
   end
 
-  // Scan capture takes the reset straight from the pin
-  assign rst = test_mode ? ~rst_n_in : stage[2];
+  // Scan capture takes the reset straight from the pin. The bypass is a kit multiplexer, since
+  // synthesis otherwise folds the pin into reconvergent gates that test_mode's case analysis no longer
+  // blocks, which leaves an asynchronous path from core_rst_n to every core register.
+  logic reset_pin;
+
+  assign reset_pin = ~rst_n_in;
+
+  sg13g2_mux2_1 u_test_bypass (
+    .A0 (stage[2]),
+    .A1 (reset_pin),
+    .S  (test_mode),
+    .X  (rst)
+  );
   assign rst_ready = stage_ready;
 
 endmodule

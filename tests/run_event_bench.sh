@@ -28,7 +28,7 @@ module sg13g2_slgcp_1 (output logic GCLK, input logic GATE, input logic CLK, inp
 endmodule
 EOF
 
-# revision cells
+# revision cells and the reset bypass
 cat > "$work/sg13g2_revision_cells.sv" <<'EOF'
 module sg13g2_tiehi (output logic L_HI);
   assign L_HI = 1'b1;
@@ -38,6 +38,9 @@ module sg13g2_tielo (output logic L_LO);
 endmodule
 module sg13g2_buf_1 (output logic X, input logic A);
   assign X = A;
+endmodule
+module sg13g2_mux2_1 (output logic X, input logic A0, input logic A1, input logic S);
+  assign X = S ? A1 : A0;
 endmodule
 EOF
 
