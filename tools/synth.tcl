@@ -41,6 +41,12 @@ if {[llength $revision_cells] != 24} {
     error "expected the 24 revision cells before mapping, found [llength $revision_cells]"
 }
 set_dont_touch $revision_cells
+# The core reset's test bypass stays one multiplexer, which test_mode's case analysis blocks
+set bypass_cells [get_cells -hierarchical -filter "ref_name == sg13g2_mux2_1"]
+if {[llength $bypass_cells] != 1} {
+    error "expected the core reset's bypass multiplexer before mapping, found [llength $bypass_cells]"
+}
+set_dont_touch $bypass_cells
 
 synthesize -stages $out/stages
 write_netlist $out/marsabit_shb.v
