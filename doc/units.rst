@@ -230,6 +230,12 @@ differ. ``test_mode`` does not bypass ``rst_ready``, because the bypass would
 give ``core_rst_n`` a path through ``spec_ready`` into the stream input's
 registers.
 
+The bypass is one kit multiplexer (``u_test_bypass``, ``sg13g2_mux2_1``)
+that synthesis keeps as instantiated, so that ``test_mode``'s case
+analysis blocks the pin at the select in the functional mode. Mapped into
+general gates, the pin can reconverge with the third stage where no
+constant blocks it.
+
 Revision field (``shb_revision``)
 ---------------------------------
 
