@@ -163,7 +163,7 @@ Noted without counting as faults:
 * Rounding four accumulator results a cycle belongs in each lane, not in the
   post unit.
 * The map has no snapshot. Back-to-back reads reach the core once every 18
-  core cycles at 118 MHz (21 to 22 at 130 MHz), slower than the 16 at which the next period overwrites the
+  core cycles at 118 MHz (21 to 23 at 130 MHz), slower than the 16 at which the next period overwrites the
   map, so only a host that starts soon after the event reads a whole period.
   ``HOLD_EN`` (R2-2) covers every other host.
 * Chain 0 (fabric flops) is much shorter than chains 1 to 7. Only chains 1 to
@@ -710,3 +710,84 @@ equalization; fewer than 16 bins; two lanes; the map hold; the frame time;
 scan shift and capture through the new gates; the spare ties and the 150 um
 reach; the ``scan_en`` tree; the utilization; and the memory test's power on
 the plan's own figures.
+
+Error-event crossing
+--------------------
+
+The change of release 2.2 (the error toggle flips at most once in four core
+cycles, with the latency and access-time bounds that the interface states)
+was reviewed after the RTL by a reviewer with no part in it, who had the
+requirements, the specification's Clocks and resets section, the interface
+and the RTL of the crossing. The reviewer worked bursts, resets and clears
+cycle by cycle in zero-delay simulations of the crossing, the reset
+synchronizer and the slave, and took cell delays from the kit's slow
+Liberty. No fault was major.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E-1
+     - Two errors one to three cycles apart give two events 33.9 ns apart,
+       not one as the interface said, so a clear of ``ERROR`` between them
+       is undone by the second.
+     - minor
+     - The interface says that an error raises its event at once unless
+       the previous one was raised less than four cycles before, and that
+       the errors of that time share one event four cycles later.
+     - event bench ``error_pairs``
+   * - E-2
+     - The frame-done toggle flips two core cycles after the last map write,
+       or three with a host stall after it, not one. Two errors one cycle
+       apart at 118 MHz give the second flip 33.9 ns after its word, and a
+       fabric edge inside the setup window leaves ``IRQ_STATUS`` at about
+       115 ns, not within the 114 ns stated.
+     - minor
+     - The specification derives the bound from these timings (about
+       115 ns at 118 MHz, 112 ns at 130 MHz, within 6 ``fabric_clk``
+       cycles) and gives the frame-done flip as two or three cycles.
+     - derivation only. The event bench times the first error of a burst
+       (108.5 ns to ``irq_error``), not a pending flip
+   * - E-3
+     - The windows in which a reset drops an event were given in
+       ``fabric_clk`` cycles before the reset "takes effect". An error's
+       flip carried on a pending flip is dropped when its word is 50.8 ns
+       (118 MHz) or 53.8 ns (130 MHz) before ``core_rst_n`` falls. After a
+       fabric reset only flips taken before the release are dropped.
+     - minor
+     - The interface states both windows at the ports: 60 ns before
+       ``core_rst_n`` falls, and for a fabric reset the events that come
+       during it or less than four core cycles before its release.
+     - derivation and the reviewer's simulation. The bench's ``irq`` run
+       covers resets after odd and even counts of events
+   * - E-4
+     - With cell delays a core access at 118 MHz takes 7 ``fabric_clk``
+       edges in a window of phases (the acknowledge can arrive 0.68 ns
+       before an edge), and back-to-back reads reach the core every 21 or
+       23 core cycles at 130 MHz, never 22.
+     - minor
+     - The interface gives 6 or 7 edges at 118 MHz, 6 at 130 MHz, up to 2
+       more directly behind another access, and 21 to 23 cycles.
+     - event bench ``access_time`` (zero delay, 6 and 7 to 8 edges)
+   * - E-5
+     - The core reset's release reached the fabric side up to the fourth
+       ``fabric_clk`` edge after ``core_rst_n`` rose, not within two to
+       three cycles.
+     - minor
+     - The interface says by the fourth edge.
+     - the reviewer's simulation
+
+The reviewer found sound: the toggle flips at least four core cycles apart
+and no pending error is left without a flip; errors in every cycle flip it
+every four cycles and are each counted; four core cycles at 130 MHz leave
+about 9.5 ns beyond a ``fabric_clk`` period with the uncertainty and the
+first stage's aperture; one frame-done event a frame, at least 8,192 core
+cycles apart at either lane count and any ``BIN_COUNT`` and ``PERIOD``; a
+core reset's clearing flip always lands in the realign window; the event
+wins over a write-1-to-clear in the same cycle; and the frame-done and
+error bits are independent.

@@ -162,8 +162,10 @@ are release 2.0's, so software cannot tell the two bases apart. The chip
 team tells them apart by the hand-off: the GDS and netlist hashes of the
 release record, and the netlist's coefficient-file cells
 (``g_lane[0].u_lane.u_file``), which release 2.0 does not have. A chip
-carries one of the two bases, and a metal-only revision of either reads
-0x53484221.
+carries one of the bases, and a metal-only revision of any reads
+0x53484221. Release 2.2 is a new layout of release 2.1's design with the
+error-event fix (see Interrupts), told apart from 2.1 by its hand-off hashes
+and by the netlist's register ``u_cdc.error_pending``.
 
 Clocks and resets
 -----------------
@@ -183,6 +185,25 @@ Clocks and resets
      - the AHB reset, released synchronously to ``fabric_clk``, at least 80 ns
    * - ``scan_en``, ``test_mode``
      - tied low in functional operation. Scan shift runs both clocks at 25 MHz
+
+Interrupts
+----------
+
+``irq_frame`` and ``irq_error`` are their ``IRQ_STATUS`` bits masked by
+``IRQ_ENABLE`` and registered on ``fabric_clk``. A framing error or the
+end of a period sets its bit within 6 ``fabric_clk`` cycles, and the output
+rises one cycle later (interface, Registers). Framing errors within four
+``core_clk`` cycles of an event share the next one, so software counts
+errors from ``FRAME_COUNT.ERRORS`` and not from interrupts.
+
+From release 2.2 every burst of framing errors raises ``irq_error``. In
+releases 2.1 and earlier two errors one or two ``core_clk`` cycles apart
+could cancel in the crossing and raise none, although ``FRAME_COUNT.ERRORS``
+counted both. Release 2.2 reads the same ``ID`` as 2.1 (0x53484220), because
+its registers are unchanged and the revision field counts metal-only
+revisions of one base, so software cannot tell the two apart. On a chip that
+may carry release 2.1, software that must see every framing error polls
+``FRAME_COUNT.ERRORS`` as well.
 
 Speed grades
 ------------

@@ -134,10 +134,11 @@ and ``spec_ready`` are both high.
 A framing error raises the error event (``irq_error``) and counts in
 ``FRAME_COUNT.ERRORS``, whether ``ENABLE`` is high or low. Words discarded
 after a reset are not errors. The error event crosses to the fabric side at
-most once in four ``core_clk`` cycles, and framing errors closer together
-than that share one event. A burst of framing errors therefore sets
-``IRQ_STATUS.ERROR`` at least once, and ``FRAME_COUNT.ERRORS`` counts every
-error in it.
+most once in four ``core_clk`` cycles. A framing error raises its event at
+once unless the previous event was raised less than four cycles before, and
+the errors of that time share one event four cycles after the previous one.
+A burst of framing errors therefore sets ``IRQ_STATUS.ERROR`` at least once,
+and ``FRAME_COUNT.ERRORS`` counts every error in it.
 
 Address map
 -----------
@@ -314,12 +315,13 @@ address alone decides, and the fabric registers, are answered without
 crossing: ERROR in two cycles, or OKAY with one wait state. Unlisted offsets
 0x0C8 to 0x0DC and 0x0FC cross to the core first. A core access holds
 ``ahb_readyout`` low while it crosses and completes with OKAY and its data,
-or with ERROR. At either grade it completes 6 ``fabric_clk`` edges
-after the edge that takes its address phase, and 7 or 8 edges after it
-directly behind another core access. A synchronizer that resolves late adds
-at most one edge to each crossing, and an access crosses twice, so the bounds
-are 8 edges, and 12 directly behind another, whose handshake must first
-return to zero. Only one core access is in flight, so the slave does
+or with ERROR. It completes 6 ``fabric_clk`` edges after the edge that
+takes its address phase at 130 MHz, and 6 or 7 at 118 MHz, where the
+acknowledge can arrive within a nanosecond of an edge. Directly behind
+another core access it takes up to 2 edges more. A synchronizer that
+resolves late adds at most one edge to each crossing, and an access crosses
+twice, so the bounds are 8 edges, and 12 directly behind another, whose
+handshake must first return to zero. Only one core access is in flight, so the slave does
 not take another address phase until the previous one has completed.
 
 ``ahb_rdata`` changes only when a read completes with OKAY. A write or an ERROR
@@ -330,7 +332,7 @@ read registers have no reset.
 A host access to the map, matrix or equalizer takes one stall cycle of the
 core. The four-phase handshake keeps host accesses at least 9 core cycles
 apart, and back-to-back transfers reach the core once every 18 core cycles at
-best at 118 MHz and every 21 to 22 at 130 MHz.
+best at 118 MHz and every 21 to 23 at 130 MHz.
 
 Memory test
 -----------
@@ -462,15 +464,16 @@ Resets
        side answers every core access with ERROR and abandons a pending
        request. A transfer whose acknowledge was raised before the reset
        completes normally with its data. A write answered ERROR may already
-       have been made. The fabric side sees the release two to three
-       ``fabric_clk`` cycles later, and answers core accesses with ERROR
-       until then. After release, the core acts on a request only once it
+       have been made. The fabric side sees the release by the fourth
+       ``fabric_clk`` edge after ``core_rst_n`` rises, and answers core
+       accesses with ERROR until then. After release, the core acts on a request only once it
        has seen the request low, and the stream input discards words up to the
        next ``spec_last``. No interrupt is raised. The fabric registers,
        ``MISSED`` among them, keep their values, and no frame-done event
-       reaches them from the dropped frame. A frame-done or error event raised
-       less than two ``fabric_clk`` cycles before the reset takes effect may
-       be dropped. A fabric access in the first
+       reaches them from the dropped frame. An error whose word is
+       transferred, or a period whose last map write is made, less than 60 ns
+       before ``core_rst_n`` falls may raise no event. A fabric access in the
+       first
        cycle after release is answered as before. A memory test in progress
        stops at the first reset edge, every SRAM takes its functional port
        again, the test registers read 0 and the SRAM contents are unknown.
@@ -483,10 +486,10 @@ Resets
        the request low. A write that the reset abandons may or may not have
        been made. Frames keep running. No interrupt is raised after release. A
        transfer in the first cycle after release is taken, and a read of
-       ``IRQ_STATUS`` there returns 0. For three ``fabric_clk`` cycles after
-       release the crossing realigns its event toggles without an event, so
-       a frame-done or framing-error event that reaches the fabric side then
-       is dropped, and that period sets no ``FRAME``. A memory test in
+       ``IRQ_STATUS`` there returns 0. An error whose word, or a period whose
+       last map write, comes after the release raises its event. One that
+       comes during the reset, or less than four ``core_clk`` cycles before
+       its release, may raise none, and such a period sets no ``FRAME``. A memory test in
        progress runs on, and its result can be read after the release.
    * - both
      - both of the above.

@@ -502,20 +502,24 @@ other side is sampling. Frame-done and error events cross as toggles.
 The fabric side samples a toggle once per ``fabric_clk`` period, so two flips
 within one period can both fall between its edges and cancel. Framing errors
 can come in every core cycle (one-word frames), so the error toggle flips at
-most once in four core cycles, and the errors that come in between share one
-later flip. Four core cycles (33.9 ns at 118 MHz, 30.8 ns at 130 MHz) exceed
+most once in four core cycles. An error flips it at once unless it flipped in
+the last three core cycles, and the errors of that time share one flip four
+cycles after the previous one. Four core cycles (33.9 ns at 118 MHz, 30.8 ns at 130 MHz) exceed
 the 20 ns ``fabric_clk`` period by more than 10 ns, which leaves every value of
 the toggle under at least one ``fabric_clk`` edge clear of the first
 synchronizer stage's aperture, so every flip gives one event. The frame-done
-toggle flips at the last map write of a period, and two such writes are at
-least one steered group (8,192 core cycles) apart, so it needs no spacing.
+toggle flips two core cycles after the last map write of a period, or three
+when a host stall follows the write, and two such writes are at least one
+steered group (8,192 core cycles) apart, so it needs no spacing.
 
-A flip reaches the fabric side's first stage within one ``fabric_clk`` period
-and ``IRQ_STATUS`` three edges later. A framing error's flip comes one to four
-core cycles after the edge that transfers its word, and a frame-done flip one
-core cycle after the last map write, so each event sets its ``IRQ_STATUS`` bit
-within 114 ns (6 ``fabric_clk`` cycles) at either grade, and the interrupt
-output follows one ``fabric_clk`` edge later.
+A framing error's flip comes one to four core cycles after the edge that
+transfers its word (at most 33.9 ns). The first synchronizer stage takes it
+within one ``fabric_clk`` period plus its clock-to-output, setup and clock
+uncertainty (about 1 ns), and ``IRQ_STATUS`` three edges later, so the bit is
+set at most about 115 ns after the word at 118 MHz and 112 ns at 130 MHz. A
+frame-done flip comes earlier after its write. Each event therefore sets its
+``IRQ_STATUS`` bit within 6 ``fabric_clk`` cycles at either grade, and the
+interrupt output follows one ``fabric_clk`` edge later.
 
 ``core_rst_n`` is synchronized in assertion and release by three flops
 without a clear, and every core-domain register, ``spec_ready`` and the SRAM
