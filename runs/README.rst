@@ -316,3 +316,21 @@ standard-cell area over the L-shaped core.
      - 0
      - 0
      - as R26; final DEF, patterns and STIL equal to R27's
+   * - `R29 <r29-release-2.2-record.rst>`_
+     - ed13735
+     - release 2.2 layout (error-event fix), --record at both grades with the kit's extra DRC rules, own checks with the hand-off; a first attempt at b7a3054 failed the crossing check
+     - +1.083 (118 MHz), +0.301 (130 MHz)
+     - 0
+     - +0.132
+     - 0 (1 track over the adjusted capacity, within the flow's limit)
+     - 0 (862 rules)
+     - 39,142 synthesized; 22.8 / 24.8 mW; 98.40% test coverage, 1,572 patterns
+   * - `R30 <r30-release-2.2.rst>`_
+     - f76dfab
+     - release 2.2, fresh clone, --release at both grades, memory-test power, own checks with the hand-off
+     - as R29
+     - 0
+     - +0.132
+     - 0
+     - 0
+     - as R29
