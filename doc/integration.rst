@@ -155,7 +155,9 @@ reads the two coefficient SRAMs in every cycle: each lane keeps a group's
 reset and in shift. The block has about 2,050 more flops, so the scan chains
 are longer and the test takes longer (see Manufacturing test). Ports,
 registers, timing budgets, the LEF's outline, pins and obstructions, the
-supply pins and the feed points are release 2.0's.
+supply pins and the feed points are release 2.0's. Release 2.2 gives 22.8
+and 24.8 mW at the workload and 45.4 and 50.0 mW during the memory test
+(run R29).
 
 Release 2.1 keeps ``ID`` at 0x53484220, because its function and registers
 are release 2.0's, so software cannot tell the two bases apart. The chip
@@ -331,8 +333,8 @@ power grid and supply pins, and TopMetal2 belongs to the chip, so a change
 keeps clear of them. The pins and the LEF stay as they are.
 
 The spare table gives each spare cell with its group, its clock for the flops,
-and its origin in um. Release 2.1 has 65 groups of 28 cells (62 on
-``core_clk``, three on ``fabric_clk``), and every register lies within 150 um
+and its origin in um. Release 2.2 has 67 groups of 28 cells (63 on
+``core_clk``, four on ``fabric_clk``), and every register lies within 150 um
 of a group of its own clock. A group holds two scan flops, four NAND2, four NOR2, an AND2,
 an OR2, two inverters, two MUX2, two XOR2, an AOI21, an OAI21 and a buffer,
 with their inputs on six tie cells. The spare flops are clocked and on the
@@ -417,9 +419,9 @@ observe the logic in front of them. The SRAMs themselves are tested by the
 memory test below, which the chip runs over AHB-Lite at the functional clock.
 The patterns are slow stuck-at patterns at 25 MHz, with
 no transition-fault or at-speed test. The chip team can count on the test
-coverage of the coverage report: 98.42% of the collapsed and 98.54% of the
-uncollapsed stuck-at faults, with the chain test and 1,511 capture patterns
-in 69.020 ms at 25 MHz (release 2.1, run R27; release 2.0 took 51.430 ms,
+coverage of the coverage report: 98.40% of the collapsed and 98.52% of the
+uncollapsed stuck-at faults, with the chain test and 1,572 capture patterns
+in 71.801 ms at 25 MHz (release 2.2, run R29; release 2.0 took 51.430 ms,
 since its chains were 838 flops long against 1,137 now). The report gives the figure of each clock
 domain and unit, and the fault list names the faults that are left.
 

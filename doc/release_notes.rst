@@ -9,6 +9,10 @@ Release notes
      - commit
      - run
      - grades signed off
+   * - 2.2
+     - f76dfab
+     - R30 (record R29)
+     - 118 MHz and 130 MHz, release 2.1's design with the error-event fix, laid out again
    * - 2.1
      - 3950aec
      - R28 (record R26, test figures R27)
@@ -37,6 +41,123 @@ Release notes
      - 925477a
      - R9 (record R8)
      - 118 MHz
+
+Release 2.2
+===========
+
+Release 2.2 is release 2.1's design with one fix: a burst of framing errors
+always raises the error event. Two errors one or two ``core_clk`` cycles
+apart could cancel in the crossing to ``fabric_clk`` and raise none, in about
+half of all pairs one cycle apart, although ``FRAME_COUNT.ERRORS`` counted
+both. The block was laid out again from synthesis and signed off at both
+grades with new scan patterns, so every mask is new. Function, registers,
+frame time, outline and pins are release 2.1's, and ``ID`` still reads
+0x53484220 (integration notes, Interrupts).
+
+What changed since release 2.1, and why
+---------------------------------------
+
+* **Error event.** The error toggle flips at most once in four core cycles,
+  longer than a ``fabric_clk`` period at either grade, and the errors that
+  come meanwhile share one later flip (specification, Clocks and resets).
+  Three registers more. The frame-done toggle flips at most once a steered
+  group and needs no spacing.
+* **Reset bypass.** The core reset's ``test_mode`` bypass is one kit
+  multiplexer that synthesis keeps. The new netlist had folded it into
+  gates in which ``core_rst_n`` reconverged with the synchronized reset,
+  and sign-off's crossing check found 1,736 unlisted crossings from the pin
+  (run R29, first attempt).
+* **Event bench.** A second bench sends pairs of one-word frames one to six
+  cycles apart and bursts of three to eight at random clock phase, checks
+  that each sets ``IRQ_STATUS.ERROR`` and raises ``irq_error`` within
+  140 ns, and times core accesses. Sign-off runs it in its mutant and
+  coverage checks, and ``make signoff`` at both grades and lane counts. On
+  release 2.1's crossing it misses 59 of 100 pairs one cycle apart and 10 of
+  100 two cycles apart (seed 1, 118 MHz), and ``make
+  event-bench-negative`` requires that failure.
+* **Documents.** The interface states what a burst of errors gives, the
+  event latency (6 ``fabric_clk`` cycles), the core access time, the
+  windows in which a reset can lose an event, and corrections to the memory
+  test procedure, unlisted register offsets, ``BUSY``, ``FRAMES`` and the
+  read window at 130 MHz. An independent review of the change gave five
+  minor findings (E-1 to E-5), all in the documents and fixed.
+
+Figures
+-------
+
+The figures are from record run R29 at ed13735. Release run R30 at
+f76dfab repeats them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 118 MHz
+     - 130 MHz
+   * - setup slack of every mode (slow), hold slack (fast)
+     - +1.083 ns, +0.132 ns (2.1: +1.113, +0.127)
+     - +0.301 ns, +0.132 ns (2.1: +0.331, +0.127)
+   * - power at the sustained workload, memory test idle
+     - 22.81 mW (2.1: 22.82)
+     - 24.84 mW (2.1: 24.86)
+   * - power during the memory test
+     - 45.41 mW (2.1: 45.53)
+     - 49.98 mW (2.1: 50.12)
+   * - static IR drop at the workload, during the memory test
+     - 0.13%, 0.22%
+     - 0.15%, 0.25%
+   * - cells synthesized, registers
+     - 39,142, 7,949 (2.1: 39,180, 7,946)
+     - the same
+   * - utilization of the L-shaped core (project's script)
+     - 70.73% routed without fill, 69.50% without spares
+     - the same
+   * - spare cells
+     - 67 groups (63 ``core_clk``, 4 ``fabric_clk``), 1,876 cells, none
+       used; farthest register 132.1 um
+     - the same
+   * - chains
+     - 125 ``fabric_clk`` flops, 1,136 ``core_clk`` flops in chain 1 and
+       1,137 in chains 2 to 7
+     - the same
+   * - test coverage, collapsed and uncollapsed
+     - 98.40%, 98.52% (lanes 98.86% to 99.17%, ``u_mbist`` 98.12%)
+     - the same patterns
+   * - fault coverage, collapsed and uncollapsed
+     - 92.39%, 93.10%
+     - the same
+   * - patterns, test time at 25 MHz
+     - the chain test and 1,572 capture patterns (231 memory captures),
+       71.801 ms (2.1: 69.020 ms)
+     - the same
+   * - patterns in gate-level simulation
+     - 11,858,135 bits of 1,573 patterns loaded directly and 211,936 bits
+       of 27 patterns through the chains: 0 mismatches; 56 of 56 sampled
+       detections and 8 of 8 chain-test detections confirmed
+     - the same
+   * - capture mode, ``scan_en`` tree
+     - setup +12.066 ns (slow), hold +0.132 ns (fast); ``scan_en`` +9.798 ns
+       at 8,359 endpoints
+     - the same
+   * - event bench: pairs and bursts without an event, latency to ``irq_error``
+     - 0 of 840 pairs and 360 bursts (seeds 1 to 3, each lane count), at most 108.4 ns
+     - 0, at most 107.7 ns
+   * - core access, single and back to back (event bench, no cell delays)
+     - 6 and 7 to 8 ``fabric_clk`` edges
+     - the same
+
+Open items
+----------
+
+* ``ID`` reads as in release 2.1, so software cannot tell the two apart.
+  Sign-off's bench, which is locked, reads ``ID`` as 0x53484220.
+* The event bench runs in sign-off's mutant and coverage checks but not in a
+  release run, where sign-off counts the design's own bench alone. The
+  project's own steps run it in every ``make signoff``.
+* The latency bound of an error that waits for a pending flip, and the
+  reset windows, rest on the derivation and the review's simulation. The
+  event bench times the first error of each burst, without cell delays.
+* Release 2.1's open items stand.
 
 Release 2.1
 ===========

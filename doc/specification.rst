@@ -780,10 +780,10 @@ Test
 Every flop is a scan flop (``sg13g2_sdfrbpq_1`` or ``_2``, its reset tied
 off in the core domain) and every clock gate is ``sg13g2_slgcp_1`` behind
 ``shb_clock_gate``, forced on by ``scan_en`` so that the enable logic is
-observed in capture. There are eight chains. Chain 0 holds the 123
-``fabric_clk`` flops and chains 1 to 7 the 7,953 ``core_clk`` flops, 1,136
-each and 1,137 in chain 7, so no chain changes clock (release 2.1, with the
-coefficient files and the spare flops). No chain ends on a synchronizer's first stage. In
+observed in capture. There are eight chains. Chain 0 holds the 125
+``fabric_clk`` flops and chains 1 to 7 the 7,958 ``core_clk`` flops, 1,136
+in chain 1 and 1,137 in each other, so no chain changes clock (release 2.2,
+with the coefficient files and the spare flops). No chain ends on a synchronizer's first stage. In
 ``func`` both ``scan_en`` and ``test_mode`` are low. The scan ports stand in
 the RTL, with the outputs tied low, so that the RTL, the LEF and the netlist
 agree.
@@ -1692,7 +1692,8 @@ layout in the first trial. On the release 1.2 netlist one round gave three
 the cover gave two ``fabric_clk`` groups and 55 ``core_clk`` groups, 1,539
 cells (run R23). On release 2.1's netlist, with 2,048 more flops in the
 lanes, it gives three ``fabric_clk`` groups and 62 ``core_clk`` groups,
-1,820 cells (run R27).
+1,820 cells (run R27), and on release 2.2's four and 63, 1,876 cells (run
+R29).
 
 The share of cells is near 4%, not 2%. At 2% the block would hold about 26
 groups, and the greedy cover of release 1.1's registers takes 52 at 150 um,
@@ -1727,8 +1728,8 @@ from its tie to the new logic.
 
 At 57 groups the spares took 20,167 um2, 1.0 point of the frozen core's
 utilization by the project's script, and added 114 flops to the clock trees
-and the chains. In release 2.1 the 65 groups take 25,002 um2, 1.2 points,
-and add 130 flops and 65 clock gates. The
+and the chains. In release 2.2 the 67 groups take 25,772 um2, 1.2 points,
+and add 134 flops and 67 clock gates. The
 library gives a group 17.6 nW of leakage at the slow corner, 0.93 uW for
 all groups.
 
