@@ -327,10 +327,10 @@ standard-cell area over the L-shaped core.
      - 39,142 synthesized; 22.8 / 24.8 mW; 98.40% test coverage, 1,572 patterns
    * - `R30 <r30-release-2.2.rst>`_
      - f76dfab
-     - release 2.2, fresh clone, --release at both grades, memory-test power, own checks with the hand-off
+     - release 2.2, fresh clone, --release at both grades, memory-test power, 26 of 26 own steps with the hand-off
      - as R29
      - 0
      - +0.132
      - 0
      - 0
-     - as R29
+     - as R29; final DEF, patterns, LEF and STIL equal to R29's

@@ -35,7 +35,10 @@ edges and its controller in the hub.
 
 **Status: release 2.2** (commit f76dfab, release run R30). See
 [runs/r30-release-2.2.rst](runs/r30-release-2.2.rst) for the release run's
-verdicts and what it did not run. Record run R29 (`make signoff --record`
+verdicts and what it did not run: a fresh clone with `make signoff
+SIGNOFF_FLAGS=--release` gave `SIGNOFF PASS marsabit_shb: 32 passed` and
+`SIGNOFF PASS marsabit_shb_130mhz: 32 passed`, and 26 of 26 own steps with
+the hand-off, with R29's final DEF, patterns, LEF and STIL. Record run R29 (`make signoff --record`
 at ed13735) gave `SIGNOFF PASS marsabit_shb: 31 passed` and `SIGNOFF PASS
 marsabit_shb_130mhz: 31 passed` and renewed `runs/signoff.csv`; its first
 attempt, before the reset bypass became a kept multiplexer, failed
