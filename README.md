@@ -104,7 +104,7 @@ both grades in `runs/signoff.csv`.
   a pending flip and the windows in which a reset loses an event rest on the
   specification's derivation and the review's simulation (design review
   E-2, E-3).
-* Six mutants survive sign-off's bench (R26, R27). The new one holds
+* Six mutants survive sign-off's bench (R29, R30, as in release 2.1). One holds
   `steer_file` low, so every steering direction reads the coefficient banks
   and no port shows it; the project's power rules stop the workload run on
   it (`make power-rules-negative`). Three lie in the memory test's logic: a
@@ -133,7 +133,7 @@ both grades in `runs/signoff.csv`.
 * The spare and floorplan scripts run in the flow's own tool; under OpenROAD
   a shared utilization helper stops (design review S-9).
 * A release run leaves out the kit's extra DRC rules, as the sign-off command
-  does above 10,000 cells. They ran clean on the same layout in R26.
+  does above 10,000 cells. They ran clean on the same layout in R29.
 * The hand-off views have limits that the chip team should know, listed in
   the integration notes (doc/integration.rst): the Liberty views carry no OCV
   derate in their arcs, their parasitics scale one nominal extraction, they
