@@ -116,7 +116,7 @@ both grades in `runs/signoff.csv`.
   probe fails it in every run. It is not proved equivalent. Lane 3's
   `product_valid` reset value and the map sum register's clock-gate enable
   stuck at 1 are caught by the project's clock-gating rules, as before.
-* The clock network is as large as in release 2.0 (5.03 mW at 118 MHz). The
+* The clock network is as large as in release 2.0 (4.90 mW at 118 MHz in R29, 5.02 mW in release 2.0). The
   sequencer's control registers, which the control gate clocks in 95% of
   cycles while most change in fewer than one cycle in ten, and a tree with
   fewer levels were weighed and left for a later base (specification,
