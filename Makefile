@@ -280,6 +280,24 @@ include flow/backend.mk
 # HAND-OFF VIEWS
 include flow/handoff.mk
 
+# CORE ACCESS TIMES
+# Each crossing's offset from the final layout at both corners, and the host access times and core
+# reset arrival that the handshake gives with them over every clock phase
+CROSSING = $(BUILD)/crossing
+CROSSING_CORNERS = slow_1p08V_125C fast_1p32V_m40C
+
+access-edges: $(BUILD)/final/$(DESIGN).odb $(foreach corner,$(CROSSING_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef)
+	@mkdir -p $(CROSSING)
+	@for corner in $(CROSSING_CORNERS); do \
+		CROSSING_CORNER=$$corner CROSSING_SPEF=$(HANDOFF)/$(DESIGN)_$$corner.spef CROSSING_OFFSETS=$(CROSSING)/offsets_$$corner.txt \
+			$(call pnr_run,flow/crossing_delays.tcl,$(CROSSING)/$$corner.log) || { tail -20 $(CROSSING)/$$corner.log; exit 1; }; \
+	done
+	python3 scripts/access_edges.py $(foreach corner,$(CROSSING_CORNERS),$(corner)=$(CROSSING)/offsets_$(corner).txt) \
+		> $(CROSSING)/access_edges.txt
+	@cat $(CROSSING)/access_edges.txt
+
+.PHONY: access-edges
+
 # TEST PATTERNS
 # The project's own pattern generator runs on the final netlist, and the gate-level simulation checks
 # its patterns and a sample of its detections
@@ -346,6 +364,7 @@ signoff: backend power-sources
 		"bench with the clock-gating rules" "BENCH_BUILD=$(BUILD)/bench tests/run_bench.sh" \
 		"power rules on broken copies of the RTL" "$(MAKE) --no-print-directory power-rules-negative" \
 		"event bench and its run on release 2.1's crossing" "$(MAKE) --no-print-directory event-bench event-bench-negative" \
+		"core access times from the crossings' delays" "$(MAKE) --no-print-directory access-edges" \
 		"event bench at two lanes and at 130 MHz" "LANES=2 EVENT_BUILD=$(BUILD)/event_bench tests/run_event_bench.sh \
 			&& PERIOD_NS=7.692 EVENT_BUILD=$(BUILD)/event_bench_130mhz tests/run_event_bench.sh \
 			&& LANES=2 PERIOD_NS=7.692 EVENT_BUILD=$(BUILD)/event_bench_130mhz tests/run_event_bench.sh \
