@@ -162,9 +162,10 @@ Noted without counting as faults:
   Q1.15. The specification gives them Q2.14 and Q3.13.
 * Rounding four accumulator results a cycle belongs in each lane, not in the
   post unit.
-* The map has no snapshot. Back-to-back reads reach the core once every 18
-  core cycles at 118 MHz (21 to 23 at 130 MHz), slower than the 16 at which the next period overwrites the
-  map, so only a host that starts soon after the event reads a whole period.
+* The map has no snapshot. Back-to-back reads reach the core at best once
+  every 18 core cycles at 118 MHz (20 to 24 at 130 MHz), slower than the 16
+  at which the next period overwrites the map, so only a host that starts
+  soon after the event reads a whole period.
   ``HOLD_EN`` (R2-2) covers every other host.
 * Chain 0 (fabric flops) is much shorter than chains 1 to 7. Only chains 1 to
   7 are balanced.
@@ -766,14 +767,22 @@ Liberty. No fault was major.
      - derivation and the reviewer's simulation. The bench's ``irq`` run
        covers resets after odd and even counts of events
    * - E-4
-     - With cell delays a core access at 118 MHz takes 7 ``fabric_clk``
-       edges in a window of phases (the acknowledge can arrive 0.68 ns
-       before an edge), and back-to-back reads reach the core every 21 or
-       23 core cycles at 130 MHz, never 22.
+     - With cell delays an access to the map, matrix or equalizer at 118
+       MHz takes one ``fabric_clk`` edge more in a window of phases, since
+       its acknowledge can arrive 0.68 ns before an edge at zero delay.
+       Back-to-back reads reach the core every 21 or 23 core cycles at
+       130 MHz at zero delay, never 22, and 20 to 24 with cell delays.
      - minor
-     - The interface gives 6 or 7 edges at 118 MHz, 6 at 130 MHz, up to 2
-       more directly behind another access, and 21 to 23 cycles.
-     - event bench ``access_time`` (zero delay, 6 and 7 to 8 edges)
+     - The interface gives each kind of core access at both grades: 6 edges
+       for a register access answered OKAY, 7 for one that the core answers
+       with ERROR, 7 for
+       the map, matrix or equalizer at 130 MHz and 7 or 8 at 118 MHz, up to
+       2 more directly behind another core access, bounds of 10 and 14 edges
+       with late synchronizers, and reads every 20 to 24 cycles at 130 MHz.
+     - ``make access-edges`` (every phase, zero delay and the final
+       layout's crossing delays at both corners). The event bench's
+       ``access_time`` times register accesses answered OKAY at zero delay
+       (6 and 7 to 8 edges)
    * - E-5
      - The core reset's release reached the fabric side up to the fourth
        ``fabric_clk`` edge after ``core_rst_n`` rose, not within two to

@@ -315,14 +315,17 @@ address alone decides, and the fabric registers, are answered without
 crossing: ERROR in two cycles, or OKAY with one wait state. Unlisted offsets
 0x0C8 to 0x0DC and 0x0FC cross to the core first. A core access holds
 ``ahb_readyout`` low while it crosses and completes with OKAY and its data,
-or with ERROR. It completes 6 ``fabric_clk`` edges after the edge that
-takes its address phase at 130 MHz, and 6 or 7 at 118 MHz, where the
-acknowledge can arrive within a nanosecond of an edge. Directly behind
-another core access it takes up to 2 edges more. A synchronizer that
-resolves late adds at most one edge to each crossing, and an access crosses
-twice, so the bounds are 8 edges, and 12 directly behind another, whose
-handshake must first return to zero. Only one core access is in flight, so the slave does
-not take another address phase until the previous one has completed.
+or with ERROR. Counted from the edge that takes its address phase, a
+register access answered OKAY completes 6 ``fabric_clk`` edges later, and
+one that the core answers with ERROR 7. An access to the map, matrix or equalizer completes 7
+edges later at 130 MHz, and 7 or 8 at 118 MHz, where its acknowledge can
+come within a nanosecond of an edge. Directly behind another core access
+each takes up to 2 edges more, since the handshake must first return to
+zero. A synchronizer that resolves late adds at most one edge to each
+crossing. An access crosses twice, and four times directly behind another,
+so the bounds are 10 edges, and 14 directly behind another. Only one core
+access is in flight, so the slave does not take another address phase
+until the previous one has completed.
 
 ``ahb_rdata`` changes only when a read completes with OKAY. A write or an ERROR
 response leaves it at the last read data, which is zero after a fabric reset,
@@ -332,7 +335,7 @@ read registers have no reset.
 A host access to the map, matrix or equalizer takes one stall cycle of the
 core. The four-phase handshake keeps host accesses at least 9 core cycles
 apart, and back-to-back transfers reach the core once every 18 core cycles at
-best at 118 MHz and every 21 to 23 at 130 MHz.
+best at 118 MHz and every 20 to 24 at 130 MHz.
 
 Memory test
 -----------
@@ -461,10 +464,12 @@ Resets
        spectra halves are emptied and the core registers return to their
        reset values. SRAM contents are kept, and a map write still pending
        when the reset takes effect is not made. ``spec_ready`` is low. The fabric
-       side answers every core access with ERROR and abandons a pending
-       request. A transfer whose acknowledge was raised before the reset
-       completes normally with its data. A write answered ERROR may already
-       have been made. The fabric side sees the release by the fourth
+       side sees the reset by the fourth ``fabric_clk`` edge after
+       ``core_rst_n`` falls. It then answers every core access whose address
+       phase comes after that edge with a two-cycle ERROR, and abandons a
+       pending request with ERROR. A transfer whose acknowledge was raised
+       before the reset completes normally with its data. A write answered
+       ERROR may already have been made. The fabric side sees the release by the fourth
        ``fabric_clk`` edge after ``core_rst_n`` rises, and answers core
        accesses with ERROR until then. After release, the core acts on a request only once it
        has seen the request low, and the stream input discards words up to the

@@ -142,7 +142,9 @@ f76dfab repeats them.
    * - event bench: pairs and bursts without an event, latency to ``irq_error``
      - 0 of 840 pairs and 360 bursts (seeds 1 to 3, each lane count), at most 108.4 ns
      - 0, at most 107.7 ns
-   * - core access, single and back to back (event bench, no cell delays)
+   * - register access answered OKAY, single and back to back (event
+       bench, reads and writes of ``BIN_COUNT`` and ``FRAME_COUNT``, no cell
+       delays)
      - 6 and 7 to 8 ``fabric_clk`` edges
      - the same
 

@@ -521,6 +521,26 @@ frame-done flip comes earlier after its write. Each event therefore sets its
 ``IRQ_STATUS`` bit within 6 ``fabric_clk`` cycles at either grade, and the
 interrupt output follows one ``fabric_clk`` edge later.
 
+A core access raises the request one ``fabric_clk`` edge after its address
+phase. The core raises the acknowledge three core cycles after its first
+synchronizer stage takes the request, or six for the map, matrix or
+equalizer (host request, stall and phase register). The transfer completes
+three fabric edges after the first stage there takes the acknowledge, or
+four with ERROR. At zero delay the acknowledge of a register access comes at
+least 6.1 ns before the edge that takes it. For the SRAMs the margin is
+6.15 ns at 130 MHz but only 0.68 ns at 118 MHz. The two crossings' delays
+(clock-to-output, wire and setup, less the receiving flop's clock arrival)
+add 2.2 to 3.0 ns at the slow corner and 0.8 to 1.1 ns at the fast corner,
+so at 118 MHz an SRAM access takes one edge more at some clock phases.
+Behind another core access the request has fallen one edge before the
+previous completion (two for ERROR), and the new request waits until the
+acknowledge is seen low, up to two edges longer than after an idle bus.
+``make access-edges`` works these steps over every clock phase with the
+crossings' delays from the final layout of run R29. It gives the figures of
+the interface (Host transfers), and the fourth ``fabric_clk`` edge after a
+change of ``core_rst_n`` as the latest at which the fabric side sees it. Its
+zero-delay figures equal the event bench's for register accesses.
+
 ``core_rst_n`` is synchronized in assertion and release by three flops
 without a clear, and every core-domain register, ``spec_ready`` and the SRAM
 pin registers among them, is reset synchronously from it with the clock gates
