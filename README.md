@@ -44,7 +44,10 @@ marsabit_shb_130mhz: 31 passed` and renewed `runs/signoff.csv`; its first
 attempt, before the reset bypass became a kept multiplexer, failed
 sign-off's crossing check ([runs/r29-release-2.2-record.rst](runs/r29-release-2.2-record.rst)).
 The commits between ed13735 and the release change the documents and the
-record only. No metal-only change was made for this fix, and the scripts of
+record only. Later commits correct the interface's core access times for
+each kind of access and restore its two-cycle ERROR during a core reset,
+with `make access-edges`, which derives them from R29's layout; the design
+is release 2.2's. No metal-only change was made for this fix, and the scripts of
 release 1.3's metal-only change still run at 23e5354 (`make
 release-1.3-check`).
 
@@ -104,6 +107,13 @@ both grades in `runs/signoff.csv`.
   a pending flip and the windows in which a reset loses an event rest on the
   specification's derivation and the review's simulation (design review
   E-2, E-3).
+* The core access times of the interface for the map, matrix and
+  equalizer, for accesses that the core answers with ERROR and for accesses
+  with cell delays, and the edge by which the fabric side sees a core reset,
+  rest on `make access-edges`, a model of the handshake at ideal clock edges
+  with each crossing's delay from the layout. The event bench times register
+  accesses answered OKAY at zero delay only, and no simulation with cell
+  delays has been run.
 * Six mutants survive sign-off's bench (R29, R30, as in release 2.1). One holds
   `steer_file` low, so every steering direction reads the coefficient banks
   and no port shows it; the project's power rules stop the workload run on
@@ -198,6 +208,7 @@ make synth-lanes2      # cell counts at four and two lanes
 tests/run_bench.sh     # every bench run on the RTL and the memory-test fault runs, LANES=2 for two lanes, PERIOD_NS=7.692 at 130 MHz
 tests/run_event_bench.sh  # the event bench: error pairs and bursts, core access times (LANES, PERIOD_NS)
 make event-bench-negative # the event bench on release 2.1's crossing, which must fail
+make access-edges      # host access times and the core reset's arrival from the crossings' delays
 make xcheck            # the short four-state check
 make xcheck-data       # the four-state run with three frames
 make framing-seeds     # the framing run at seeds 1 to 12, both lane counts and grades
